@@ -60,12 +60,15 @@ $(CHECKS_DIR)/scan_shift/ipp_port_placed.v: $(SCAN_DEF) scripts/def_netlist.tcl
 	mkdir -p $(@D)
 	DEF_FILE=$(SCAN_DEF) NETLIST_FILE=$@ $(LAYPNR) -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; false; }
 
+# SCAN_DIR keeps the runs of different netlists apart.
+SCAN_DIR ?= $(CHECKS_DIR)/scan_shift
+
 check-scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
-	rm -f $(CHECKS_DIR)/scan_shift/failed
-	mkdir -p $(CHECKS_DIR)/scan_shift
-	$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_DIR)/scan_shift/chains.f
-	$(call simulate,$(CHECKS_DIR)/scan_shift,scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv,$(NETLIST_OPTIONS) -f $(CHECKS_DIR)/scan_shift/chains.f)
-	test ! -e $(CHECKS_DIR)/scan_shift/failed
+	rm -f $(SCAN_DIR)/failed
+	mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/chains.f
+	$(call simulate,$(SCAN_DIR),scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv,$(NETLIST_OPTIONS) -f $(SCAN_DIR)/chains.f)
+	test ! -e $(SCAN_DIR)/failed
 
 # FLAT TIMING
 # Each level's final netlist and parasitics as the sign-off run extracts them. Each mode

@@ -60,7 +60,7 @@ define layout_log_check
 endef
 
 # PARTITION ABSTRACT
-PORT_ABSTRACT = $(LAYOUT_ROOT)/build/ipp_port/abstract
+PORT_ABSTRACT ?= $(LAYOUT_ROOT)/build/ipp_port/abstract
 PORT_BANDS := $(shell sed -n 's/^export \(M6_BAND_[A-Z]*\) = \(.*\)/\1=\2/p' $(LAYOUT_ROOT)/flow/ipp_port/config.mk)
 
 $(eval $(call layout_rules,ipp_port,))
@@ -121,3 +121,27 @@ abstract-ipp_port: route-ipp_port
 	    ABSTRACT_DIR=$(PORT_ABSTRACT) $(LAYPNR) -exit $(LAYOUT_ROOT)/flow/ipp_port/abstract.tcl \
 	    > $(PORT_ABSTRACT)/$$corner.log 2>&1 || { tail -n 20 $(PORT_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/lef_keyholes.py $(PORT_ABSTRACT)/ipp_port.lef
+
+# SINGLE STAGES
+# For work on one stage: make stages-ipp_cluster STAGES="do-cts".
+stages-%: FORCE
+	mkdir -p $($*_RESULTS)
+	cp $($*_NETLIST) $($*_RESULTS)/1_2_yosys.v
+	cp $($*_SDC) $($*_RESULTS)/1_2_yosys.sdc
+	$($*_ORFS) CTS_ARGS='$($*_CTS_ARGS)' $(STAGES)
+
+# WHOLE LAYOUTS
+# A level's layout, from floorplan to GDS and views, is made again only when the content of
+# its inputs changes. The stamp holds a hash of the netlist, the constraints, the flow's
+# settings and hooks, the scripts that the flow calls and the thread count.
+LAYOUT_SCRIPTS := scripts/lef_keyholes.py
+ipp_port_LAYOUT_INPUTS = $(ipp_port_NETLIST) $(ipp_port_SDC) $(wildcard flow/ipp_port/*) \
+  tools/layout.mk $(LAYOUT_SCRIPTS) /opt/signoff/sdc.tcl
+
+build/ipp_port/pnr/inputs.sha256: $(ipp_port_NETLIST) FORCE
+	$(call stamp,$(ipp_port_LAYOUT_INPUTS),$(LAYOUT_CORES) $(ipp_port_CTS_ARGS))
+
+build/ipp_port/pnr/done: build/ipp_port/pnr/inputs.sha256
+	$(MAKE) --no-print-directory gds-ipp_port abstract-ipp_port
+	touch $@
