@@ -116,7 +116,16 @@ if {$mode eq "shift"} {
   # every register's synchronous reset. Registers may take it a cycle late, so the bound is
   # two core periods, and there is no hold check.
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+  if {$mode eq "layout"} {
+    # Shift mode checks removal at the synchronizers' set pins, so the layout keeps those
+    # checks and repairs them. Every other hold check from the resets stays out.
+    set_input_delay {*}$core_at -min 0 [get_ports rst_n]
+    set_input_delay {*}$ring_at -min 0 [get_ports ring_rst_n]
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [all_registers -data_pins]
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
+  } else {
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+  }
 }
 
 # CLOCK CROSSINGS

@@ -47,7 +47,7 @@ foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [$wire getTechLayer] eq $m6} {
-        lappend straps [list [$wire yMin] [$wire yMax]]
+        lappend straps [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax]]
       }
     }
   }
@@ -60,10 +60,19 @@ for {set y [$die yMin]} {$y < [$die yMax]} {incr y $band_pitch} {
   set low $y
   set band_end [expr {min($y + $band_own, [$die yMax])}]
   foreach strap $straps {
-    lassign $strap strap_low strap_high
+    lassign $strap strap_low strap_high strap_left strap_right
     if {$strap_low >= $y && $strap_high <= $band_end} {
       if {$strap_low - $clearance > $low} {
         odb::dbObstruction_create $block $m6 [$die xMin] $low [$die xMax] [expr {$strap_low - $clearance}]
+      }
+      # The straps stop at the core, so the die margins beside their ends stay closed too.
+      if {$strap_left - $clearance > [$die xMin]} {
+        odb::dbObstruction_create $block $m6 [$die xMin] [expr {$strap_low - $clearance}] \
+          [expr {$strap_left - $clearance}] [expr {$strap_high + $clearance}]
+      }
+      if {$strap_right + $clearance < [$die xMax]} {
+        odb::dbObstruction_create $block $m6 [expr {$strap_right + $clearance}] [expr {$strap_low - $clearance}] \
+          [$die xMax] [expr {$strap_high + $clearance}]
       }
       set low [expr {$strap_high + $clearance}]
     }

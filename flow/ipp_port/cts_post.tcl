@@ -100,7 +100,17 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 repair_timing_helper
+
+# Hold repair drives the loads that miss from one delay cell, which is too weak for a wire to
+# two macro write-data pins. Slew is repaired after it with the delay cells left untouched, so
+# that the repair buffers behind them instead of sizing them into plain buffers.
+set hold_cells [get_cells -filter "ref_name =~ HB*"]
+set_dont_touch $hold_cells
+repair_design_helper
+unset_dont_touch $hold_cells
+source [file join [file dirname $::env(POST_CTS_TCL)] reset_removal.tcl]
 detailed_placement
 check_placement -verbose
 
