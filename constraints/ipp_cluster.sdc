@@ -48,11 +48,23 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode takes resets from the synchronizers.
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # The layout holds test mode low as well, since it only picks the reset source and would
+  # otherwise be timed into ring_clk as a crossing at the core period.
+  set_case_analysis 0 [get_ports test_mode]
+  # Shift mode judges setup from scan_en at its own period. The layout repairs only hold on
+  # these paths, for the same reason as above.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # PORT ELECTRICAL
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Timing views of the cluster are written with this variable set, because a driving cell
+# on the clock port would be counted into every arc of the view.
+if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 
@@ -132,7 +144,15 @@ if {$mode eq "shift"} {
   # synchronizers' clear arcs, every register's synchronous reset. Registers may take it a
   # cycle late, so the bound is two core periods, and there is no hold check.
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+  if {$mode eq "layout"} {
+    # Shift mode checks removal at the synchronizers' set pins, so the layout keeps those
+    # checks and repairs them. Every other hold check from the resets stays out.
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [all_registers -data_pins]
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_pins {u_port*/rst_n u_port*/ring_rst_n}]
+  } else {
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+  }
 
   # A partition's view checks its reset pins against its own clocks, with its internal reset
   # delay as the setup time, and such a check counts only when the arrival is clocked. Each

@@ -82,6 +82,16 @@ def read_def(path, widths, vias):
     if not nets:
         fail(f"{path} has no NETS section")
 
+    # Nets that end on a partition pin, by partition
+    partition_names = {entry[0] for entry in partitions}
+    pin_nets = defaultdict(set)
+    for net_text in re.split(r"^\s*-\s+", nets.group(1), flags=re.M)[1:]:
+        net = net_text.split()[0]
+        head = re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD|USE)\b", net_text)[0]
+        for instance, _pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if instance in partition_names:
+                pin_nets[instance].add(net)
+
     # Every piece is a box: (net, kind, layer, low x, low y, high x, high y, track).
     # A wire's track is its centre line across the preferred direction, else None.
     wires = []
@@ -117,7 +127,7 @@ def read_def(path, widths, vias):
                     else:
                         wires.append((net, "wire", layer, low_x - half, low_y, high_x + half, high_y, ("X", x)))
                 previous = (x, y)
-    return scale, tracks, partitions, wires
+    return scale, tracks, partitions, wires, pin_nets
 
 
 def main():
@@ -125,13 +135,15 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True, help="the partition's flow settings")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--pin-reach", type=float, default=0.4,
+                        help="how far past a side edge the top may reach a partition pin, in um")
     args = parser.parse_args()
 
     pitch, own, width, height = read_settings(args.config)
     widths, vias = read_layers(args.tech_lef)
     if "M6" not in widths or "M7" not in widths:
         fail(f"{args.tech_lef} gives no width for M6 or M7")
-    scale, tracks, partitions, wires = read_def(args.def_file, widths, vias)
+    scale, tracks, partitions, wires, pin_nets = read_def(args.def_file, widths, vias)
     if not partitions:
         fail(f"{args.def_file} places no ipp_port")
     if not any(piece[1] == "wire" for piece in wires):
@@ -150,7 +162,7 @@ def main():
         return low - start, high - start
 
     print(f"{'partition':10} {'M6 top tracks':>14} {'used':>6} {'M6 own tracks':>14} {'used':>6} "
-          f"{'M7 tracks':>10} {'used':>6} {'M6 faults':>10}")
+          f"{'M7 tracks':>10} {'used':>6} {'pin reach':>10} {'M6 faults':>10}")
     for name, x0, y0, orientation in sorted(partitions):
         if orientation != "N":
             faults.append(f"{name} is placed {orientation}, and the bands are defined for R0 only")
@@ -160,6 +172,7 @@ def main():
         m6_used = set()
         m7_used = set()
         local_faults = 0
+        pin_access = 0
         for net, kind, layer, low_x, low_y, high_x, high_y, track in wires:
             on_m6 = layer == "M6" or (kind == "via" and "M6" in vias.get(layer, set()))
             if not on_m6 and layer != "M7":
@@ -173,6 +186,11 @@ def main():
                 continue
             if track and track[0] == "Y":
                 m6_used.add(round(track[1], 4))
+            # A net that ends on one of this partition's side pins reaches it through the
+            # opening that the abstract leaves in front of each pin, and goes no deeper.
+            if net in pin_nets[name] and (high_x <= x0 + args.pin_reach + EPSILON or low_x >= x1 - args.pin_reach - EPSILON):
+                pin_access += 1
+                continue
             low_y = max(low_y, y0)
             high_y = min(high_y, y1)
             offsets = band_offsets(low_y, high_y, y0)
@@ -200,7 +218,7 @@ def main():
         if top_tracks == 0 or m7_tracks == 0:
             faults.append(f"no M6 or M7 tracks found over {name}")
         print(f"{name:10} {top_tracks:14d} {used_top:6d} {own_tracks:14d} {used_own:6d} "
-              f"{m7_tracks:10d} {len(m7_used):6d} {local_faults:10d}")
+              f"{m7_tracks:10d} {len(m7_used):6d} {pin_access:10d} {local_faults:10d}")
         if local_faults > 5:
             faults.append(f"{local_faults - 5} more M6 faults over {name}")
 

@@ -13,6 +13,10 @@ proc column_span {port} {
   set box [[[ord::get_db_block] findInst u_port$port] getBBox]
   return "[um [$box xMin]]-[um [$box xMax]]"
 }
+proc west_half {port} {
+  set box [[[ord::get_db_block] findInst u_port$port] getBBox]
+  return "[um [$box xMin]]-[um [expr {([$box xMin] + [$box xMax]) / 2}]]"
+}
 proc east_half {port} {
   set box [[[ord::get_db_block] findInst u_port$port] getBBox]
   return "[um [expr {([$box xMin] + [$box xMax]) / 2}]]-[um [$box xMax]]"
@@ -45,7 +49,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   foreach bus {sched_req_valid sched_req_port sched_gnt_valid sched_gnt_port} {
     lappend names "$bus\[$lane\]"
   }
-  set_io_pin_constraint -region bottom:[column_span [expr {(2 * $lane) % 4}]] -pin_names [get_ports $names]
+  set_io_pin_constraint -region bottom:[west_half [expr {(2 * $lane + 1) % 4}]] -pin_names [get_ports $names]
 }
 
 # WEST: RING, SCAN, CLOCKS AND RESETS

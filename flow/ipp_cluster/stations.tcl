@@ -71,15 +71,13 @@ for {set column 0} {$column < 4} {incr column} {
 
 # REQUEST LANES
 # Lanes 0 and 1 serve the north row, so they too could settle in the channel. Each sits on
-# the south edge across the gap between its two ports' columns, above the crossbar stations.
-# The slot registers of the grant fan-out stay out of the band, because each drives a
-# partition pin directly and must settle beside it.
+# the south edge under the west half of its odd port's column, where its pins are, clear of
+# the crossbar stations in the east halves. The slot registers of the grant fan-out stay out
+# of the band, because each drives a partition pin directly and must settle beside it.
 for {set lane 0} {$lane < 2} {incr lane} {
-  set even_right [lindex [dict get $partition_box [expr {2 * $lane}]] 2]
-  set odd_left [lindex [dict get $partition_box [expr {2 * $lane + 1}]] 0]
-  set reach [expr {($even_right - [lindex [dict get $partition_box [expr {2 * $lane}]] 0]) / 4}]
-  station_region lane_$lane [list [expr {$even_right - $reach}] [expr {$core_bottom + $band}] \
-    [expr {$odd_left + $reach}] [expr {$south_row_bottom - $halo}]] \
+  lassign [dict get $partition_box [expr {2 * $lane + 1}]] left bottom right top
+  station_region lane_$lane [list $left [expr {$core_bottom + $band}] [expr {($left + $right) / 2}] \
+    [expr {$south_row_bottom - $halo}]] \
     [list "g_lane\[$lane\].u_req_merge" "g_lane\[$lane\].u_sched_gnt_pin"]
 }
 

@@ -1,0 +1,3 @@
+# CLOCK WIRES
+# The platform prices clock wires at about 51 ohm/um. The tree is routed on M5, which has 19.
+set_wire_rc -clock -layer M5
