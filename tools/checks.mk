@@ -70,6 +70,21 @@ check-scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 	$(call simulate,$(SCAN_DIR),scan_shift_tb,$(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv,$(NETLIST_OPTIONS) -f $(SCAN_DIR)/chains.f)
 	test ! -e $(SCAN_DIR)/failed
 
+# The cluster's netlist holds the partitions as instances of the partition's netlist.
+.PHONY: check-scan-shift-cluster
+CLUSTER_LAYOUT := build/ipp_cluster/pnr/results/asap7/ipp_cluster/base
+SCAN_CLUSTER_NETLIST ?= $(CLUSTER_LAYOUT)/6_final.v
+SCAN_CLUSTER_PORT_NETLIST ?= $(SCAN_NETLIST)
+SCAN_CLUSTER_DIR ?= $(CHECKS_DIR)/scan_shift_cluster
+
+check-scan-shift-cluster: $(SCAN_CLUSTER_NETLIST) $(SCAN_CLUSTER_PORT_NETLIST) $(CELL_MODELS)
+	rm -f $(SCAN_CLUSTER_DIR)/failed
+	mkdir -p $(SCAN_CLUSTER_DIR)
+	$(PYTHON) scripts/scan_chains.py $(SCAN_CLUSTER_NETLIST) --top ipp_cluster --chains 81 \
+	  --partition $(SCAN_CLUSTER_PORT_NETLIST) --sdc $(SDC_ipp_cluster) --plusargs $(SCAN_CLUSTER_DIR)/chains.f
+	$(call simulate,$(SCAN_CLUSTER_DIR),scan_shift_cluster_tb,$(CELL_MODELS) $(MACRO_MODELS) $(SCAN_CLUSTER_PORT_NETLIST) $(SCAN_CLUSTER_NETLIST) tests/scan_shift_cluster_tb.sv,$(NETLIST_OPTIONS) --build-threads $(SIM_THREADS) -f $(SCAN_CLUSTER_DIR)/chains.f)
+	test ! -e $(SCAN_CLUSTER_DIR)/failed
+
 # FLAT TIMING
 # Each level's final netlist and parasitics as the sign-off run extracts them. Each mode
 # and corner runs in its own session, and the four sessions run side by side.
