@@ -190,7 +190,7 @@ class Statement:
         if len(targets) != len(sources):
             self.error(f"assignment of {len(sources)} bits to {len(targets)}")
         for target, source in zip(targets, sources):
-            module.cells[f"assign {target}"] = ("assign", {"A": source, "Y": target})
+            module.cells[f"assign {target}"] = ("assign", {"A": [source], "Y": [target]})
 
     def instance(self, module):
         master = self.name()
@@ -211,8 +211,8 @@ class Statement:
             self.take(")")
             if bits:
                 pins[pin] = bits
-            if self.peek() == ",":
-                self.take()
+            if self.peek() != ")":
+                self.take(",")
         self.take(")")
         self.take(";")
         if self.peek() is not None:
@@ -409,6 +409,8 @@ def chain_faults(module, chains, flops, partitions, ring_chains):
         where = f"chain {chain.number}"
         if chain.fault:
             faults.append(f"{where} does not reach scan_out[{chain.number}] after {chain.length} flops: {chain.fault}")
+        if chain.fault is None and chain.length == 0:
+            faults.append(f"{where} holds no flops")
         if "?" in chain.clocks:
             faults.append(f"{where} has {chain.clocks['?']} flops whose clock comes from no input port")
         if len(chain.clocks) > 1:
@@ -479,6 +481,12 @@ def main():
             fail(f"{args.netlist} has no module {args.top}")
         top = modules[args.top]
         used = {master for master, _ in top.cells.values() if master in modules}
+        for name, (master, pins) in top.cells.items():
+            if master not in modules and "scan_in" in pins:
+                fail(f"{name} is an instance of {master}, whose netlist is not given (--partition)")
+        unused = set(modules) - used - {args.top}
+        if unused:
+            fail(f"{args.top} instantiates no {', '.join(sorted(unused))}")
         for name in used:
             connect(modules[name], modules)
         connect(top, modules)
