@@ -1,4 +1,4 @@
-include = "signoff/ipp_cluster.limits.toml"
+include = ["signoff/ipp_cluster.limits.toml", "signoff/ipp_cluster.bumps.toml"]
 design = "design.json"
 
 [vars]
@@ -60,6 +60,22 @@ lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
 model = ["models/fakeram7_256x32.sv"]
 
 # CROSSINGS
+# Each partition takes both raw resets into its own ipp_reset_sync, which the partition's
+# sign-off judges. Sign-off does not look inside the partition, so these come first.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_port*.rst_n", "u_port*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes both resets itself, in the ipp_reset_sync of each domain, checked by the partition's own crossings check"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are sampled only while scan_en is high, and func holds scan_en low, so the partitions never capture them in this mode"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -82,3 +98,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains to pins that the RTL only reserves"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ipp_rx"
+text = ["packet_beats <= (pkt_last == 8'hFF) ? 8'hFF : pkt_last + 8'd1;"]
+reason = "only a kept packet loads packet_beats, and keeping it needs PktLen below 1056 (the limit of the largest MTU), so pkt_last is at most 131 and the 8'hFF arm is never taken; the exclusion holds the whole line, whose other arm is then the only one"

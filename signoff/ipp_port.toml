@@ -134,3 +134,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains to pins that the RTL only reserves"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ipp_rx"
+text = ["packet_beats <= (pkt_last == 8'hFF) ? 8'hFF : pkt_last + 8'd1;"]
+reason = "only a kept packet loads packet_beats, and keeping it needs PktLen below 1056 (the limit of the largest MTU), so pkt_last is at most 131 and the 8'hFF arm is never taken; the exclusion holds the whole line, whose other arm is then the only one"
