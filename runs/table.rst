@@ -158,3 +158,53 @@ placement until a run is routed.
      - not routed
      - 86.6% with the partitions
      - not reported
+   * - :doc:`ipp_cluster_first_route` (first tree, HB cells barred)
+     - ipp_cluster
+     - global route
+     - not reported
+     - not reported
+     - -98 after 11,194 hold cells
+     - 34,076 (1.3% of the die)
+     - not routed
+     - not reported
+     - not reported
+   * - :doc:`ipp_cluster_first_route` (HB cells allowed)
+     - ipp_cluster
+     - global route
+     - -219
+     - -42,514
+     - +1.2
+     - 9,130 (0.4% of the die)
+     - not routed
+     - not reported
+     - not reported
+   * - :doc:`ipp_cluster_first_route` (south strip 14.04 um)
+     - ipp_cluster
+     - global route
+     - -60
+     - -459
+     - -15
+     - 3,128 (0.1% of the die)
+     - not routed
+     - not reported
+     - not reported
+   * - :doc:`ipp_cluster_first_route` (partition pins spread, lanes moved)
+     - ipp_cluster
+     - GDS, the flow's final report
+     - -11.0
+     - -104
+     - -2.9 at FF
+     - 124 at global route
+     - 0 by the router
+     - not reported
+     - not reported
+   * - :doc:`ipp_cluster_first_route` (final partition, margins closed)
+     - ipp_cluster
+     - GDS, the flow's final report
+     - -0.8
+     - -1.0
+     - 0 misses
+     - 137 at global route
+     - 0 by the router
+     - not reported
+     - not reported
