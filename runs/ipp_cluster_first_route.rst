@@ -81,33 +81,54 @@ Results
 -------
 
 The run with the final partition routed in 40 s with no violation and
-reached GDS in 5 min 28 s (floorplan to GDS, 6 threads). The flow's final
-report, with the router's extraction at SS and FF:
+reached GDS in 5 min 28 s (floorplan to GDS, 6 threads). Its flow report gave
+setup +31.3 ps and two hold misses at FF (worst -2.9 ps on ``scan_in[73]``),
+and the cluster's sign-off timing on it missed removal at the reset
+synchronizers as the partition had. The last run adds the delay cell ahead of
+those set pins, raises the hold margin from 5 to 12 ps, since sign-off read
+hold at the input pins up to 10 ps worse than the flow, and takes the
+abstract with the closed margins described below. The flow's final report of
+that run, with the router's extraction at SS and FF:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - previous run
+     - last run
    * - setup WNS
      - +31.3 ps, TNS 0
+     - -0.8 ps, TNS -1.0 ps (2 endpoints)
    * - hold
-     - 2 endpoints below zero, worst -2.9 ps at FF (``scan_in[73]``)
+     - 2 endpoints below zero, worst -2.9 ps at FF
+     - no miss
    * - slew, capacitance, fanout
+     - 0 violations
      - 0 violations
    * - router violations
      - 0
+     - 0
+   * - global route overflow
+     - 154
+     - 137
    * - hold cells
      - 8,811
+     - 13,154
 
 The check of the top's M6 share over the partitions (``make check-m6-bands``)
-then failed on this layout: 48 fault lines, with 37 to 174 M6 pieces over each
-partition outside the top's share. All lay within 1.2 um of a partition's east
-or west edge. Those of nets that end on a partition pin are the pin access
-that the abstract allows, and the check now accepts them within 0.4 um of the
-edge. The others (about 650 pieces) used the partition's 1.08 um margin beside
-the ends of its M6 supply straps, which the abstract had left open. The
-abstract now closes those margins, and the cluster is routed again on it.
+failed on the previous run: 48 fault lines, with 37 to 174 M6 pieces over
+each partition outside the top's share. All lay within 1.2 um of a
+partition's east or west edge. Those of nets that end on a partition pin are
+the pin access that the abstract allows, and the check now accepts them within
+0.4 um of the edge. The others (about 650 pieces) used the partition's
+1.08 um margin beside the ends of its M6 supply straps, which the abstract had
+left open. The abstract now closes those margins. On the last run the check
+still finds 22 pieces of top nets, which enter the openings in front of the
+partition's edge pins. Narrower openings were tried at 0.2 by 0.04 um, 0.2 by
+0.06 um and 0.3 by 0.07 um (depth by side): 5,896, 1,224 and 448 partition
+pins then had no access point, against none at 0.3 by 0.1 um, so the openings
+stay at that size and join along the edge where pins stand three tracks
+apart.
 
-Not run here: the sign-off of the cluster, flat timing, and the cluster's IR
-drop. They are in the record of the cluster's sign-off run.
+The sign-off of the cluster, flat timing and the cluster's IR drop are in the
+record of the cluster's first sign-off.
