@@ -71,7 +71,8 @@
       "+test=latency +verilator+quiet",
       "+test=lanes +verilator+quiet",
       "+test=ring +verilator+quiet",
-      "+test=resets +verilator+quiet"
+      "+test=resets +verilator+quiet",
+      "+test=errors +verilator+quiet"
     ]
   },
   "spec": "doc/interface.rst",

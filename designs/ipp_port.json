@@ -71,7 +71,8 @@
       "+test=blocked +verilator+quiet",
       "+test=resets +verilator+quiet",
       "+test=underrun +verilator+quiet",
-      "+test=ring +verilator+quiet"
+      "+test=ring +verilator+quiet",
+      "+test=cuts +verilator+quiet"
     ]
   },
   "spec": "doc/interface.rst",

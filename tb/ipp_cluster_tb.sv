@@ -170,6 +170,7 @@ module ipp_cluster_tb;
   int            scheduler_low_edges;
   int            scheduler_delay;
   bit            scheduler_hold;
+  bit            scheduler_eager;      // grants as soon as the output is free, however busy the input
   bit            scheduler_late_reset;
   longint        grants;
   int            tx_oport [PORTS];
@@ -215,7 +216,7 @@ module ipp_cluster_tb;
         start = input_free[pending[i].port];
       end
       if (output_free[pending[i].oport] > start
-          || start > next_cycle + GRANT_TO_SOP + 2 * BUS_CYCLES + GRANT_AHEAD) begin
+          || (!scheduler_eager && start > next_cycle + GRANT_TO_SOP + 2 * BUS_CYCLES + GRANT_AHEAD)) begin
         continue;
       end
       input_free[pending[i].port] = start + pending[i].beats;
@@ -604,7 +605,7 @@ module ipp_cluster_tb;
 
   // The same settings and an enable applied on every partition.
   task automatic apply_all(bit enable, int start_offset, int mtu, int vl_max[DATA_VLS]);
-    int status;
+    int status [PORTS];
     for (int p = 0; p < PORTS; p++) begin
       source[p].paused = 1'b1;
       model[p].settling = (enable != model[p].enabled);
@@ -618,21 +619,28 @@ module ipp_cluster_tb;
           model[p].vl_max[v] = vl_max[v];
         end
       end
-      ring_post(1'b1, p, REG_START_OFFSET, 16'(start_offset));
-      ring_post(1'b1, p, REG_MTU, 16'(mtu));
+      // registers that already hold the value are not written again
+      if (ring_regs[p][REG_START_OFFSET] != 16'(start_offset)) begin
+        ring_post(1'b1, p, REG_START_OFFSET, 16'(start_offset));
+      end
+      if (ring_regs[p][REG_MTU] != 16'(mtu)) begin
+        ring_post(1'b1, p, REG_MTU, 16'(mtu));
+      end
       for (int v = 0; v < DATA_VLS; v++) begin
-        ring_post(1'b1, p, REG_VL_MAX + v, 16'(vl_max[v]));
+        if (ring_regs[p][REG_VL_MAX + v] != 16'(vl_max[v])) begin
+          ring_post(1'b1, p, REG_VL_MAX + v, 16'(vl_max[v]));
+        end
       end
       ring_post(1'b1, p, REG_CTRL, {14'd0, 1'b1, enable});
     end
     ring_wait_all();
     ctrl_enable = enable;
+    wait_clear_all(REG_STATUS, 2);
+    read_all(REG_STATUS, status);
     for (int p = 0; p < PORTS; p++) begin
-      wait_clear(p, REG_STATUS, 2);
-      reg_read(p, REG_STATUS, status);
       model[p].enabled = enable;
-      if (status[3] != enable || status[4]) begin
-        fail($sformatf("port %0d STATUS %02h after apply of enable %0d", p, status, enable));
+      if (status[p][3] != enable || status[p][4]) begin
+        fail($sformatf("port %0d STATUS %02h after apply of enable %0d", p, status[p], enable));
       end
     end
     core_cycles(40);
@@ -643,20 +651,54 @@ module ipp_cluster_tb;
   endtask
 
   task automatic check_counters(string where);
-    int values [COUNTERS];
-    int value;
+    int values [PORTS][COUNTERS];
+    int column [PORTS];
     for (int p = 0; p < PORTS; p++) begin
       ring_post(1'b1, p, REG_CTRL, 16'(4 | ctrl_enable));
     end
     ring_wait_all();
-    for (int p = 0; p < PORTS; p++) begin
-      wait_clear(p, REG_STATUS, 4);
-      for (int i = 0; i < COUNTERS; i++) begin
-        reg_read(p, REG_COUNTERS + i, value);
-        values[i] = value;
+    wait_clear_all(REG_STATUS, 4);
+    for (int i = 0; i < COUNTERS; i++) begin
+      read_all(REG_COUNTERS + i, column);
+      for (int p = 0; p < PORTS; p++) begin
+        values[p][i] = column[p];
       end
-      model[p].check_counters(values, $sformatf("%s port %0d", where, p));
     end
+    for (int p = 0; p < PORTS; p++) begin
+      model[p].check_counters(values[p], $sformatf("%s port %0d", where, p));
+    end
+  endtask
+
+  // One register of every partition, read with the frames back to back.
+  task automatic read_all(int addr, output int values[PORTS]);
+    longint first;
+    first = ring_issued;
+    for (int p = 0; p < PORTS; p++) begin
+      ring_post(1'b0, p, addr, 16'd0);
+    end
+    ring_wait_all();
+    for (int p = 0; p < PORTS; p++) begin
+      if (ring_lost[first + p]) begin
+        fail($sformatf("ring read of node %0d address %02h lost", p, addr));
+      end
+      values[p] = int'(ring_result[first + p]);
+    end
+  endtask
+
+  task automatic wait_clear_all(int addr, int mask);
+    int values [PORTS];
+    bit busy;
+    for (int poll = 0; poll < 300; poll++) begin
+      read_all(addr, values);
+      busy = 1'b0;
+      foreach (values[p]) begin
+        busy |= (values[p] & mask) != 0;
+      end
+      if (!busy) begin
+        return;
+      end
+    end
+    fail($sformatf("register %02h bits %02h stay set on some partition", addr, mask));
   endtask
 
   // TABLE WRITES THROUGH THE HEAD
@@ -702,12 +744,15 @@ module ipp_cluster_tb;
       compiler.add(route.value, route.length, route.hop);
       routes.push_back(route);
     end
+    // The deeper /32 routes end on next hop 16, and on 17, which is invalid.
     if (deep) begin
-      route.value = rng.next();
-      route.length = 32;
-      route.hop = 16;
-      compiler.add(route.value, route.length, route.hop);
-      routes.push_back(route);
+      for (int hop = 16; hop < 18; hop++) begin
+        route.value = rng.next();
+        route.length = 32;
+        route.hop = hop;
+        compiler.add(route.value, route.length, route.hop);
+        routes.push_back(route);
+      end
     end
     if (!compiler.compile(61)) begin
       fail("cluster table does not fit");
@@ -718,6 +763,9 @@ module ipp_cluster_tb;
       beats.push_back(next_hop_beat(index, next_hop_entry(1'b1, (index % 8) + ((index < 8) ? 8 : 16),
                                                           rng.range(0, 15), rng.range(1, 65535))));
     end
+    if (deep) begin
+      beats.push_back(next_hop_beat(17, next_hop_entry(1'b0, 0, 0, 0)));
+    end
     for (int oport = 8; oport < 24; oport++) begin
       beats.push_back(slid_beat(oport, 16'(rng.range(1, 65535))));
     end
@@ -726,6 +774,16 @@ module ipp_cluster_tb;
     end
     $display("TABLE %0d beats through the head in %0d cycles", beats.size(), cycle);
   endtask
+
+  // With START_OFFSET at 0, a key that starts in this class and misses,
+  // because its top nibble has its route in the trie of another class.
+  function automatic bit [63:0] missing_key(int start_class);
+    bit [63:0] key;
+    key = rng.next();
+    key[63:60] = 4'(((start_class + 1) % 8) << 1);
+    key[2:0] = 3'(start_class);
+    return key;
+  endfunction
 
   // A key whose route leads from this port to outputs of its own.
   function automatic bit [63:0] port_key(int port);
@@ -951,10 +1009,19 @@ module ipp_cluster_tb;
       reg_expect(node, REG_MTU, ring_regs[node][REG_MTU]);
       reg_expect(node, 'h1F, 0);
     end
+
+    // staging registers read back as written, without a send
+    head_write(HEAD_TW_CMD, 16'(rng.range(0, 65535)) & 16'h0033);
+    head_write(HEAD_TW_ADDR, 16'(rng.range(0, 511)));
+    for (int i = 0; i < 4; i++) begin
+      head_write(HEAD_TW_DATA + i, 16'(rng.range(0, 65535)));
+    end
+    ring_wait_all();
     for (int i = 0; i < 4; i++) begin
       reg_expect(HEAD_NODE, HEAD_TW_DATA + i, staged[HEAD_TW_DATA + i]);
     end
     reg_expect(HEAD_NODE, HEAD_TW_ADDR, staged[HEAD_TW_ADDR]);
+    reg_expect(HEAD_NODE, HEAD_TW_CMD, staged[HEAD_TW_CMD]);
     reg_expect(HEAD_NODE, 'h20, 0);
     $display("RING frame returns %0d ring cycles after it enters", ring_latency);
     foreach (vl_max[v]) begin
@@ -969,6 +1036,9 @@ module ipp_cluster_tb;
       end
     end
     drain(20000, "ring and tables");
+
+    // An apply while enabled that changes nothing is taken as it is.
+    apply_all(1'b1, table_offset, 5, vl_max);
     check_counters("ring and tables");
   endtask
 
@@ -1076,6 +1146,115 @@ module ipp_cluster_tb;
     check_counters("resets");
   endtask
 
+  // 6. ERRORS
+  task automatic run_errors();
+    int        pattern [11] = '{0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0};
+    int        prefixes [4] = '{9, 26, 33, 38};
+    int        missing_classes [4][3] = '{'{6, 3, 5}, '{3, 0, 2}, '{4, 1, 3}, '{7, 4, 6}};
+    int        vl_max [DATA_VLS];
+    int        mtu;
+    int        offset;
+    int        longest;
+    ipp_packet packet;
+    load_tables(1'b1);
+    foreach (vl_max[v]) begin
+      vl_max[v] = 16;
+    end
+    apply_all(1'b1, table_offset, 5, vl_max);
+    scheduler_delay = 1;
+
+    // Every grant is held until each port has taken all its credits in
+    // 3-beat packets, which fills its blocks and all 64 descriptors.
+    scheduler_hold = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 64; i++) begin
+        source[p].queue.push_back(packet_of(i % DATA_VLS, 66, port_key(p)));
+      end
+    end
+    core_cycles(300);
+    scheduler_eager = 1'b1;
+    scheduler_hold = 1'b0;
+    drain(20000, "errors full store");
+    scheduler_eager = 1'b0;
+
+    // Three cuts granted back to back on every port, the last while the
+    // rest of the first is still being freed, and nothing granted behind
+    // them. Port 0 also gets a VL15 packet cut after 514 beats, which is
+    // not a cut after two beats, so the packet that cuts it is kept.
+    scheduler_hold = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < 3; v++) begin
+        source[p].queue.push_back(build_packet(rng, packet_id, v, 1, 3, 1, 1, 9, port_key(p), (v == 1) ? 24 : 16,
+                                               packet_bytes_for_beats(16)));
+        packet_id++;
+      end
+    end
+    packet = packet_of(15, 32 * 514, port_key(0));
+    packet.no_eop = 1'b1;
+    source[0].queue.push_back(packet);
+    source[0].queue.push_back(packet_of(3, 66, port_key(0)));
+    core_cycles(200);
+    scheduler_hold = 1'b0;
+    drain(20000, "errors cuts");
+
+    // At MTU codes 2 to 4 every port gets the longest PktLen kept and the
+    // next one dropped, a long packet with gaps, packets longer and shorter
+    // than their PktLen, and packets whose next hop is invalid between
+    // routed ones. At code 3 START_OFFSET is 0, so most keys start in a
+    // class whose trie misses.
+    mtu = 5;
+    offset = table_offset;
+    for (int code = 2; code <= 4; code++) begin
+      apply_all(1'b0, offset, mtu, vl_max);
+      offset = (code == 3) ? 0 : table_offset;
+      apply_all(1'b1, offset, code, vl_max);
+      mtu = code;
+      longest = (mtu_bytes(code) + 128 - 2) / 4;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int pkt_len = longest; pkt_len <= longest + 1; pkt_len++) begin
+          source[p].queue.push_back(build_packet(rng, packet_id, rng.range(0, 7), 0, 3, 1, 1, 64, port_key(p),
+                                                 pkt_len, 162));
+          packet_id++;
+        end
+        packet = packet_of(rng.range(0, 7), 4 * 150 + 2, port_key(p));
+        packet.gap_percent = 70;
+        source[p].queue.push_back(packet);
+        source[p].queue.push_back(build_packet(rng, packet_id, rng.range(0, 7), 1, 3, 1, 1, 9, port_key(p),
+                                               rng.range(16, 40),
+                                               packet_bytes_for_beats(rng.range(7, 12)) + 2 * rng.range(0, 14)));
+        packet_id++;
+        source[p].queue.push_back(build_packet(rng, packet_id, rng.range(0, 7), 1, 3, 1, 1, 9, port_key(p), 40,
+                                               packet_bytes_for_beats(4) + 2 * rng.range(0, 14)));
+        packet_id++;
+        for (int i = 0; i < 2; i++) begin
+          source[p].queue.push_back(packet_of(rng.range(0, 7), 66 + 32 * rng.range(3, 8), port_key(p)));
+          source[p].queue.push_back(packet_of(rng.range(0, 7), 98 + 64 * rng.range(0, 4),
+                                              key_under(rng, routes[17].value, 32)));
+        end
+        source[p].queue.push_back(packet_of(rng.range(0, 7), 66 + 32 * rng.range(3, 8), port_key(p)));
+      end
+      drain(20000, "errors MTU");
+
+      // Port 0 gets prefixes of a class pattern and then three lookups in
+      // classes whose tries miss, the first of which waits while the other
+      // two enter. Their three results leave the ring in consecutive cycles,
+      // so the third joins the second in the list of unroutable packets
+      // while the blocks of the first are freed.
+      if (code == 3) begin
+        for (int round = 0; round < 4; round++) begin
+          for (int i = 0; i < prefixes[round]; i++) begin
+            source[0].queue.push_back(packet_of(0, 66, missing_key(pattern[i % 11])));
+          end
+          for (int i = 0; i < 3; i++) begin
+            source[0].queue.push_back(packet_of(0, 66, missing_key(missing_classes[round][i])));
+          end
+          drain(2000, "errors unroutable");
+        end
+      end
+    end
+    check_counters("errors");
+  endtask
+
   task automatic finish_run();
     int     total;
     longint delivered;
@@ -1168,6 +1347,7 @@ module ipp_cluster_tb;
       "lanes":       run_lanes();
       "ring":        run_ring_tables();
       "resets":      run_resets();
+      "errors":      run_errors();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -1027,6 +1027,10 @@ package ipp_model_pkg;
           held_in++;
           held_in_vl[current.vl]++;
         end
+        // the rest of a packet already cut at egress is freed as each block completes
+        if (current.free_at_rx_end && current_beats % 2 == 0) begin
+          free_blocks(current, current_beats / 2 - current.blocks_freed);
+        end
       end
 
       if (beat.eop) begin
@@ -1276,6 +1280,7 @@ package ipp_model_pkg;
         free_blocks(sending, blocks_of(sending.beat_cycle.size()) - sending.blocks_freed);
       end else begin
         sending.free_at_rx_end = 1'b1;
+        free_blocks(sending, sending.beat_cycle.size() / 2 - sending.blocks_freed);
       end
       count[CNT_TX_PACKETS]++;
       delivered++;

@@ -958,6 +958,10 @@ module ipp_port_tb;
   task automatic run_classes();
     int vl_max [DATA_VLS];
     int pattern [11] = '{0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0};
+    int prefixes [4] = '{9, 26, 33, 38};
+    int unroutable_classes [4][3] = '{'{6, 3, 5}, '{3, 0, 2}, '{4, 1, 3}, '{7, 4, 6}};
+    int freeing [57] = '{3, 6, 0, 3, 7, 0, 3, 3, 5, 0, 3, 6, 7, 0, 3, 5, 7, 2, 4, 5, 7, 0, 3, 4, 6, 0, 3, 3, 6,
+                         0, 1, 3, 5, 7, 0, 3, 4, 6, 0, 5, 4, 4, 6, 2, 2, 4, 5, 7, 1, 3, 2, 2, 2, 7, 7, 1, 2};
     void'(vl_max_all(0, vl_max));
     vl_max[0] = 128;
     load_random_table(40, 24, 40, rng.range(0, 21), 0);
@@ -968,6 +972,31 @@ module ipp_port_tb;
     end
     check_sustained("classes", 40, 60);
     drain(5000, "classes");
+
+    // A sequence found by a search of the ring's cycle model, in which a
+    // lookup of class 3 finds a free slot at bank 3 only in the cycle that
+    // the slot frees. In the model a lookup that misses that slot waits 24
+    // cycles, past the cap. Packets 14, 16 and 55 have four beats, the
+    // others three.
+    for (int i = 0; i < 57; i++) begin
+      send(class_packet(0, (i == 14 || i == 16 || i == 55) ? 98 : 66, freeing[i], 0));
+    end
+    drain(5000, "classes freeing slot");
+
+    // After each of these prefixes of the pattern, three unroutable lookups
+    // follow, and the first waits while the other two enter. All three
+    // results then leave the ring in consecutive cycles, so the third joins
+    // the second in the list of unroutable packets while the blocks of the
+    // first are freed.
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < prefixes[round]; i++) begin
+        send(class_packet(0, 66, pattern[i % 11], 0));
+      end
+      for (int i = 0; i < 3; i++) begin
+        send(packet_of(0, 66, unroutable_key(unroutable_classes[round][i])));
+      end
+      drain(2000, "classes unroutable");
+    end
     check_credits_returned("classes");
     check_counters("classes");
     $display("FIGURE max_lookup_cycles %0d", model.max_lookup);
@@ -1029,8 +1058,35 @@ module ipp_port_tb;
     wait_drained("drops disabled");
     reenable();
     core_cycles(100);
+    check_mtu_limits(vl_max);
     check_credits_returned("drops");
     check_counters("drops");
+  endtask
+
+  // MTU LIMITS
+  // At each MTU code the longest PktLen within the MTU plus 128 bytes is
+  // kept and the next one is dropped. Both are six beats long, so the kept
+  // one is also marked bad for its length.
+  task automatic check_mtu_limits(int vl_max[DATA_VLS]);
+    int longest;
+    int delivered;
+    for (int code = 1; code <= 5; code++) begin
+      apply(1'b0, 1'b0);
+      wait_drained("MTU");
+      configure(table_offset, code, vl_max);
+      reenable();
+      longest = (mtu_bytes(code) + 128 - 2) / 4;
+      delivered = int'(model.delivered);
+      for (int pkt_len = longest; pkt_len <= longest + 1; pkt_len++) begin
+        send(build_packet(rng, packet_id, rng.range(0, 7), 0, 3, 1, 1, 64, random_key(0), pkt_len, 162));
+        packet_id++;
+      end
+      drain(4000, "MTU");
+      if (int'(model.delivered) != delivered + 1) begin
+        fail($sformatf("MTU code %0d: %0d packets at PktLen %0d and %0d delivered, expected 1",
+                       code, int'(model.delivered) - delivered, longest, longest + 1));
+      end
+    end
   endtask
 
   // 5. ERRORS
@@ -1083,6 +1139,12 @@ module ipp_port_tb;
         send(stray);
       end
     end
+
+    // A cut after 514 beats is not a cut after two beats, so the packet
+    // that makes it is kept. VL15 needs no credits for the long one.
+    packet = packet_of(15, 32 * 514, random_key(0));
+    packet.no_eop = 1'b1;
+    send(packet);
     send(packet_of(0, 66, random_key(0)));
     drain(20000, "errors");
     check_credits_returned("errors");
@@ -1234,10 +1296,14 @@ module ipp_port_tb;
         fail($sformatf("VL %0d holds %0d blocks with every grant held, maximum %0d", v, held_vl, vl_max[v]));
       end
     end
+    // Grants then come one a cycle, unbooked, so granted packets queue
+    // for egress and each starts in the cycle after the last beat before it.
+    scheduler.book = 1'b0;
     foreach (scheduler.hold[v]) begin
       scheduler.hold[v] = 1'b0;
     end
     drain(20000, "credits held");
+    scheduler.book = 1'b1;
     check_credits_returned("credits held");
 
     // Maxima of 66 on two VLs are rejected while disabled and drained. The
@@ -1579,9 +1645,50 @@ module ipp_port_tb;
       send(packet);
     end
     drain(40000, "underrun");
+
+    // A packet cut while its rest still arrives, then a long unroutable one
+    // whose blocks are freed as they arrive.
+    send(build_packet(rng, packet_id, 0, 1, 3, 1, 1, 9, random_key(0), 16, packet_bytes_for_beats(100)));
+    packet_id++;
+    send(packet_of(1, length_of(479), unroutable_key()));
+    send(packet_of(0, 66, random_key(0)));
+    drain(4000, "underrun unroutable");
+
+    // Three cuts granted back to back, the last while the rest of the first
+    // is still being freed. The next packet is granted well after them.
+    scheduler.hold[0] = 1'b1;
+    scheduler.hold[1] = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      send(build_packet(rng, packet_id, 0, 1, 3, 1, 1, 9, random_key(0), 16, packet_bytes_for_beats(16)));
+      packet_id++;
+    end
+    send(packet_of(1, 66, random_key(0)));
+    wait_sent(2000);
+    core_cycles(60);
+    scheduler.hold[0] = 1'b0;
+    core_cycles(100);
+    scheduler.hold[1] = 1'b0;
+    drain(4000, "underrun cuts");
     check_credits_returned("underrun");
     check_counters("underrun");
   endtask
+
+  // A key that the tables do not route, in the given start class unless it is negative.
+  function automatic bit [63:0] unroutable_key(int start_class = -1);
+    bit [63:0] key;
+    bit        routed;
+    int        oport;
+    int        sl;
+    int        dlid;
+    do begin
+      key = rng.next();
+      for (int j = 0; j < 3 && start_class >= 0; j++) begin
+        key[table_offset+j] = 1'(start_class >> j);
+      end
+      tables.route(key, table_offset, routed, oport, sl, dlid);
+    end while (routed);
+    return key;
+  endfunction
 
   // 11. RING AND REGISTERS
   task automatic run_ring();
@@ -1663,6 +1770,38 @@ module ipp_port_tb;
     check_counters("ring");
   endtask
 
+  // 12. CUT PACKETS BACK TO BACK
+  // Packets longer than PktLen are granted back to back, so that a cut
+  // comes while the rest of an earlier one is still being freed. The
+  // packet after each cut must start in the cycle after the cut beat.
+  task automatic run_cuts();
+    int vl_max [DATA_VLS];
+    void'(vl_max_all(0, vl_max));
+    vl_max[0] = 64;
+    vl_max[1] = 64;
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+    for (int beats = 4; beats <= 16; beats += 4) begin
+      foreach (scheduler.hold[v]) begin
+        scheduler.hold[v] = 1'b1;
+      end
+      for (int i = 0; i < 4; i++) begin
+        send(build_packet(rng, packet_id, i % 2, 1, 3, 1, 1, 9, random_key(0), 16, packet_bytes_for_beats(beats)));
+        packet_id++;
+      end
+      send(packet_of(0, 66, random_key(0)));
+      wait_sent(2000);
+      core_cycles(60);
+      foreach (scheduler.hold[v]) begin
+        scheduler.hold[v] = 1'b0;
+      end
+      drain(4000, $sformatf("cuts of %0d beats", beats));
+    end
+    check_credits_returned("cuts");
+    check_counters("cuts");
+  endtask
+
   task automatic finish_run();
     int    total;
     string text;
@@ -1737,6 +1876,7 @@ module ipp_port_tb;
       "resets":   run_resets();
       "underrun": run_underrun();
       "ring":     run_ring();
+      "cuts":     run_cuts();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
