@@ -44,6 +44,11 @@ image-ipp_port:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ipp_port_PLACED_DEF) IMAGE_FILE=$(LAYOUT_ROOT)/runs/ipp_port_placed.png \
 	  openroad -no_init -exit $(LAYOUT_ROOT)/flow/ipp_port/image.tcl
 
+.PHONY: image-ipp_cluster
+image-ipp_cluster:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ipp_cluster_RESULTS)/6_final.def PARTITION_LEF=$(PORT_ABSTRACT)/ipp_port.lef \
+	  IMAGE_FILE=$(LAYOUT_ROOT)/runs/ipp_cluster_routed.png openroad -no_init -exit $(LAYOUT_ROOT)/flow/ipp_cluster/image.tcl
+
 EARLY_ipp_port := $(ipp_port_PLACED_DEF)
 CI_LAYOUT := place-ipp_port check-floorplan-ipp_port equiv-ipp_port-placed
 
@@ -71,6 +76,12 @@ bench: FORCE
 	$(SIGNOFF) run signoff/ipp_port.toml --only lock,design,bench,mutants --out build/signoff/ipp_port.bench -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/ipp_cluster.toml --only lock,design,bench --out build/signoff/ipp_cluster.bench -j $(SIGNOFF_CORES)
 
+# COVERAGE
+# All runs of each level's bench together, held to the line and branch bars.
+coverage: FORCE
+	$(SIGNOFF) run signoff/ipp_port.toml --only lock,design,coverage --out build/signoff/ipp_port.coverage -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ipp_cluster.toml --only lock,design,coverage --out build/signoff/ipp_cluster.coverage -j $(SIGNOFF_CORES)
+
 designs:
 	$(PYTHON) designs/refresh.py
 
@@ -85,12 +96,29 @@ check-m6-bands:
 
 # CI
 # The layout include adds its placement and floorplan check to CI_LAYOUT.
-ci: bench check-bus-latency check-reset-x synth-ipp_port vt-ipp_port equiv-ipp_port synth-ipp_cluster vt-ipp_cluster $(CI_LAYOUT) early-ipp_port early-ipp_cluster
+ci: bench coverage check-bus-latency check-reset-x synth-ipp_port vt-ipp_port equiv-ipp_port synth-ipp_cluster vt-ipp_cluster $(CI_LAYOUT) early-ipp_port early-ipp_cluster
 
 # SIGN-OFF
-# The partition goes to GDS and through the whole sign-off. The cluster is placed on the
-# partition's views and held to its constraints; its clock tree and routing are not scripted yet.
-.PHONY: signoff
-signoff: gds-ipp_port abstract-ipp_port place-ipp_cluster
-	$(SIGNOFF) run signoff/ipp_port.toml --out build/signoff/ipp_port -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/ipp_cluster.toml --early $(ipp_cluster_PLACED_DEF) --out build/signoff/ipp_cluster.early_placed -j $(SIGNOFF_CORES)
+# Both levels are built to GDS where their inputs changed, then signed off whole, the
+# partition first, and the project's own checks run on the results.
+.PHONY: signoff handoff
+signoff: build/ipp_port/pnr/done build/ipp_cluster/pnr/done
+	status=0; \
+	$(SIGNOFF) run signoff/ipp_port.toml --out build/signoff/ipp_port -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/ipp_cluster.toml --out build/signoff/ipp_cluster -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-flat-timing check-m6-bands check-scan-shift check-scan-shift-cluster \
+	  check-bus-latency check-reset-x || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels.
+HANDOFF_DIR := build/handoff
+handoff: build/ipp_port/pnr/done build/ipp_cluster/pnr/done
+	mkdir -p $(HANDOFF_DIR)
+	for level in ipp_port ipp_cluster; do \
+	  for view in gds v spef sdc; do \
+	    cp build/$$level/pnr/results/asap7/$$level/base/6_final.$$view $(HANDOFF_DIR)/$$level.$$view; \
+	  done; \
+	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF_DIR)/; \
+	done
+	ls -l $(HANDOFF_DIR)
