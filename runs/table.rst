@@ -208,3 +208,23 @@ placement until a run is routed.
      - 0 by the router
      - not reported
      - not reported
+   * - :doc:`ipp_port_second_signoff`
+     - ipp_port
+     - GDS and whole sign-off, bus pins spread, slew and removal repaired
+     - +47.2 at sign-off
+     - 0
+     - +4.6 at FF
+     - not reported
+     - 0
+     - 52.2%
+     - 8,931 (cell area)
+   * - :doc:`ipp_cluster_signoff`
+     - ipp_cluster
+     - whole sign-off on the last route
+     - +2.0 at sign-off
+     - 0
+     - +1.9 at FF
+     - 137 at global route
+     - not finished; 75,439 of V6.S.1-2-3 in the first 325 of 893 windows
+     - not reported
+     - not reported
