@@ -245,11 +245,17 @@ Top
 Clocks, resets and test
 -----------------------
 
-* Both clocks enter at the middle of the west edge, and the core trunk runs
-  along the horizontal channel. Every top station register and every
+* Both clocks enter on the west edge. Every top station register and every
   partition port register share one clock arrival. The top's tree reaches each
   partition's ``clk`` pin early by the partition's internal latency, which the
-  partition's timing view gives.
+  partition's timing view gives, so the pins are reached about 270 ps ahead of
+  the top's registers at SS. The top's registers sit about 800 ps from the
+  clock pin at SS.
+* The input pins pay for that latency. Their delays count from the mean
+  register arrival, and the 5% derates put its early and late edges about
+  80 ps apart at SS with no common path to credit, so every input bit carries
+  hold delay cells behind its pin (13,154 hold cells at the top in the last
+  layout).
 * Port budgets count from the mean clock arrival at the port registers, so the
   insertion delay cancels, and the port-register skew limit (5% of the period
   or 30 ps) binds at every corner.
@@ -284,6 +290,14 @@ The cluster, north up::
   crosses its north-row neighbour on M7 and meets its second station in the
   channel. A north-row crossbar bus meets its first station in the channel and
   crosses its south-row neighbour on M7. No bus needs a feedthrough.
+* The north strip is 10.41 um high and the south strip 14.04 um. The south
+  strip carries the crossbar stations of both rows and the four request lanes,
+  and at 9.18 um its global routing overflowed. The lanes sit under the west
+  halves of columns 1 and 3, clear of the crossbar stations in the east halves.
+* The partition places its edge pins three tracks apart, so each 272-bit bus
+  spans the east half of its edge and meets the top's stations there. Packed
+  into the last 26 um of the edge, the buses funnelled the top's wires into
+  one corner of each channel.
 * Partitions route M1 to M6 and the top routes M1 to M7, with M8 and M9 for
   power. M6 over a partition is split into bands of 12 um, 8 um the
   partition's and 4 um the top's, so the top has one third of the tracks. The
@@ -411,3 +425,15 @@ Verification
   M6 check on the routed top, flat timing across both levels, the SLVT share,
   utilization and floorplan rules, the scan shift through every chain and the
   four-state reset check.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that adds this section. Its last change to
+``rtl/`` was the trie word assembly with one constant-base quarter per enable.
+From here on, a change to ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, and the commit names it. One such reason is
+already known: the partition testbench's run ``cuts`` shows a packet that
+follows a packet cut at its requested length starting up to 7 cycles late,
+against the interface specification (section Scheduler interface), and it
+stands in ``signoff/pending`` until the RTL is changed.
