@@ -72,7 +72,8 @@
       "+test=lanes +verilator+quiet",
       "+test=ring +verilator+quiet",
       "+test=resets +verilator+quiet",
-      "+test=errors +verilator+quiet"
+      "+test=errors +verilator+quiet",
+      "+test=mtu +verilator+quiet"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1010,18 +1010,23 @@ module ipp_cluster_tb;
       reg_expect(node, 'h1F, 0);
     end
 
-    // staging registers read back as written, without a send
-    head_write(HEAD_TW_CMD, 16'(rng.range(0, 65535)) & 16'h0033);
-    head_write(HEAD_TW_ADDR, 16'(rng.range(0, 511)));
-    for (int i = 0; i < 4; i++) begin
-      head_write(HEAD_TW_DATA + i, 16'(rng.range(0, 65535)));
+    // staging registers read back as written, without a send, once with a
+    // random value and once with its complement
+    value = rng.range(0, 65535);
+    for (int round = 0; round < 2; round++) begin
+      head_write(HEAD_TW_CMD, 16'(value) & 16'h0033);
+      head_write(HEAD_TW_ADDR, 16'(value) & 16'h01FF);
+      for (int i = 0; i < 4; i++) begin
+        head_write(HEAD_TW_DATA + i, 16'(value));
+      end
+      ring_wait_all();
+      for (int i = 0; i < 4; i++) begin
+        reg_expect(HEAD_NODE, HEAD_TW_DATA + i, staged[HEAD_TW_DATA + i]);
+      end
+      reg_expect(HEAD_NODE, HEAD_TW_ADDR, staged[HEAD_TW_ADDR]);
+      reg_expect(HEAD_NODE, HEAD_TW_CMD, staged[HEAD_TW_CMD]);
+      value = ~value & 'hFFFF;
     end
-    ring_wait_all();
-    for (int i = 0; i < 4; i++) begin
-      reg_expect(HEAD_NODE, HEAD_TW_DATA + i, staged[HEAD_TW_DATA + i]);
-    end
-    reg_expect(HEAD_NODE, HEAD_TW_ADDR, staged[HEAD_TW_ADDR]);
-    reg_expect(HEAD_NODE, HEAD_TW_CMD, staged[HEAD_TW_CMD]);
     reg_expect(HEAD_NODE, 'h20, 0);
     $display("RING frame returns %0d ring cycles after it enters", ring_latency);
     foreach (vl_max[v]) begin
@@ -1148,20 +1153,34 @@ module ipp_cluster_tb;
 
   // 6. ERRORS
   task automatic run_errors();
-    int        pattern [11] = '{0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0};
-    int        prefixes [4] = '{9, 26, 33, 38};
-    int        missing_classes [4][3] = '{'{6, 3, 5}, '{3, 0, 2}, '{4, 1, 3}, '{7, 4, 6}};
     int        vl_max [DATA_VLS];
-    int        mtu;
-    int        offset;
-    int        longest;
     ipp_packet packet;
-    load_tables(1'b1);
+    load_tables(1'b0);
     foreach (vl_max[v]) begin
       vl_max[v] = 16;
     end
     apply_all(1'b1, table_offset, 5, vl_max);
     scheduler_delay = 1;
+
+    // The first use of every block after reset comes in packets with long
+    // gaps, so that egress catches up with the beats still arriving.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 13; i++) begin
+        packet = packet_of(i % DATA_VLS, 4 * 150 + 2, port_key(p));
+        packet.gap_percent = 85;
+        source[p].queue.push_back(packet);
+      end
+    end
+    drain(20000, "errors first use");
+
+    // Tails with every count of empty units, twice each, so that the new
+    // VCRC and its parity land in every unit of the last beat.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 32; i++) begin
+        source[p].queue.push_back(packet_of(rng.range(0, 7), 98 + 2 * (i % 16), port_key(p)));
+      end
+    end
+    drain(20000, "errors empty units");
 
     // Every grant is held until each port has taken all its credits in
     // 3-beat packets, which fills its blocks and all 64 descriptors.
@@ -1196,6 +1215,25 @@ module ipp_cluster_tb;
     core_cycles(200);
     scheduler_hold = 1'b0;
     drain(20000, "errors cuts");
+    check_counters("errors");
+  endtask
+
+  // 7. MTU LIMITS AND MISSES
+  task automatic run_mtu();
+    int        pattern [11] = '{0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0};
+    int        prefixes [2] = '{9, 26};
+    int        missing_classes [2][3] = '{'{6, 3, 5}, '{3, 0, 2}};
+    int        vl_max [DATA_VLS];
+    int        mtu;
+    int        offset;
+    int        longest;
+    ipp_packet packet;
+    load_tables(1'b1);
+    foreach (vl_max[v]) begin
+      vl_max[v] = 16;
+    end
+    apply_all(1'b1, table_offset, 5, vl_max);
+    scheduler_delay = 1;
 
     // At MTU codes 2 to 4 every port gets the longest PktLen kept and the
     // next one dropped, a long packet with gaps, packets longer and shorter
@@ -1233,26 +1271,28 @@ module ipp_cluster_tb;
         end
         source[p].queue.push_back(packet_of(rng.range(0, 7), 66 + 32 * rng.range(3, 8), port_key(p)));
       end
-      drain(20000, "errors MTU");
+      drain(20000, "mtu");
 
-      // Port 0 gets prefixes of a class pattern and then three lookups in
-      // classes whose tries miss, the first of which waits while the other
-      // two enter. Their three results leave the ring in consecutive cycles,
-      // so the third joins the second in the list of unroutable packets
-      // while the blocks of the first are freed.
+      // Every port gets prefixes of a class pattern and then three lookups
+      // in classes whose tries miss, the first of which waits while the
+      // other two enter. Their three results leave the ring in consecutive
+      // cycles, so the third joins the second in the list of unroutable
+      // packets while the blocks of the first are freed.
       if (code == 3) begin
-        for (int round = 0; round < 4; round++) begin
-          for (int i = 0; i < prefixes[round]; i++) begin
-            source[0].queue.push_back(packet_of(0, 66, missing_key(pattern[i % 11])));
+        for (int round = 0; round < 2; round++) begin
+          for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < prefixes[round]; i++) begin
+              source[p].queue.push_back(packet_of(0, 66, missing_key(pattern[i % 11])));
+            end
+            for (int i = 0; i < 3; i++) begin
+              source[p].queue.push_back(packet_of(0, 66, missing_key(missing_classes[round][i])));
+            end
           end
-          for (int i = 0; i < 3; i++) begin
-            source[0].queue.push_back(packet_of(0, 66, missing_key(missing_classes[round][i])));
-          end
-          drain(2000, "errors unroutable");
+          drain(2000, "mtu unroutable");
         end
       end
     end
-    check_counters("errors");
+    check_counters("mtu");
   endtask
 
   task automatic finish_run();
@@ -1348,6 +1388,7 @@ module ipp_cluster_tb;
       "ring":        run_ring_tables();
       "resets":      run_resets();
       "errors":      run_errors();
+      "mtu":         run_mtu();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
