@@ -1343,6 +1343,10 @@ module ipp_cluster_tb;
   end
 
   initial begin
+    // Assertions are held off until both resets have been applied for
+    // several edges. The partitions guard theirs with their synchronized
+    // resets, which start in a random state in gate-level runs.
+    $assertoff;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     mac_rx_valid = '0;
@@ -1374,6 +1378,9 @@ module ipp_cluster_tb;
 
     repeat (6) @(negedge ring_clk);
     @(negedge clk);
+
+    // Back on while both resets are still applied, so the first cycle after release is judged.
+    $asserton;
     started = 1'b1;
     rst_n = 1'b1;
     @(negedge ring_clk);
