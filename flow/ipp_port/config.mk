@@ -80,6 +80,7 @@ export HOLD_SLACK_MARGIN = 6
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/edge_blockages.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # GDS

@@ -30,7 +30,8 @@ for {set y 0} {$y + $band_own < $die_height} {set y [expr {$y + $band_pitch}]} {
     lappend exclusions -exclude $edge:[expr {$y + $band_own - 0.5}]-$top_band_end
   }
 }
-# Pins stand three tracks apart, so that each 272-bit bus spans the east half of its edge.
+# Pins stand five tracks apart, so that each 272-bit bus spans the east half of its edge
+# and the openings in front of neighbouring pins stay apart in the abstract.
 # Packed as closely as the tracks allow, a bus took the last 26 um of the edge, and the
 # top's stations had to funnel their wires into that corner.
-set ::env(PLACE_PINS_ARGS) "$exclusions -min_distance 3 -min_distance_in_tracks"
+set ::env(PLACE_PINS_ARGS) "$exclusions -min_distance 5 -min_distance_in_tracks"
