@@ -47,7 +47,6 @@ module ipp_desc
   output logic [2:0]            drop_free_vl,
 
   input  logic                  cut_valid,
-  output logic                  cut_ready,
   input  logic [2:0]            cut_vl,
   input  logic [BLOCK_BITS-1:0] cut_block,
 
@@ -490,7 +489,6 @@ module ipp_desc
     .drop_vl            (walker_vl),
     .drop_first         (walker_first),
     .cut_valid          (cut_valid),
-    .cut_ready          (cut_ready),
     .cut_vl             (cut_vl),
     .cut_block          (cut_block),
     .drop_query_block   (drop_query_block),

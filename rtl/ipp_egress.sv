@@ -34,7 +34,6 @@ module ipp_egress
   output logic [2:0]            egress_free_vl,
 
   output logic                  cut_valid,
-  input  logic                  cut_ready,
   output logic [2:0]            cut_vl,
   output logic [BLOCK_BITS-1:0] cut_block,
 
@@ -151,7 +150,6 @@ module ipp_egress
 
   // CURRENT PACKET
   logic                  cur_active;
-  logic                  cur_discard;   // cut packet, freeing the rest of its blocks itself
   logic                  cur_sop;
   logic [BLOCK_BITS-1:0] cur_block;
   logic                  cur_odd;
@@ -166,9 +164,6 @@ module ipp_egress
   logic beat_tail;
   logic beat_cut;
   logic read_beat;
-  logic block_complete;
-  logic block_last;
-  logic discard_free;
   logic free_block;
   logic finish;
   logic handoff;
@@ -224,25 +219,17 @@ module ipp_egress
   // The link of a block is followed once its odd beat is published as not
   // the tail, because the receive side writes the link no later than that.
   // A packet cut at its requested length ends on a beat sent as received.
-  // The rest of its blocks goes to the drop walker through a one-entry slot,
-  // so the next job starts at once. When the slot is still full, egress frees
-  // the rest itself as it completes, and hands over what is left as soon as
-  // the slot empties.
+  // The rest of its blocks goes to the drop walker, which takes a hand-off in
+  // every cycle, so the next job starts at once.
   assign egress_query_block = cur_block;
   assign beat_written = cur_odd ? egress_query_written[1] : egress_query_written[0];
   assign beat_tail    = cur_odd ? egress_query_tail[1] : egress_query_tail[0];
   assign beat_cut     = cur_left == 8'd1 && !beat_tail;
-  assign read_beat    = cur_active && !cur_discard && beat_written;
+  assign read_beat    = cur_active && beat_written;
 
-  assign block_complete = egress_query_written[1] || (egress_query_written[0] && egress_query_tail[0]);
-  assign block_last     = (egress_query_written[0] && egress_query_tail[0]) ||
-                          (egress_query_written[1] && egress_query_tail[1]);
-  assign discard_free   = cur_active && cur_discard && block_complete;
-
-  assign handoff = !cut_valid && ((read_beat && beat_cut) || (cur_active && cur_discard && !block_complete));
-
-  assign free_block = (read_beat && (cur_odd || beat_tail)) || discard_free;
-  assign finish     = (read_beat && beat_tail) || (discard_free && block_last);
+  assign handoff    = read_beat && beat_cut;
+  assign free_block = read_beat && (cur_odd || beat_tail);
+  assign finish     = read_beat && beat_tail;
   assign cur_free   = !cur_active || finish || handoff;
 
   // BUFFER READ
@@ -254,15 +241,11 @@ module ipp_egress
   // CURRENT PACKET
   always_ff @(posedge clk) begin
     if (rst) begin
-      cur_active  <= 1'b0;
-      cur_discard <= 1'b0;
-      next_valid  <= 1'b0;
+      cur_active <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
       if (cur_free) begin
-        cur_active  <= next_valid || take;
-        cur_discard <= 1'b0;
-      end else if (read_beat && beat_cut) begin
-        cur_discard <= 1'b1;
+        cur_active <= next_valid || take;
       end
       if (cur_free) begin
         next_valid <= 1'b0;
@@ -281,8 +264,7 @@ module ipp_egress
 
   assign start_block = next_valid ? next_first : job_first;
   assign start_left  = next_valid ? next_beats : job_beats;
-  assign step_block  = cur_active && (cur_discard ? block_complete && !block_last
-                                                  : cur_odd && egress_query_written[1] && !egress_query_tail[1]);
+  assign step_block  = cur_active && cur_odd && egress_query_written[1] && !egress_query_tail[1];
   assign step_beat   = read_beat && !beat_tail;
 
   always_ff @(posedge clk) begin
@@ -334,16 +316,14 @@ module ipp_egress
   always_ff @(posedge clk) begin
     if (rst) begin
       cut_valid <= 1'b0;
-    end else if (handoff) begin
-      cut_valid <= 1'b1;
-    end else if (cut_ready) begin
-      cut_valid <= 1'b0;
+    end else begin
+      cut_valid <= handoff;
     end
   end
 
   always_ff @(posedge clk) begin
     if (handoff) begin
-      cut_block <= (read_beat && cur_odd) ? egress_query_next : cur_block;
+      cut_block <= cur_odd ? egress_query_next : cur_block;
       cut_vl    <= cur_vl;
     end
   end

@@ -144,7 +144,6 @@ module ipp_port
 
   // CUT PACKETS
   logic                  cut_valid;
-  logic                  cut_ready;
   logic [2:0]            cut_vl;
   logic [BLOCK_BITS-1:0] cut_block;
 
@@ -410,7 +409,6 @@ module ipp_port
     .drop_free_block    (drop_free_block),
     .drop_free_vl       (drop_free_vl),
     .cut_valid          (cut_valid),
-    .cut_ready          (cut_ready),
     .cut_vl             (cut_vl),
     .cut_block          (cut_block),
     .ev_drop_unroutable (ev_drop_unroutable),
@@ -446,7 +444,6 @@ module ipp_port
     .egress_free_block    (egress_free_block),
     .egress_free_vl       (egress_free_vl),
     .cut_valid            (cut_valid),
-    .cut_ready            (cut_ready),
     .cut_vl               (cut_vl),
     .cut_block            (cut_block),
     .xbar_tx_data         (xbar_tx_data),
