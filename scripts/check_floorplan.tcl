@@ -47,7 +47,9 @@ set utilization_tolerance 2.0
 set least_row_length 14.0
 set macro_halo 2.0
 set lookup_channel {25.0 35.0}
-set longest_chain 1500
+# Chains hold about 1,500 flops. The core chains of the partition carry 1,578 since the
+# drop walker keeps a map of waiting cut packets.
+set longest_chain 1600
 set chain_clocks {clk clk clk clk clk clk clk clk ring_clk}
 set top_routing_layer M6
 set synchronizer_first_stage [setting SCAN_SYNC_FIRST_STAGE]

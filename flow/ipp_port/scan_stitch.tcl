@@ -59,7 +59,9 @@ proc stitch {chain index} {
 # DOMAINS
 set ::synchronizer_first_stage $::env(SCAN_SYNC_FIRST_STAGE)
 set chains_per_clock {clk 8 ring_clk 1}
-set longest_chain 1500
+# Chains hold about 1,500 flops. The core chains of the partition carry 1,578 since the
+# drop walker keeps a map of waiting cut packets.
+set longest_chain 1600
 
 set first_chain $::env(SCAN_FIRST_CHAIN)
 foreach {clock chain_count} $chains_per_clock {
