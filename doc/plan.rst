@@ -294,10 +294,17 @@ The cluster, north up::
   strip carries the crossbar stations of both rows and the four request lanes,
   and at 9.18 um its global routing overflowed. The lanes sit under the west
   halves of columns 1 and 3, clear of the crossbar stations in the east halves.
-* The partition places its edge pins three tracks apart, so each 272-bit bus
+* The partition places its edge pins five tracks apart, so each 272-bit bus
   spans the east half of its edge and meets the top's stations there. Packed
   into the last 26 um of the edge, the buses funnelled the top's wires into
   one corner of each channel.
+* The partition's abstract is open in front of each edge pin, 0.3 um deep and
+  0.1 um to either side, so that the top's router reaches the pin. At five
+  tracks these openings stay apart (at three they joined into one strip along
+  the edge, and top wires used it). Inside the partition, routing blockages in
+  the outer 0.45 um keep every other wire out of the openings and hold each
+  pin's own wire to the pin's track there, so the abstract hides no metal that
+  a top wire could meet.
 * Partitions route M1 to M6 and the top routes M1 to M7, with M8 and M9 for
   power. M6 over a partition is split into bands of 12 um, 8 um the
   partition's and 4 um the top's, so the top has one third of the tracks. The
@@ -406,9 +413,21 @@ Power
 * The partition has M1 and M2 rails, M5 straps, and M6 straps only in its own
   M6 bands, with its supply pins on those M6 straps. Macro supply pins on M4 are
   strapped by M5.
-* The top has M8 and M9 straps, M7 straps in the strips and channels, and via
-  stacks from M7 onto each partition's M6 straps. Power enters at micro-bumps
-  on M9, each rail's bumps 50 um apart.
+* The top has M8 and M9 straps of 2 um, the widest the rules allow, 6 um apart
+  for a pair over the whole die, partitions included. Over the partitions, M7
+  straps of 0.544 um, 10.8 um apart for a pair, join M8 to each partition's M6
+  straps, so that no via pad on M7 is wider than the rules' 0.64 um. In the
+  strips and channels, M7 straps of 0.288 um, 5.4 um apart for a pair, pick up
+  the cell rails. Their offset puts two pairs into each channel between
+  columns and one into the east channel. Every via array through V6 has its
+  cuts at least 80 nm apart.
+* Power enters at micro-bumps on M9, each rail's bumps 50 um apart, and each
+  pad of 16 um lands on every M9 strap of its rail under it.
+* At about 2.7 W/mm2 over a partition, a first grid with M9 alone over the
+  partitions, 25 um apart, left the straps between bumps fed only through the
+  partitions' M6, and its drop was 11.8%. Its M7 straps 10.8 um apart also left
+  the east channel without a ground strap and cells in the other channels up to
+  9 um from one.
 * The IR budget of 3% a rail is shared, 1.0% for the partition fed at its pins
   and 2.0% for the top, because the drops of the two levels add. For IR the
   macros take 1.8 mW a 64x256, 1.2 mW a 128x64 and 0.9 mW a 256x32.
