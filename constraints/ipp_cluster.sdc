@@ -102,8 +102,16 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_at -max 450 $core_scan_in
   set_output_delay {*}$core_at -max 450 $core_scan_out
 }
-set_input_delay {*}$core_at -min 0 [get_ports {mac_rx_* sched_gnt_* scan_en test_mode}]
-set_input_delay {*}$core_at -min 0 $core_scan_in
+# The layout repairs input hold 8 ps beyond the budget. Timed flat with both levels, the
+# budgets count from the mean arrival of the partitions' registers as well, and two input
+# pins then missed hold by 6.5 ps at FF.
+if {$mode eq "layout"} {
+  set input_hold -8
+} else {
+  set input_hold 0
+}
+set_input_delay {*}$core_at -min $input_hold [get_ports {mac_rx_* sched_gnt_* scan_en test_mode}]
+set_input_delay {*}$core_at -min $input_hold $core_scan_in
 set_output_delay {*}$core_at -min 0 [get_ports {mac_cred_* xbar_tx_* sched_req_*}]
 set_output_delay {*}$core_at -min 0 $core_scan_out
 

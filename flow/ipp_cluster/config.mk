@@ -65,6 +65,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # HOLD
 # Hold at the input pins read up to 10 ps worse at sign-off than in the flow's last report.
 export HOLD_SLACK_MARGIN = 12
+# The top's reset synchronizers missed shift-mode removal by up to 13 ps at FF behind one
+# delay cell, so they get two.
+export RESET_REMOVAL_CELLS = 2
 
 # PARASITICS
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
