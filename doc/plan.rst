@@ -178,6 +178,17 @@ tail, so back-to-back packets leave at one beat a cycle. Egress never reads a
 beat whose status is not yet published, and drops ``valid`` for those cycles
 (cut-through underrun).
 
+A packet that is longer than its PktLen is cut at the requested length, and
+egress hands the first block of the rest to the drop walker in the cycle of
+the cut, while the next job starts. The walker keeps every hand-off at once in
+a map of 128 entries indexed by that block, with the rest's VL. The block stays
+allocated until the walk of its rest starts, so two waiting cuts never share an
+entry and the map cannot overflow. A shorter queue cannot be bounded, because
+the walker may wait for a rest that is still arriving while egress cuts every
+packet in the buffer. The walker serves the map in rounds, lowest block first,
+and sets a walk aside when its next block is still arriving and another cut is
+ready.
+
 Ring node
 ~~~~~~~~~
 
@@ -271,7 +282,9 @@ Clocks, resets and test
 * Full scan uses the kit's SDFH flops, whose chains invert. Each chain holds
   one clock domain and at most about 1,500 flops, and starts and ends on the
   level's west edge. The partition has 8 chains on ``clk`` and one on
-  ``ring_clk``. Clock gates use the ICG cell behind a wrapper, with its test
+  ``ring_clk``. Its ``clk`` chains hold 1,578 flops each since the cut
+  hand-off map, 5% over 1,500, and the layout's scan check allows 1,600. Clock
+  gates use the ICG cell behind a wrapper, with its test
   enable on ``scan_en``.
 
 Floorplan
@@ -451,8 +464,11 @@ RTL freeze
 The RTL is frozen as of the commit that adds this section. Its last change to
 ``rtl/`` was the trie word assembly with one constant-base quarter per enable.
 From here on, a change to ``rtl/`` needs a reason from a sign-off report, a
-review finding or a failing test, and the commit names it. One such reason is
-already known: the partition testbench's run ``cuts`` shows a packet that
-follows a packet cut at its requested length starting up to 7 cycles late,
-against the interface specification (section Scheduler interface), and it
-stands in ``signoff/pending`` until the RTL is changed.
+review finding or a failing test, and the commit names it.
+
+Changes since the freeze:
+
+* The cut hand-off map in the drop walker (section Egress). The partition
+  testbench's run ``cuts`` showed a packet that follows a packet cut at its
+  requested length starting up to 7 cycles late, against the interface
+  specification (section Scheduler interface).
