@@ -1,16 +1,16 @@
 name,figure,value
 ipp_port,bench_max_lookup_cycles,35
 ipp_port,bench_min_port_gbps,272.1
-ipp_port,cell_area_um2,8930.53
+ipp_port,cell_area_um2,9390.72
 ipp_port,core_area_um2,44608
 ipp_port,die_area_um2,45525.6
 ipp_port,excepted_endpoints,404
 ipp_port,exceptions,10
-ipp_port,hold_slack_ns,0.0046
+ipp_port,hold_slack_ns,0.002184
 ipp_port,max_delays_ns,12.823
 ipp_port,period_ns,0.941
-ipp_port,power_mw,121.069
-ipp_port,setup_slack_ns,0.047153
-ipp_port,synth_cells,44665
-ipp_port,timed_endpoints,55884
-ipp_port,wire_length_um,517877
+ipp_port,power_mw,122.325
+ipp_port,setup_slack_ns,0.030195
+ipp_port,synth_cells,48082
+ipp_port,timed_endpoints,58488
+ipp_port,wire_length_um,527468

@@ -225,6 +225,16 @@ placement until a run is routed.
      - 0
      - +1.9 at FF
      - 137 at global route
-     - not finished; 75,439 of V6.S.1-2-3 in the first 325 of 893 windows
+     - 86,126 in three judged rules on 893 windows (85,735 V6.S.1-2-3)
      - not reported
      - not reported
+   * - :doc:`closure_first_round` (partition)
+     - ipp_port
+     - GDS and whole sign-off, cut hand-off map, pins five tracks apart
+     - +30.2 at sign-off
+     - 0
+     - +2.2 at FF
+     - 194 at global route, 0 after detailed routing
+     - 0
+     - not reported
+     - 9,391 (cell area)

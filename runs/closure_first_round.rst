@@ -1,0 +1,180 @@
+First closure round
+===================
+
+The first whole sign-off runs of both levels (``ipp_port_second_signoff``,
+``ipp_cluster_signoff``) left a failing testbench run, an LVS short, the
+top's IR drop and DRC, and a few timing items. This record covers the changes
+that answer them, the trial layouts that judged the changes, and the whole
+runs of both levels that followed.
+
+Cut packets
+-----------
+
+The partition's run ``cuts`` sends packets that are cut at their requested
+length back to back. A packet that followed a cut one started late (packet 9
+at cycle 3165 against 3162, packets 13 and 18 five and seven cycles late), where
+the interface specification (section Scheduler interface) wants it on time.
+Egress handed the rest of a cut packet to the drop walker through a one-entry
+slot, and while the slot was full it stayed on the cut packet and freed the
+rest itself as it arrived.
+
+The drop walker now takes a hand-off in every cycle. It keeps each waiting cut
+in a map indexed by the first block of the rest, which stays allocated until
+its walk starts, so two waiting cuts never share an entry and the map cannot
+overflow. Waiting cuts are walked in rounds, lowest block first. The map adds
+650 registers (12,161 to 12,811) and 391 um2 of cell area at synthesis, and the
+partition's core scan chains grow to 1,578 flops.
+
+Pin openings
+------------
+
+The LVS short of the first cluster run and the 22 M6 pieces of the band check
+had one cause. The partition's abstract is open in front of each edge pin, and
+with pins three tracks apart the openings joined into a strip along the edge.
+The partition's own router also ran pin wires off their track inside the
+openings (``tw_target[0]`` left its pin at y = 17.856 um on the track at
+18.0 um), which the abstract does not show.
+
+Edge pins now stand five tracks apart, and routing blockages in the outer
+0.45 um of the partition close every track of the pin's layer except each pin's
+own, and close the layer beside it (M5 at the east and west edges, M6 at the
+north and south edges). The blockages leave 2.5 spacings beside each pin. At
+1.5 spacings the router found no access point for the 121 west pins, and with
+M4 closed along the south edge none for the 310 south pins. In the routed
+partition no wire lies off its pin's track within 0.45 um of the edge (nine
+did before).
+
+Cluster power grid
+------------------
+
+A static drop estimate of the top's grid alone, with each partition drawing
+121.1 mW at its supply pins and the bumps as sources (the router's drop
+analysis in a scratch script, not a sign-off figure), read 5.9% on the first
+grid. Over a partition the first grid had M9 straps 25 um apart and no M8, so
+the M9 straps between bumps were fed only through the partitions' own M6. The
+grid's M6 to M9 stacks also drew 1.6 um wide pads on M7 (M7.W.2), and its M2 to
+M7 stacks had unspaced V6 cuts (V6.S.1-2-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - M7 in strips and channels
+     - M7 over partitions
+     - M8, M9
+     - estimate VDD / VSS
+     - sign-off IR VDD / VSS (partitions by Liberty)
+   * - first
+     - 0.544 um, 10.8 um a pair
+     - none (stacks M6 to M9)
+     - 1.6 um, 25 um a pair, no M8 over partitions
+     - 5.9% / not run
+     - 3.12% / 3.25%
+   * - trial 1
+     - 0.544 um, 10.8 um a pair
+     - 0.544 um, 10.8 um a pair
+     - 2 um, 8 um a pair everywhere
+     - 0.56% / 0.67%
+     - 1.22% / 2.39%
+   * - trial 2 (kept)
+     - 0.288 um, 5.4 um a pair
+     - 0.544 um, 10.8 um a pair
+     - 2 um, 6 um a pair everywhere
+     - 0.34% / 0.49%
+     - 0.83% / 1.23%
+
+Trial 1's worst ground point (16.7 mV at (959.5, 121.5) um) lay in the east
+channel, which a pitch of 10.8 um left without a ground strap, and its worst
+supply point in channel 3, 9 um from the nearest strap. Trial 2 puts two pairs
+into each channel between columns and one into the east channel. The sign-off
+IR figures of both trials count the partitions by their Liberty views only,
+since no whole run of theirs had judged the trial partition. A run of the
+kit's deck on six clipped windows of trial 1 (south strip, partition edges,
+over a partition, a channel, the north strip) showed no V6.S.1-2-3, M7.W.2 or
+M6.S.2 marker away from the clip edges.
+
+Timing on the trials
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (func, SS)
+     - hold
+     - removal (shift, FF)
+   * - trial 1, ``--only lock,power,ir,lvs,slack,electrical``
+     - +44.2 ps
+     - +4.1 ps
+     - pass
+   * - trial 2, same checks
+     - -3.7 ps (20 ``mac_rx_`` endpoints)
+     - pass
+     - -12.8 ps at ``u_rst_ring`` set pins
+
+Both trials passed LVS with no short, electrical rules and the M6 band check.
+The top's reset synchronizers now get two delay cells ahead of their set pins,
+one chain for each net that hold repair has left on them. The layout repairs
+input hold 8 ps beyond the budget, since flat timing of both levels had missed
+hold by 6.5 ps at two input pins.
+
+Testbench
+---------
+
+The cluster testbench holds assertions off until both resets are applied,
+which cures the gate-level runs that stopped at time 0 on an assertion of a
+partition (all 14 gate-level items pass, seeds 1 to 3 and the all-ones start).
+Its further cases reach 100% of lines and branches and catch 26 of 30 mutants
+and 17 of 20 in control logic
+(``signoff run signoff/ipp_cluster.toml --only lock,design,bench,coverage,mutants``).
+
+Partition sign-off
+------------------
+
+The partition was built again from the changed RTL with the new pin spacing
+and edge blockages (``make build/ipp_port/pnr/done``, 8 threads) and signed off
+whole (``signoff run signoff/ipp_port.toml --out build/signoff/ipp_port -j 6
+--record``)::
+
+   PASS  bench        16 of 16 items passed, 1570 s
+   PASS  gatesim      24 of 24 items passed, 2658 s
+   PASS  slack        45 of 45 items passed, 1035 s
+   PASS  ir           2 of 2 items passed, 2634 s
+   SIGNOFF PASS ipp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second whole run
+     - this run
+   * - run ``cuts`` (RTL and both netlists)
+     - fail, up to 7 cycles late
+     - pass
+   * - coverage, lines and branches
+     - not measured
+     - 100%, 100%
+   * - mutants, all and control
+     - not judged
+     - 28 of 30, 19 of 20
+   * - setup (func, SS)
+     - +47.2 ps
+     - +30.2 ps
+   * - hold (FF)
+     - +4.6 ps
+     - +2.2 ps
+   * - port-register skew (SS)
+     - 13.5 ps
+     - 12.7 ps
+   * - IR drop VDD / VSS
+     - 0.83%
+     - 0.83% / 0.83%
+   * - power
+     - 121.1 mW
+     - 122.3 mW
+   * - cells at synthesis
+     - 44,665
+     - 48,082
+   * - DRC, LVS
+     - pass
+     - pass
