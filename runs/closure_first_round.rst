@@ -178,3 +178,40 @@ whole (``signoff run signoff/ipp_port.toml --out build/signoff/ipp_port -j 6
    * - DRC, LVS
      - pass
      - pass
+
+Cluster layout and own checks
+-----------------------------
+
+The cluster was built again on the signed-off partition (``make
+gds-ipp_cluster abstract-ipp_cluster``, 8 threads): 0 violations after
+detailed routing, overflow 484 at global route, setup +2.0 ps in the flow's
+final report. The bump feed points generated from its DEF equal those of
+trial 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first whole run
+     - this layout
+   * - M6 bands (``make check-m6-bands``)
+     - fail, 22 pieces in pin openings
+     - pass, 607,259 M6 pieces and vias read
+   * - flat timing, hold at FF (``make check-flat-timing``)
+     - -6.5 ps on two input pins
+     - +2 ps
+   * - flat timing, setup at SS
+     - +11 ps
+     - -27 ps
+   * - cluster sign-off slack, 45 items
+     - pass (+2.0 ps setup)
+     - pass
+
+Flat timing now misses setup in two places. The raw ``rst_n`` reaches the
+partitions' reset synchronizers 27 ps after the bound of two core periods,
+which counts from the 739 ps reference arrival, through about 630 ps of the
+top's buffers and 530 ps inside the partition (up to -27 ps on six set pins in
+partitions 3, 6 and 7). And ``xbar_tx_`` outputs miss by up to 11.7 ps, because
+flat timing counts the port budgets from the mean arrival of all registers of
+both levels, about 100 ps earlier than the top's own port registers. Both pass
+in the sign-off runs of the two levels, which each judge their own share.
