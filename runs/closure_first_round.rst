@@ -213,5 +213,6 @@ which counts from the 739 ps reference arrival, through about 630 ps of the
 top's buffers and 530 ps inside the partition (up to -27 ps on six set pins in
 partitions 3, 6 and 7). And ``xbar_tx_`` outputs miss by up to 11.7 ps, because
 flat timing counts the port budgets from the mean arrival of all registers of
-both levels, about 100 ps earlier than the top's own port registers. Both pass
+both levels, not of the top's own registers (read from the path reports, not
+measured apart). Both pass
 in the sign-off runs of the two levels, which each judge their own share.
