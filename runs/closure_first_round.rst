@@ -216,3 +216,43 @@ flat timing counts the port budgets from the mean arrival of all registers of
 both levels, not of the top's own registers (read from the path reports, not
 measured apart). Both pass
 in the sign-off runs of the two levels, which each judge their own share.
+
+Cluster sign-off
+----------------
+
+A whole run of the cluster on this layout (``-j 9``, beside the partition's
+whole run) was stopped by the machine running out of memory after its first
+eleven checks, which had passed: structure, design, equivalence, crossings,
+placement, parasitics, rtl, electrical, slack (setup +10.3 ps at SS, hold
++8.6 ps at FF, with the partitions by their views), corners and size. The
+layout-side checks were then run on their own (``signoff run
+signoff/ipp_cluster.toml --only lock,design,gatesim,power,ir,lvs,grid,routing,clocks,levels
+--out build/signoff/ipp_cluster.closure -j 10``)::
+
+   PASS  gatesim      14 of 14 items passed, 431 s
+   PASS  grid         7 of 7 items passed, 630 s
+   PASS  power        4 of 4 items passed, 1109 s
+   FAIL  lvs          7 of 8 items passed, 1789 s
+           fail pending/shorts: nothing fails under the pending row ipp_cluster:lvs:shorts: remove the row
+   PASS  routing      6 of 6 items passed, 1809 s
+   PASS  clocks       16 of 16 items passed, 2122 s
+   OPEN  ir           0 of 2 items passed, 2279 s
+           fail drop/VDD: 2.5333 % (at most 2), 17.7 mV at u_port1 (382.173, 334.408)
+           fail drop/VSS: 2.0556 % (at most 2), 14.4 mV at u_port3 (847.581, 332.408)
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ipp_cluster:levels: remove the row
+
+LVS finds no short and the partition's PASS satisfies the levels check. Both
+rows are removed. Port-register skew is 23.3 ps at SS (limit 47 ps). Power is
+1,014 mW with each partition at the 122.3 mW of its own run.
+
+The top's drop fell from 11.75% and 11.61% to 2.53% and 2.06%, still over the
+2.0% limit. The check places a partition's current at the centre of each of its
+M6 supply straps, about 8.5 mA a strap, and the worst point is that centre in
+partition 1. A solve with partition 1 alone powered (the router's drop
+analysis in a scratch script, not the sign-off) gives 2.52%, so the drop comes
+from one partition's own current on the path from those points up to the
+bumps. The M8 supply strap lies over partition 1's central supply strap, and
+the nearest M7 supply strap is 0.8 um from its centre. The rest of the path has
+not been traced. DRC, mutants, coverage and the bench of the cluster were not
+run on this layout and RTL.

@@ -238,3 +238,33 @@ placement until a run is routed.
      - 0
      - not reported
      - 9,391 (cell area)
+   * - :doc:`closure_first_round` (cluster trial 1)
+     - ipp_cluster
+     - GDS; new grid with M8 over partitions, pins five tracks apart
+     - +44.2 at sign-off
+     - 0
+     - +4.1 at FF
+     - 236 at global route
+     - 0 by the router
+     - not reported
+     - not reported
+   * - :doc:`closure_first_round` (cluster trial 2)
+     - ipp_cluster
+     - GDS; M7 5.4 um apart in strips and channels, M8 and M9 6 um apart
+     - -3.7 at sign-off
+     - not reported
+     - pass; removal -12.8 at FF in shift
+     - 189 at global route
+     - 0 by the router
+     - not reported
+     - not reported
+   * - :doc:`closure_first_round` (cluster on the signed-off partition)
+     - ipp_cluster
+     - GDS; two removal cells, input hold 8 ps beyond the budget
+     - +10.3 at sign-off (+2.0 in the flow)
+     - 0
+     - +8.6 at FF
+     - 484 at global route
+     - 0 by the router
+     - not reported
+     - not reported
