@@ -254,5 +254,6 @@ analysis in a scratch script, not the sign-off) gives 2.52%, so the drop comes
 from one partition's own current on the path from those points up to the
 bumps. The M8 supply strap lies over partition 1's central supply strap, and
 the nearest M7 supply strap is 0.8 um from its centre. The rest of the path has
-not been traced. DRC, mutants, coverage and the bench of the cluster were not
-run on this layout and RTL.
+not been traced. The cluster's testbench (7 runs) and coverage (100% of 1,199
+lines and 510 branches) pass on the current RTL in a rehearsal of CI on a clean
+clone. DRC and mutants of the cluster were not run on this layout and RTL.
