@@ -86,7 +86,14 @@ for {set chain 0} {$chain < 81} {incr chain} {
 }
 
 # CORE CLOCK PORTS
-set core_at [at_mean_arrival clk]
+# Flat timing across both levels names the reference pins that the cluster's sign-off took
+# from the top's registers. The mean over the partitions' registers as well lies about 11 ps
+# earlier, and the budgets would then no longer be those of the cluster's pins.
+if {[info exists ::env(SDC_CORE_REFERENCE)]} {
+  set core_at [list -clock clk -reference_pin [get_pins $::env(SDC_CORE_REFERENCE)]]
+} else {
+  set core_at [at_mean_arrival clk]
+}
 if {$mode eq "shift"} {
   set_input_delay {*}$core_at -max 6000 [get_ports {mac_rx_* sched_gnt_* scan_en test_mode}]
   set_output_delay {*}$core_at -max 6000 [get_ports {mac_cred_* xbar_tx_* sched_req_*}]
@@ -126,7 +133,11 @@ if {$mode ne "shift"} {
 }
 
 # RING CLOCK PORTS
-set ring_at [at_mean_arrival ring_clk]
+if {[info exists ::env(SDC_RING_REFERENCE)]} {
+  set ring_at [list -clock ring_clk -reference_pin [get_pins $::env(SDC_RING_REFERENCE)]]
+} else {
+  set ring_at [at_mean_arrival ring_clk]
+}
 if {$mode eq "shift"} {
   set ring_budget 6000
 } else {

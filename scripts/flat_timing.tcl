@@ -97,6 +97,24 @@ if {$without_parasitics} {
   }
 }
 
+# REFERENCE PINS
+# The port budgets count from the pins that the cluster's own sign-off took in the same mode
+# and corner, read from the constraints that it ran.
+if {!$without_parasitics} {
+  set reference_sdc [require_file [require_env FLAT_REFERENCE_SDC]]
+  set handle [open $reference_sdc]
+  set effective [read $handle]
+  close $handle
+  foreach {clock variable} {clk SDC_CORE_REFERENCE ring_clk SDC_RING_REFERENCE} {
+    set pattern [string map [list CLOCK $clock] {-clock \[get_clocks \{CLOCK\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}]
+    if {![regexp -- $pattern $effective -> pin]} {
+      puts "flat_timing: $reference_sdc names no reference pin for $clock"
+      exit 2
+    }
+    set ::env($variable) $pin
+  }
+}
+
 # CONSTRAINTS
 # Routed levels have their clock trees, so clocks are propagated and the SDC's port
 # budgets take the mean clock arrival. Unrouted netlists keep ideal clocks.
@@ -110,6 +128,24 @@ if {[catch {
 } message]} {
   puts "flat_timing: cannot read $sdc: $message"
   exit 2
+}
+
+# The arrival at each reference pin, beside that of the pin that the mean over the
+# registers of both levels would give.
+proc clock_arrival_ps {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
+    return [format %.1f [expr {($early + $late) / 2.0}]]
+  }
+  return unknown
+}
+if {!$without_parasitics} {
+  foreach {clock variable} {clk SDC_CORE_REFERENCE ring_clk SDC_RING_REFERENCE} {
+    set reference [get_pins $::env($variable)]
+    set flat_mean [lindex [at_mean_arrival $clock] 3]
+    puts "flat_timing: $clock counts from [get_full_name $reference] at [clock_arrival_ps $reference] ps;\
+      the mean of both levels would give [get_full_name $flat_mean] at [clock_arrival_ps $flat_mean] ps"
+  }
 }
 
 # REPORTS
