@@ -102,6 +102,7 @@ check-flat-timing: $(SDC_ipp_cluster) scripts/flat_timing.tcl
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(SDC_ipp_cluster) \
 	  FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_PORT_SPEF=$(FLAT_PORT_OUT)/parasitics/$$corner.spef FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$$corner.spef \
+	  FLAT_REFERENCE_SDC=$(FLAT_TOP_OUT)/timing/$$mode/$$corner/effective.sdc \
 	  FLAT_WITHOUT_PARASITICS=$(FLAT_WITHOUT_PARASITICS) FLAT_REPORT_DIR=$(CHECKS_DIR)/flat_timing \
 	  $(LAYPNR) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log 2>&1 & \
 	done; wait
