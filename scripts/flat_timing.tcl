@@ -122,6 +122,19 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $report_dir/${mode}_${corner}_hold.rpt
 report_tns > $report_dir/${mode}_${corner}_tns.rpt
 
+# PARTITION PIN SLACKS
+# Worst slack through every signal pin of every partition, in the libraries' time unit, for
+# the port budget table.
+set pin_file [open $report_dir/${mode}_${corner}_pins.tsv w]
+puts $pin_file "partition\tpin\tdirection\tsetup\thold"
+foreach partition $partitions {
+  foreach pin [get_pins $partition/*] {
+    set slacks [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    puts $pin_file [join [list $partition [get_name $pin] [get_property $pin direction] {*}$slacks] \t]
+  }
+}
+close $pin_file
+
 if {![string is double -strict $setup_ns] || ![string is double -strict $hold_ns] || abs($setup) > 1.0} {
   puts "flat_timing: no timed paths in $mode at $corner"
   exit 2
