@@ -111,14 +111,44 @@ signoff: build/ipp_port/pnr/done build/ipp_cluster/pnr/done
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels.
-HANDOFF_DIR := build/handoff
-handoff: build/ipp_port/pnr/done build/ipp_cluster/pnr/done
-	mkdir -p $(HANDOFF_DIR)
-	for level in ipp_port ipp_cluster; do \
-	  for view in gds v spef sdc; do \
-	    cp build/$$level/pnr/results/asap7/$$level/base/6_final.$$view $(HANDOFF_DIR)/$$level.$$view; \
-	  done; \
-	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF_DIR)/; \
+# GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC for each mode of both
+# levels, with a manifest of sizes, hashes and sources. The netlists and SPEF are those of the
+# sign-off runs, which is what the sign-off judged. BUILD may name another build's folder, which
+# is then only read: make handoff BUILD=/path/to/build HANDOFF_DIR=build/handoff.
+BUILD ?= build
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LIB_CORNERS := slow typical fast
+HANDOFF_RC_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_RUN_ipp_port ?= $(BUILD)/signoff/ipp_port
+HANDOFF_RUN_ipp_cluster ?= $(BUILD)/signoff/ipp_cluster
+KLAYOUT ?= klayout
+handoff_layout = $(BUILD)/$(1)/pnr/results/asap7/$(1)/base
+
+# Each view as DESTINATION=SOURCE, the destination under HANDOFF_DIR.
+define handoff_views
+$(1)/$(1).gds=$(call handoff_layout,$(1))/6_final.gds
+$(1)/$(1).lef=$(BUILD)/$(1)/abstract/$(1).lef
+$(foreach corner,$(HANDOFF_LIB_CORNERS),$(1)/$(1)_$(corner).lib=$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+$(1)/$(1).v=$(HANDOFF_RUN_$(1))/layout/final.v
+$(foreach corner,$(HANDOFF_RC_CORNERS),$(1)/$(1)_$(corner).spef=$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef)
+endef
+HANDOFF_COPIES := $(strip $(foreach level,$(LEVELS),$(call handoff_views,$(level))))
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc=$(SDC_$(level))))
+HANDOFF_REPORTS := $(wildcard $(foreach level,$(LEVELS),$(HANDOFF_RUN_$(level))/report.json))
+
+# The layouts are built first only when the views come from this build. Each mode's SDC is the
+# level's constraints with the mode fixed, and still sources the sign-off's sdc.tcl for the mean
+# clock arrival that the port budgets count from.
+handoff: $(if $(filter build,$(BUILD)),build/ipp_port/pnr/done build/ipp_cluster/pnr/done)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,$(LEVELS))
+	$(KLAYOUT) -b -r scripts/gds_partitions.py -rd top_gds=$(call handoff_layout,ipp_cluster)/6_final.gds \
+	  -rd partition_gds=$(call handoff_layout,ipp_port)/6_final.gds
+	for view in $(HANDOFF_COPIES); do cp $${view#*=} $(HANDOFF_DIR)/$${view%%=*} || exit 1; done
+	for view in $(HANDOFF_SDCS); do \
+	  mode=$${view%.sdc=*}; mode=$${mode##*_}; \
+	  { echo "set ::env(SIGNOFF_MODE) $$mode"; cat $${view#*=}; } > $(HANDOFF_DIR)/$${view%%=*} || exit 1; \
 	done
-	ls -l $(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --build $(BUILD) $(addprefix --report ,$(HANDOFF_REPORTS)) \
+	  -o $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_COPIES) $(HANDOFF_SDCS)
