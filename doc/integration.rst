@@ -1,0 +1,859 @@
+Cluster integration notes
+=========================
+
+``ipp_cluster`` is the ingress cluster of the router. The router places four of
+them, each taking eight ports from their MACs on its north edge and handing
+packets to the central crossbar and scheduler on its south edge. Inside, the
+hardened partition ``ipp_port`` stands eight times in two rows of four, with the
+top's bus stations, request lanes, table-write distribution and ring head in
+the strips and channels between them (the plan, section Floorplan). These notes
+are for the team that places the cluster in the router and connects it.
+
+The views come from ``make handoff`` (GDS, LEF, Liberty and SPEF for each
+corner, netlist and SDC for each mode, of both levels) with a manifest of their
+hashes and sources. The partition is signed off. The cluster is not: its static
+IR drop is over its share (section Power below), and its DRC and mutants have
+not been run on this layout (record First closure round). Every figure below
+names the run or file that gave it. The runs are the partition's last whole
+sign-off run (``build/signoff/ipp_port``, SIGNOFF PASS) and the cluster's
+closure run on the final layout (``build/signoff/ipp_cluster.closure``), both
+described in the record First closure round.
+
+Placement
+---------
+
+The cluster is 965.00 x 451.17 um (the cluster's flow settings and its routed
+DEF). Its pins fix its sides in the router:
+
+* north edge: the MAC buses of all eight ports, ``mac_rx_`` in and
+  ``mac_cred_`` out, toward the MACs;
+* south edge: ``xbar_tx_`` and the four scheduler lanes, toward the crossbar
+  and scheduler;
+* west edge: the ring, all 81 scan chains, both clocks, both resets,
+  ``scan_en`` and ``test_mode``;
+* east edge: no pins.
+
+Port ``p`` enters above column ``p mod 4``, so each column of the north edge
+carries ports ``p`` and ``p+4``, and the same holds for the crossbar buses on
+the south edge. The pins of a port's bus stand over the east half of its
+column. The request lanes stand under the west halves of columns 1 and 3.
+
+The cluster uses every metal layer. It routes signals on M2 to M7, and its
+power grid runs M8 and M9 straps over the whole die. Its LEF (110.7 MB) gives
+its own metal on M1 to M9 shape by shape as obstructions, not as one blanket
+over the outline. We planned no router net over the cluster, and none has
+been checked there. Cluster pins are on M7 on the north and south edges and on
+M6 on the west edge, so the router meets them on those layers.
+
+Pins by edge and layer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below are generated with this command, on the routed DEF of the
+layout that the closure run judged::
+
+   python3 scripts/cluster_pins.py \
+     build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.def
+
+Spans are along the edge from the die's lower left corner. The closest pitch
+is between neighbouring pins of a slice.
+
+Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.def``).
+
+.. list-table:: Cluster pins by edge and layer
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - inputs
+     - outputs
+     - pins
+   * - north
+     - M7
+     - 2176
+     - 128
+     - 2304
+   * - south
+     - M7
+     - 44
+     - 2288
+     - 2332
+   * - west
+     - M6
+     - 105
+     - 99
+     - 204
+   * - all
+     - 
+     - 2325
+     - 2515
+     - 4840
+
+.. list-table:: Cluster pins by bus, in um along the edge (x on north and south, y on west)
+   :header-rows: 1
+
+   * - edge
+     - bus
+     - slice
+     - layer
+     - pins
+     - span (um)
+     - closest pitch (um)
+   * - north
+     - ``mac_cred_``
+     - port 0
+     - M7
+     - 16
+     - 163.6 to 259.7
+     - 0.128
+   * - north
+     - ``mac_cred_``
+     - port 1
+     - M7
+     - 16
+     - 396.2 to 419.6
+     - 0.128
+   * - north
+     - ``mac_cred_``
+     - port 2
+     - M7
+     - 16
+     - 628.6 to 725.1
+     - 0.128
+   * - north
+     - ``mac_cred_``
+     - port 3
+     - M7
+     - 16
+     - 861.2 to 957.8
+     - 0.128
+   * - north
+     - ``mac_cred_``
+     - port 4
+     - M7
+     - 16
+     - 163.5 to 259.6
+     - 0.128
+   * - north
+     - ``mac_cred_``
+     - port 5
+     - M7
+     - 16
+     - 395.9 to 492.4
+     - 0.128
+   * - north
+     - ``mac_cred_``
+     - port 6
+     - M7
+     - 16
+     - 628.9 to 725.0
+     - 0.128
+   * - north
+     - ``mac_cred_``
+     - port 7
+     - M7
+     - 16
+     - 861.3 to 957.7
+     - 0.128
+   * - north
+     - ``mac_rx_``
+     - port 0
+     - M7
+     - 272
+     - 186.5 to 259.5
+     - 0.128
+   * - north
+     - ``mac_rx_``
+     - port 1
+     - M7
+     - 272
+     - 419.0 to 492.3
+     - 0.128
+   * - north
+     - ``mac_rx_``
+     - port 2
+     - M7
+     - 272
+     - 652.0 to 724.9
+     - 0.128
+   * - north
+     - ``mac_rx_``
+     - port 3
+     - M7
+     - 272
+     - 884.8 to 957.6
+     - 0.128
+   * - north
+     - ``mac_rx_``
+     - port 4
+     - M7
+     - 272
+     - 192.1 to 256.7
+     - 0.128
+   * - north
+     - ``mac_rx_``
+     - port 5
+     - M7
+     - 272
+     - 424.5 to 490.0
+     - 0.128
+   * - north
+     - ``mac_rx_``
+     - port 6
+     - M7
+     - 272
+     - 657.4 to 722.2
+     - 0.128
+   * - north
+     - ``mac_rx_``
+     - port 7
+     - M7
+     - 272
+     - 889.9 to 954.9
+     - 0.128
+   * - south
+     - ``sched_gnt_``
+     - lane 0
+     - M7
+     - 11
+     - 271.9 to 306.3
+     - 0.128
+   * - south
+     - ``sched_gnt_``
+     - lane 1
+     - M7
+     - 11
+     - 738.1 to 774.9
+     - 0.128
+   * - south
+     - ``sched_gnt_``
+     - lane 2
+     - M7
+     - 11
+     - 272.0 to 330.9
+     - 0.256
+   * - south
+     - ``sched_gnt_``
+     - lane 3
+     - M7
+     - 11
+     - 737.3 to 738.8
+     - 0.128
+   * - south
+     - ``sched_req_``
+     - lane 0
+     - M7
+     - 28
+     - 272.1 to 382.1
+     - 0.128
+   * - south
+     - ``sched_req_``
+     - lane 1
+     - M7
+     - 28
+     - 739.0 to 745.9
+     - 0.128
+   * - south
+     - ``sched_req_``
+     - lane 2
+     - M7
+     - 28
+     - 279.3 to 382.0
+     - 0.384
+   * - south
+     - ``sched_req_``
+     - lane 3
+     - M7
+     - 28
+     - 739.7 to 746.0
+     - 0.128
+   * - south
+     - ``xbar_tx_``
+     - port 0
+     - M7
+     - 272
+     - 190.4 to 259.7
+     - 0.128
+   * - south
+     - ``xbar_tx_``
+     - port 1
+     - M7
+     - 272
+     - 423.1 to 491.9
+     - 0.128
+   * - south
+     - ``xbar_tx_``
+     - port 2
+     - M7
+     - 272
+     - 655.8 to 725.1
+     - 0.128
+   * - south
+     - ``xbar_tx_``
+     - port 3
+     - M7
+     - 272
+     - 888.5 to 957.5
+     - 0.128
+   * - south
+     - ``xbar_tx_``
+     - port 4
+     - M7
+     - 272
+     - 190.2 to 259.5
+     - 0.128
+   * - south
+     - ``xbar_tx_``
+     - port 5
+     - M7
+     - 272
+     - 422.9 to 492.4
+     - 0.128
+   * - south
+     - ``xbar_tx_``
+     - port 6
+     - M7
+     - 272
+     - 655.6 to 725.0
+     - 0.128
+   * - south
+     - ``xbar_tx_``
+     - port 7
+     - M7
+     - 272
+     - 888.3 to 957.8
+     - 0.128
+   * - west
+     - ``clk``
+     - 
+     - M6
+     - 1
+     - 219.5
+     - 
+   * - west
+     - ``ring_clk``
+     - 
+     - M6
+     - 1
+     - 246.5
+     - 
+   * - west
+     - ``ring_in_``
+     - 
+     - M6
+     - 18
+     - 237.5 to 254.5
+     - 0.128
+   * - west
+     - ``ring_out_``
+     - 
+     - M6
+     - 18
+     - 16.1 to 44.9
+     - 0.128
+   * - west
+     - ``ring_rst_n``
+     - 
+     - M6
+     - 1
+     - 207.0
+     - 
+   * - west
+     - ``rst_n``
+     - 
+     - M6
+     - 1
+     - 196.1
+     - 
+   * - west
+     - ``scan_en``
+     - 
+     - M6
+     - 1
+     - 220.0
+     - 
+   * - west
+     - ``scan_in``
+     - 
+     - M6
+     - 81
+     - 3.9 to 446.2
+     - 0.128
+   * - west
+     - ``scan_out``
+     - 
+     - M6
+     - 81
+     - 4.6 to 448.4
+     - 0.128
+   * - west
+     - ``test_mode``
+     - 
+     - M6
+     - 1
+     - 198.7
+     -
+
+Clocks
+------
+
+Both clocks enter on the west edge on M6, ``clk`` at 219.5 um and
+``ring_clk`` at 246.5 um (table above). ``ring_clk`` is asynchronous to
+``clk``. Every crossing between them is held by a synchronizer or a
+synchronized handshake, and the constraints bound each one by a maximum delay
+of one core period without clock latency and without a hold check. There are
+no clock groups, and the router should add none, since a clock group between
+the two clocks would take the place of these bounds.
+
+The cluster's own tree reaches its registers and its partitions' clock pins.
+It is built by the layout flow with 12-drive buffers and a skew target of
+40 ps, and it balances the top's registers against each partition's clock pin
+with the insertion delay of the partition's timing view, so that the
+partitions' port registers share the top stations' arrival.
+
+The cluster's port budgets count from the mean clock arrival at its own port
+registers, so the router's tree must reach the cluster's ``clk`` pin early by
+the cluster's insertion delay. The router's registers that face the cluster's
+pins then share one arrival with the cluster's port registers, and the budgets
+below are the router's share of each cycle. The cluster's timing view gives the
+insertion delay as its clock tree path. The sign-off figures are the mean
+arrival at the cluster's port registers.
+
+.. list-table:: Insertion delay of the cluster (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean arrival at port registers
+     - ``clk`` clock tree path, min to max
+     - ``ring_clk`` mean arrival at port registers
+     - ``ring_clk`` clock tree path, min to max
+   * - SS
+     - 695.0
+     - 623.1 to 704.5
+     - 529.1
+     - 482.3 to 534.8
+   * - TT
+     - 538.0
+     - 480.6 to 544.8
+     - 407.1
+     - 378.0 to 412.5
+   * - FF
+     - 448.6
+     - 398.0 to 453.3
+     - 337.7
+     - 315.8 to 348.1
+
+The mean arrivals are those of the clocks check of the closure run, with the
+sign-off extraction. The clock tree paths are the rising-edge
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` and
+``ring_clk`` pins in the cluster's Liberty views (``ipp_cluster_slow``,
+``_typical`` and ``_fast``), at a clock transition of 20 ps. The same run
+measured:
+
+* port-register skew on ``clk`` of 23.3 ps at SS, 17.0 ps at TT and 13.4 ps
+  at FF, against a limit of 47.05 ps (5% of the period), and 3.9 ps on
+  ``ring_clk`` at SS against 200 ps;
+* a worst clock slew of 30.0 ps at TT (limit 60 ps), over 10,380 clock pins.
+
+The slow view also states a minimum period of 897.2 ps on ``clk``, against the
+0.941 ns of the core clock, and a capacitance of 2.37 fF on the ``clk`` pin.
+In shift both clocks run at 10 ns.
+
+Timing at the cluster pins
+--------------------------
+
+The budgets are in the cluster's constraints. Each is the router's share of a
+register-to-register cycle between a router register and a cluster station,
+counted from the mean arrival at the cluster's port registers. Inputs see a
+BUFx2 driver and outputs a 10 fF load. Setup uncertainty is 28 ps on ``clk``
+and 120 ps on ``ring_clk`` (300 ps in shift), hold uncertainty 8 ps, with 5%
+derates both ways.
+
+.. list-table:: Cluster pin budgets (ps)
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - ``func``
+     - ``shift``
+   * - ``mac_rx_``
+     - in
+     - 425
+     - 6,000
+   * - ``mac_cred_``
+     - out
+     - 375
+     - 6,000
+   * - ``xbar_tx_``
+     - out
+     - 515
+     - 6,000
+   * - ``sched_req_`` lanes
+     - out
+     - 470
+     - 6,000
+   * - ``sched_gnt_`` lanes
+     - in
+     - 470
+     - 6,000
+   * - ``ring_in_``, ``ring_out_``, scan chains on ``ring_clk``
+     - in, out
+     - 1,600
+     - 6,000
+   * - scan chains on ``clk``, ``scan_en``, ``test_mode``
+     - in, out
+     - 450, setup not timed on the chains
+     - 6,000
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1,882 from the pin to every synchronizer, no hold (section Resets)
+     - 6,000
+
+Every minimum input and output delay is 0. In ``func`` the chains' setup is not
+timed, because ``scan_en`` is low and the partitions' chains run up to about
+700 um from their pins to the west edge.
+
+At the cluster's own sign-off (the slack check of the whole run that the machine
+stopped, record First closure round) setup closes with +10.3 ps at SS and hold
+with +8.6 ps at FF, with the partitions by their views. Flat timing across both
+levels (``make check-flat-timing`` on the netlists and SPEF of the two runs
+above) meets hold with +2 ps at FF and misses setup at SS in two places:
+
+* ``rst_n`` reaches the reset synchronizers of partitions 3, 6 and 7 up to
+  27.1 ps after its bound (six set pins), counted from the 738.9 ps reference
+  arrival of both levels' registers;
+* ``xbar_tx_`` outputs miss by up to 11.7 ps (``xbar_tx_data[271]``, port 1),
+  because flat timing counts the budget from the mean arrival of all registers
+  of both levels and not of the top's own.
+
+Both pass in the sign-off runs of the two levels, which each judge their own
+share. The router should take the flat figures as the margin it has. The
+partition's own budgets and their slacks at both levels and flat are in the
+Partition port budgets document.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and may assert at any time. Each level releases them through its own
+two-flop synchronizer for each domain, so the logic behind a port leaves reset
+on the second rising edge of its clock after the pin rises, and the top's bus
+stations, behind one more register a port, on the third (interface
+specification, section Conventions).
+
+The constraints give each reset a zero input delay on its own domain's clock
+and a bound of two core periods (1,882 ps) from the pin to every synchronizer
+of both levels, with no hold check in ``func``. The router must therefore
+drive ``rst_n`` from a register on ``clk`` and ``ring_rst_n`` from one on
+``ring_clk``, close to their pins (196.1 um and 207.0 um on the west edge).
+The bound is nearly spent inside the cluster, by about 630 ps of the top's
+buffers and 530 ps inside a partition (record First closure round), and flat
+timing misses it by 27.1 ps (section Timing at the cluster pins). A partition
+may therefore leave reset one cycle after the others, and no run has yet
+shown what that does.
+
+Each domain can be reset alone, and the interface specification gives the
+outcome in its section Resets:
+
+* ``rst_n`` alone empties the core domain of every partition and of the top.
+  Tables keep their contents, the ring keeps running and its registers keep
+  their values. An open packet is cut, so an ``xbar_tx_`` packet can end
+  without ``eop``.
+* ``ring_rst_n`` alone clears the ring registers and loses the frames on the
+  ring. Traffic goes on with the core copies of the port settings.
+
+The two releases need no order between them. After any reset no partition
+sends a credit until software applies an enable, so we release both resets and
+then, over the ring:
+
+#. write the tables through the head. After a core reset they are written
+   again, since a beat that reached a partition in reset is lost (interface
+   specification, section Head registers);
+#. write each partition's ``START_OFFSET``, ``MTU`` and ``VL_MAX``;
+#. write ``CTRL`` with enable and apply, and wait for ``STATUS`` to show the
+   apply done and not rejected.
+
+Each partition then sends every VL's first credit limit to its MAC.
+
+MAC duties
+----------
+
+The cluster takes one 256-bit beat a cycle on every port and never
+back-pressures a MAC. Credits are what keep the shared buffer from
+overflowing, so each MAC must keep to them:
+
+* ``mac_cred_`` carries, for each data VL, an absolute credit limit in 64-byte
+  blocks, modulo 4096. A packet costs its sender ``ceil(beats/2)`` credits,
+  counted from the beats that arrive, and the MAC must never send a data-VL
+  packet past its VL's limit. VL 8 to 15 are not flow controlled.
+* The MAC turns these limits into the link's flow control and applies the
+  FCTBS correction given in the interface specification, section Credits.
+* No limit comes before software enables the port after a reset, so the MAC
+  gives its link partner no credit for a VL until that VL's first update
+  arrives.
+* ``mac_rx_err`` flags a link error on the ``eop`` beat, and ``mac_rx_empty``
+  gives the unused 16-bit units of that beat.
+
+Both directions pass exactly two top registers, so a beat at a cluster pin in
+cycle ``t`` is at its partition in cycle ``t+2``, and a credit update leaves
+the cluster two cycles after the partition sends it (interface specification,
+section Bus latency).
+
+Parity
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - parity
+     - made by
+     - checked by
+     - on error
+   * - ``mac_rx_data``
+     - ``mac_rx_par[i]``, even, over ``data[32*i+31:32*i]``
+     - the MAC
+     - the partition
+     - the packet is forwarded and marked bad, ``xbar_tx_bad`` on its last
+       beat
+   * - ``xbar_tx_data``
+     - ``xbar_tx_par``, as ``mac_rx_par``, over the outgoing beat
+     - the partition
+     - the crossbar
+     - the crossbar's own rule
+
+No other bus carries parity. Table writes, requests, grants and credits are
+unprotected.
+
+Scheduler lanes
+---------------
+
+The scheduler sees four lanes. Lane ``k`` serves ports ``2k`` and ``2k+1``,
+and each lane word carries the port bit ``sched_req_port[k]`` (0 for port
+``2k``), so the scheduler never depends on the cycle parity. The top keeps a
+parity bit that toggles every cycle from its reset and puts port ``2k``'s
+request words in cycles of even parity at the cluster pins and port
+``2k+1``'s in odd ones. A grant on lane ``k`` goes to port
+``2k + sched_gnt_port[k]``, at most one a cycle a lane, and reaches the
+partition two cycles later (interface specification, sections Request lanes
+and Scheduler interface).
+
+For the scheduler's booking:
+
+* a request carries the VL, the output port, the SL, the length in beats and
+  a 6-bit tag, the descriptor index;
+* a port has at most twelve requests outstanding, one reserved for each VL
+  and four shared;
+* grants of one VL must come in the order of its requests;
+* the first beat of a granted packet leaves the partition five cycles after
+  the grant reaches it at the earliest, so it is at the cluster pins nine
+  cycles after the grant was there.
+
+Lanes 0 and 2 stand under the west half of column 1 and lanes 1 and 3 under
+column 3 (table of pins above).
+
+Ring
+----
+
+The ring runs at 4.0 ns on ``ring_clk`` and carries frames of two 16-bit words.
+It enters at ``ring_in_`` (west edge, 237.5 to 254.5 um), passes the head in
+the top and the partitions 0 to 7 in turn, and leaves at ``ring_out_`` (16.1 to
+44.9 um). Each node passes every word on after one register, and partition 7
+drives ``ring_out_`` through the logic that restores the node field, with no
+top register between.
+
+At the cluster pins node ``p`` is partition ``p`` and the head is node 8. The
+partitions are identical and are addressed by their place on the ring, so a
+frame returns with its node field unchanged. The frame format and both register
+maps are in the interface specification, section Ring. The head's registers
+(``TW_CMD`` to ``TW_STATUS``) stage and send the table writes.
+
+Scan
+----
+
+The cluster has 81 scan chains, all starting and ending on the west edge.
+``scan_in[9*p+k]`` is chain ``k`` of partition ``p``, which runs straight from
+the cluster pin to the partition pin, and chains 72 to 80 run through the top's
+own registers. The chains use the kit's SDFH flops, and a chain may invert. The
+lengths and polarities below come from ``scripts/scan_chains.py`` on the
+sign-off netlists of both levels::
+
+   python3 scripts/scan_chains.py build/signoff/ipp_cluster.closure/layout/final.v \
+     --top ipp_cluster --chains 81 --partition build/signoff/ipp_port/layout/final.v \
+     --sdc constraints/ipp_cluster.sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - inverting
+   * - ``9*p`` to ``9*p+6`` (partition chains 0 to 6)
+     - ``clk``
+     - 1,578
+     - no
+   * - ``9*p+7`` (partition chain 7)
+     - ``clk``
+     - 1,573
+     - yes
+   * - ``9*p+8`` (partition chain 8)
+     - ``ring_clk``
+     - 188
+     - no
+   * - 72 to 78
+     - ``clk``
+     - 1,272
+     - no
+   * - 79
+     - ``clk``
+     - 1,271
+     - yes
+   * - 80
+     - ``ring_clk``
+     - 185
+     - yes
+
+That is 112,816 flops in all. ``make check-scan-shift-cluster`` shifts every
+chain through exactly its length, and it passes on all 81 chains (Noakhali-IPP
+overview, section Targets and results).
+
+* ``scan_en`` at 1 shifts the chains. It also drives the test enable of every
+  clock gate, so every gated register shifts. In function it is 0.
+* ``test_mode`` at 1 passes ``rst_n`` and ``ring_rst_n`` straight to every
+  register, around the synchronizers, so the tester controls reset. In
+  function it is 0.
+* Shift is timed as its own mode, ``shift``, with both clocks at 10 ns, both
+  pins at 1, and 6.0 ns budgets at every pin.
+
+Only ``func`` and ``shift`` are constrained. Capture with ``test_mode`` at 1
+and ``scan_en`` at 0 is not a timed mode, and no pattern set has been made.
+
+Power
+-----
+
+The cluster has one supply, ``VDD``, and its ground, ``VSS``. Its grid has M8
+and M9 straps of 2 um, 6 um apart for a pair, over the whole die, M7 straps
+that join M8 to the partitions' M6 straps, and M7 straps in the strips and
+channels that pick up the cell rails (the plan, section Power).
+
+Power enters at micro-bumps on M9. We assumed each rail's bumps on a square
+grid 50 um apart, the ``VSS`` grid offset from the ``VDD`` grid by 25 um both
+ways, and a pad of 16 um that lands on every M9 strap of its rail under it.
+On the routed top that is 180 ``VDD`` bumps (20 by 9, the first at 7.08,
+6.08 um) and 171 ``VSS`` bumps (19 by 9, the first at 29.08, 28.08 um), which
+``scripts/bump_sources.py`` writes as 4,543 and 4,131 feed points for the
+sign-off. The bump grid, its pitch and the pad are our assumption, not the
+router's bump map, and the IR drop must be run again on the router's map.
+
+The static IR budget is 3% a rail, shared between the levels because their
+drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - ``ipp_port``, fed at its M6 supply pins
+     - 1.0%
+     - 0.83% (5.8 mV)
+     - 0.83% (5.8 mV)
+     - ``build/signoff/ipp_port``, pass
+   * - ``ipp_cluster``, each partition drawing the 122.3 mW of its own run
+     - 2.0%
+     - 2.53% (17.7 mV, in partition 1)
+     - 2.06% (14.4 mV, in partition 3)
+     - ``build/signoff/ipp_cluster.closure``, open
+   * - sum
+     - 3.0%
+     - 3.36%
+     - 2.89%
+     -
+
+The cluster's share is exceeded on both rails, and the sum on ``VDD``. The
+worst points are where each partition's current is placed, at the centres of
+its M6 supply straps (record First closure round). The cluster draws 1,014 mW
+in the workload at TT (closure run), of which 978.6 mW are the eight partitions
+and 35.8 mW the top's own cells.
+
+Estimates
+---------
+
+The SRAM views of the kit are typical only and abstract: the trie banks
+(``fakeram7_64x256``), the packet buffer (``fakeregfile_128x64``) and the
+next-hop table (``fakeram7_256x32``) have one typical Liberty view and a LEF
+with pins and blockages, and no layout. These figures rest on them and are
+estimates:
+
+* setup and hold of every path through an SRAM, at every corner. Both corners
+  take the typical view, which the partition's constraints derate by 10% each
+  way, twice the usual;
+* the partition's power (122.3 mW, of which 98.8 mW are macros, by the
+  partition's run), the cluster's 1,014 mW, and so both IR drops above;
+* the layout inside the SRAM cells, which are empty in both levels' GDS, so
+  DRC and LVS do not see inside them. The kit has no LVS deck, and the
+  sign-off's LVS traces metal to the cells' pins only;
+* flat timing, which reads the typical SRAM view at SS and FF and, with the
+  cluster's constraints, derates it by the usual 5% only.
+
+The bump grid of section Power is an assumption, and the sign-off's SPEF of
+every corner is one extraction, because the kit's extraction rules hold one
+process corner.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``,
+``ipp_port/`` and ``ipp_cluster/``, and ``manifest.tsv`` beside them with each
+view's size, sha256 and source. ``BUILD=`` reads another build folder without
+writing to it, and ``HANDOFF_RUN_ipp_cluster=`` names the cluster's sign-off
+run when it is not ``build/signoff/ipp_cluster``. The manifest compares each
+source with the inputs that the sign-off reports recorded, and the target fails
+when one differs, so the views handed off are those that were judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - source
+   * - GDS
+     - ``ipp_port.gds``, ``ipp_cluster.gds``
+     - each level's ``6_final.gds``. The cluster's holds the eight partitions
+   * - LEF
+     - ``ipp_port.lef``, ``ipp_cluster.lef``
+     - each level's abstract
+   * - Liberty
+     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - each level's abstract, one view a corner
+   * - netlist
+     - ``NAME.v``
+     - the sign-off run's netlist, which its SPEF belongs to
+   * - SPEF
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - the sign-off run's parasitics
+   * - SDC
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the level's constraints with the mode fixed
+
+A run against the main repository's build (``make handoff
+BUILD=/var/cache/noakhali/build
+HANDOFF_RUN_ipp_cluster=/var/cache/noakhali/build/signoff/ipp_cluster.closure``)
+wrote 22 views, 1,101.8 MB, and found each GDS, the partition's views and both
+constraints equal to the inputs of the sign-off runs. Read these before use:
+
+* The cluster's GDS is merged by the layout flow, which reads the partition's
+  GDS into the cluster's layout. The check (``scripts/gds_partitions.py``)
+  finds the cell ``ipp_port`` placed eight times, R0, with the same shapes and
+  instances as in the partition's own GDS. The 262 standard cells that both
+  levels use hold each of their shapes twice, since the kit's copy and the
+  partition's land on each other. The SRAM cells are empty.
+* Each level's three SPEF files are the same file (one extraction, see
+  section Estimates).
+* The SDCs still source the sign-off's ``sdc.tcl`` for the mean clock arrival
+  that the budgets count from. A timer without it can take the effective SDC
+  that each sign-off run writes for each mode and corner.
+* The cluster's LEF and Liberty were written from its routed database and are
+  no input of any sign-off check. The cluster's closure run is not a pass.
