@@ -261,36 +261,68 @@ def main():
     cluster_shift = runs.get(("cluster", "shift", "SS"))
 
     # BUDGETS AND DERIVATION
+    # A group meets the top at a top register, at a cluster pin with no register between
+    # (direct), or at another partition (ring).
+    def cycle_of(run, clock):
+        period = run["period"][clock] * 1000
+        uncertainty = run["uncertainty"].get(clock, 0.0) * 1000
+        return round(period - uncertainty), period, uncertainty
+
+    def one(values):
+        return values[0] if len(values) == 1 else None
+
     budget_rows = []
     for name, pattern, clock, cluster_pattern, hops, path in GROUPS:
         kind = "input" if name in INPUT_GROUPS else "output"
-        func_budget = budget_of(port_func, pattern, True, kind)
-        shift_budget = budget_of(port_shift, pattern, True, kind) if port_shift else []
-        period = port_func["period"][clock] * 1000
-        uncertainty = port_func["uncertainty"].get(clock, 0.0) * 1000
-        cycle = round(period - uncertainty)
         reference = port_func["reference"][clock]
         cluster_reference = cluster_func["reference"][clock]
-        if name in ("rst_n", "ring_rst_n"):
-            func_text = f"max delay {round(2 * port_func['period']['clk'] * 1000):,}, no hold"
-            derivation = ("asserts asynchronously, reaches the synchronous resets through the "
-                          "partition's own synchronizer, so two core periods with no hold check")
-        else:
-            func_text = ps_list(func_budget)
-            share = [cycle - value for value in func_budget]
-            derivation = f"{period:,.0f} - {uncertainty:,.0f} = {cycle:,} a cycle; partition keeps {ps_list(share)}"
+        modes = [("func", port_func, cluster_func)]
+        if port_shift and cluster_shift:
+            modes.append(("shift", port_shift, cluster_shift))
+        budgets = {mode: budget_of(run, pattern, True, kind) for mode, run, _ in modes}
+        cluster_delays = {mode: budget_of(run, cluster_pattern, False, kind) if cluster_pattern else []
+                          for mode, _, run in modes}
+        reset = name in ("rst_n", "ring_rst_n")
+        bound = round(2 * port_func["period"]["clk"] * 1000)
+        parts = []
+        for mode, run, _ in modes:
+            cycle, period, uncertainty = cycle_of(run, clock)
+            budget = one(budgets[mode])
+            cluster_delay = one(cluster_delays[mode])
+            if reset and mode == "func":
+                parts.append(f"func: asserts asynchronously and reaches the synchronous resets through the "
+                             f"partition's own synchronizer, so {bound:,} from the cluster pin with no hold check")
+                continue
+            if budget is None:
+                parts.append(f"{mode}: budgets {ps_list(budgets[mode])}")
+                continue
+            text = f"{mode}: {period:,.0f} - {uncertainty:,.0f} = {cycle:,} a cycle, partition keeps {cycle - budget:,}"
+            if name in CONSTANT_GROUPS:
+                text += ", held by case analysis"
+            elif name in ("ring_in_", "ring_out_"):
+                text += f", {cycle - 2 * (cycle - budget):,} left for the wire between two partitions"
+                if name == "ring_out_" and cluster_delay is not None:
+                    text += f", {budget - cluster_delay:,} left for the wire from partition 7 to the cluster pin"
+                elif name == "ring_in_":
+                    text += f", {budget:,} from the head's register to partition 0's pin"
+            elif hops in ("0",) and cluster_delay is not None:
+                text += f", the cluster pin's {cluster_delay:,} leaves {budget - cluster_delay:,} for the top's wire"
+                if mode == "func" and clock == "clk" and name.startswith("scan_"):
+                    text += " (setup not timed at the cluster in func)"
+            else:
+                text += f", {budget:,} from the top register to the pin"
+            parts.append(text)
+        derivation = "; ".join(parts)
+        func_text = f"max delay {bound:,}, no hold" if reset else ps_list(budgets["func"])
+        shift_text = ps_list(budgets.get("shift", []))
         if cluster_pattern:
-            cluster_delays = budget_of(cluster_func, cluster_pattern, False, kind)
-            cluster_shift_delays = budget_of(cluster_shift, cluster_pattern, False, kind) if cluster_shift else []
-            io = f"{ps_list(cluster_delays)} (func), {ps_list(cluster_shift_delays)} (shift)"
-            if name in ("rst_n", "ring_rst_n"):
-                io = f"max delay {round(2 * port_func['period']['clk'] * 1000):,} to the partition pins (func), " \
-                     f"{ps_list(cluster_shift_delays)} (shift)"
+            func_io = f"max delay {bound:,} to the partition pins" if reset else ps_list(cluster_delays["func"])
+            io = f"{func_io} (func), {ps_list(cluster_delays.get('shift', []))} (shift)"
         else:
             io = "no cluster pin"
         hop_text = "no cluster pin" if hops is None else hops
         budget_rows.append([
-            f"``{name}``", kind[:-3] if kind == "output" else "in", clock, func_text, ps_list(shift_budget),
+            f"``{name}``", kind[:-3] if kind == "output" else "in", clock, func_text, shift_text,
             f"{reference[1] * 1000:.1f} / {cluster_reference[1] * 1000:.1f}", derivation, io, hop_text, path])
 
     # SLACKS
@@ -372,7 +404,10 @@ def main():
         "clock arrival at the port registers at SS in ``func``, in the partition's run and in the\n"
         "cluster's run. The cluster's I/O delay is that of the cluster pins that feed the group,\n"
         "and the top registers between those pins and the partition pin retime it, so it does not\n"
-        "add to the partition's budget where the count is 1 or more.")
+        "add to the partition's budget where the count is 1 or more. Where the count is 0, the\n"
+        "cluster pin's delay and the partition's budget share one cycle, and where they leave\n"
+        "the top's wire nothing the two levels' budgets overlap, so only the flat figures show\n"
+        "the margin of those paths.")
     text.append("")
     text.append(list_table(
         "Budgets at the partition pin",
