@@ -714,8 +714,8 @@ sign-off netlists of both levels::
      - yes
 
 That is 112,816 flops in all. ``make check-scan-shift-cluster`` shifts every
-chain through exactly its length, and it passes on all 81 chains (Noakhali-IPP
-overview, section Targets and results).
+chain through exactly its length, and it passes on all 81 chains (Noakhali-IPP,
+section Targets and results).
 
 * ``scan_en`` at 1 shifts the chains. It also drives the test enable of every
   clock gate, so every gated register shifts. In function it is 0.
