@@ -1,4 +1,3 @@
-# Run as: klayout -b -r scripts/gds_partitions.py -rd top_gds=FILE -rd partition_gds=FILE
 import sys
 
 import pya

@@ -188,7 +188,7 @@ def shown(found, group=None):
     return f"{slack * 1000:+.1f} ({corner})"
 
 
-def budget_of(run, group_pattern, partition_level, kind):
+def budget_of(run, group_pattern, kind):
     delays = run[f"{kind}_delay"]
     values = sorted({round(value * 1000) for port, value in delays.items()
                      if re.fullmatch(group_pattern, port) or re.fullmatch(group_pattern, strip_bit(port))})
@@ -279,8 +279,8 @@ def main():
         modes = [("func", port_func, cluster_func)]
         if port_shift and cluster_shift:
             modes.append(("shift", port_shift, cluster_shift))
-        budgets = {mode: budget_of(run, pattern, True, kind) for mode, run, _ in modes}
-        cluster_delays = {mode: budget_of(run, cluster_pattern, False, kind) if cluster_pattern else []
+        budgets = {mode: budget_of(run, pattern, kind) for mode, run, _ in modes}
+        cluster_delays = {mode: budget_of(run, cluster_pattern, kind) if cluster_pattern else []
                           for mode, _, run in modes}
         reset = name in ("rst_n", "ring_rst_n")
         bound = round(2 * port_func["period"]["clk"] * 1000)
