@@ -561,7 +561,9 @@ outcome in its section Resets:
 * ``ring_rst_n`` alone clears the ring registers and loses the frames on the
   ring. Traffic goes on with the core copies of the port settings.
 
-The two releases need no order between them. After any reset no partition
+The interface specification defines each reset alone and both together, so
+the releases need no order between them. No run has released them in each
+order on the cluster, though. After any reset no partition
 sends a credit until software applies an enable, so we release both resets and
 then, over the ring:
 
