@@ -18,15 +18,26 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
 # Their supply pins are the M6 straps in their own bands. M7 straps over them join those
-# to M8, so that no via pad on M7 is wider than the deck's 0.64 um.
+# to M8, at the deck's widest M7 (0.64 um), so that no via pad on M7 is wider. In the drop
+# analysis a partition's current enters at the middle of each of its M6 straps, and most of
+# the drop was taken between there and the bumps: 0.8 um of M6 to the nearest supply strap,
+# the single column of V7 cuts and the M8 straps. The pair therefore straddles the
+# partition's centre line, 0.37 um to each side, and every stack onto M8 has its cuts at
+# the deck's V7 spacing.
+set partition_width [ord::dbu_to_microns [[[ord::get_db] findMaster ipp_port] getWidth]]
+set strap_width 0.64
+set strap_gap 0.1
+set pair_pitch 10.8
+set pair_offset [expr {fmod($partition_width / 2.0 - ($strap_width + $strap_gap) / 2.0, $pair_pitch)}]
 define_pdn_grid -macro -cells ipp_port -name partitions -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width $strap_width -spacing $strap_gap -pitch $pair_pitch \
+  -offset $pair_offset
 add_pdn_stripe -grid partitions -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
