@@ -415,6 +415,22 @@ other VLs hold, so no VL ever waits for another. A VL's maximum must cover one
 packet of the MTU for the VL to carry such packets, so at most one VL can carry
 4 KB packets (66 blocks) while the others share the remaining 62.
 
+``abr[v]`` and ``limit[v]`` count only blocks that reach ``mac_rx_``. The link
+partner counts FCTBS, the blocks it has sent on the VL, and blocks lost on the
+link (the rest of a packet cut short) are in FCTBS but never in ``abr[v]``.
+The MAC therefore keeps its own count ``rx[v]`` of the blocks it has passed to
+``mac_rx_`` on VL ``v``. It clears ``rx[v]`` with the partition's core and
+then advertises no limit until the next flow-control packet. At each
+flow-control packet from the partner it takes ``d[v] = FCTBS - rx[v]`` modulo
+4096, with ``rx[v]`` counted over the packets that arrived ahead of the
+flow-control packet, and it advertises ``FCCL = limit[v] + d[v]`` modulo 4096
+from the last limit and the last ``d[v]``. The partner may then send
+``FCCL - FCTBS``, which is ``limit[v] - abr[v]``, the unused credit that the
+partition sees, once the partition has counted the blocks that the MAC passed
+on. A lost block is returned at the next flow-control packet and never takes
+buffer space. Without ``d[v]`` every lost block is credit lost for good, and
+a VL whose maximum is one packet of the MTU stops after its first cut.
+
 Scheduler interface
 -------------------
 
