@@ -73,7 +73,8 @@
       "+test=ring +verilator+quiet",
       "+test=resets +verilator+quiet",
       "+test=errors +verilator+quiet",
-      "+test=mtu +verilator+quiet"
+      "+test=mtu +verilator+quiet",
+      "+test=linkcut +verilator+quiet"
     ]
   },
   "spec": "doc/interface.rst",

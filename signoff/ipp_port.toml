@@ -135,6 +135,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the chains to pins that the RTL only reserves"
 
+# MORE RUNS
+# The design's bench is at the twelve runs that the bench check allows, so these runs of the same
+# testbench count for coverage and mutants only, and neither at a release nor in the bench and
+# gate-level checks.
+[[extra_bench]]
+top = "ipp_port_tb"
+files = ["tb/ipp_model_pkg.sv", "tb/ipp_port_tb.sv"]
+plusargs = ["+test=descfull +verilator+quiet", "+test=linkcut +verilator+quiet"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "ipp_rx"

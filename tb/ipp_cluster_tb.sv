@@ -924,7 +924,7 @@ module ipp_cluster_tb;
         raw_mac[p].push_back(packet.beat(0));
         raw_mac[p].push_back(packet.beat(1));
         raw_mac[p].push_back(packet.beat(2));
-        source[p].abr[packet.vl] = (source[p].abr[packet.vl] + 2) % CREDIT_MODULO;
+        source[p].charge(packet.vl, 2);
       end
       sent_cycle = cycle + 2;
       core_cycles(80);
@@ -1295,6 +1295,52 @@ module ipp_cluster_tb;
     check_counters("mtu");
   endtask
 
+  // 8. PACKETS CUT SHORT ON THE LINK
+  // On every port a packet cut short on the link, whose rest never
+  // arrives, is followed by a packet of its VL's whole maximum. VL0 has
+  // room for the 4 KB packet again only once the MAC has added the lost
+  // blocks from the partner's FCTBS.
+  function automatic int whole_length(int blocks);
+    return (blocks >= 66) ? 4162 : 64 * blocks - 2;
+  endfunction
+
+  task automatic run_linkcut();
+    int        vl_max [DATA_VLS] = '{66, 16, 12, 10, 8, 8, 4, 4};
+    int        vl;
+    longint    earlier [PORTS];
+    longint    kept [PORTS];
+    ipp_packet packet;
+    load_tables(1'b0);
+    apply_all(1'b1, table_offset, 5, vl_max);
+    scheduler_delay = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      earlier[p] = model[p].delivered;
+      kept[p] = 0;
+      for (int round = 0; round < 6; round++) begin
+        vl = (round % 3 == 2) ? rng.range(1, 7) : 0;
+        packet = packet_of(vl, whole_length(vl_max[vl]), port_key(p));
+        packet.link_beats = rng.range(1, packet.beats() - 1);
+        source[p].queue.push_back(packet);
+        source[p].queue.push_back(packet_of(vl, whole_length(vl_max[vl]), port_key(p)));
+        kept[p] += (packet.link_beats >= 3) ? 2 : 1;
+      end
+    end
+    drain(40000, "linkcut");
+    for (int p = 0; p < PORTS; p++) begin
+      if (model[p].delivered - earlier[p] != kept[p]) begin
+        fail($sformatf("linkcut port %0d: %0d packets delivered, %0d kept", p, model[p].delivered - earlier[p], kept[p]));
+      end
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (source[p].available(v) != vl_max[v] || model[p].unused(v) != vl_max[v]) begin
+          fail($sformatf("linkcut port %0d VL %0d: %0d credits at the sender and %0d unused at rest, maximum %0d",
+                         p, v, source[p].available(v), model[p].unused(v), vl_max[v]));
+        end
+      end
+    end
+    $display("LINKCUT %0d blocks lost on the link on port 0", source[0].lost_blocks);
+    check_counters("linkcut");
+  endtask
+
   task automatic finish_run();
     int     total;
     longint delivered;
@@ -1396,6 +1442,7 @@ module ipp_cluster_tb;
       "resets":      run_resets();
       "errors":      run_errors();
       "mtu":         run_mtu();
+      "linkcut":     run_linkcut();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -196,6 +196,7 @@ package ipp_model_pkg;
     bit           no_eop;
     bit           stray;
     int           gap_percent;
+    int           link_beats;   // beats that cross the link, 0 for all
     bit           sent;
 
     function new(int number);
@@ -211,16 +212,24 @@ package ipp_model_pkg;
       return blocks_of(beats());
     endfunction
 
+    function int arriving();
+      return (link_beats > 0 && link_beats < beats()) ? link_beats : beats();
+    endfunction
+
+    // The MAC ends a packet cut short on the link at its last beat that
+    // arrived, with err set.
     function beat_t beat(int index);
       beat_t result;
+      bit    link_cut;
+      link_cut = arriving() < beats();
       result.valid = 1'b1;
       for (int i = 0; i < 32; i++) begin
         result.data[255-8*i -: 8] = bytes[32*index+i];
       end
       result.sop = (index == 0) && !stray;
-      result.eop = (index == beats() - 1) && !no_eop && !stray;
-      result.err = result.eop && err;
-      result.empty = result.eop ? 4'((32 * beats() - length) / 2) : 4'd0;
+      result.eop = (index == arriving() - 1) && !no_eop && !stray;
+      result.err = result.eop && (err || link_cut);
+      result.empty = (result.eop && !link_cut) ? 4'((32 * beats() - length) / 2) : 4'd0;
       result.par = lane_parity(result.data);
       if (index == parity_beat) begin
         result.par[index % 8] = ~result.par[index % 8];
@@ -1534,17 +1543,22 @@ package ipp_model_pkg;
   endclass
 
   // SENDER
-  // The MAC side of one port: it spends credits as the port advertises
-  // them and sends one beat a cycle when it can.
+  // The link partner and the MAC of one port. The partner spends credits
+  // as the MAC advertises them and sends one beat a cycle when it can. The
+  // MAC turns the port's limits into FCCL with the partner's FCTBS, which
+  // it takes from a flow-control packet after every packet.
   class ipp_mac_source;
     ipp_random    rng;
     ipp_packet    queue[$];
     bit           respect_credits;
     bit           reorder;
     bit           paused;
-    int           abr [DATA_VLS];
+    int           abr [DATA_VLS];        // blocks passed to the port
+    int           fctbs [DATA_VLS];      // blocks the partner has sent
+    int           offset [DATA_VLS];     // FCTBS less abr at the last flow-control packet
     int           limit [DATA_VLS];
     bit           limit_seen [DATA_VLS];
+    longint       lost_blocks;
     ipp_packet    current;
     int           beat_index;
     longint       busy_cycles;
@@ -1560,10 +1574,28 @@ package ipp_model_pkg;
     function void reset();
       foreach (abr[v]) begin
         abr[v] = 0;
+        fctbs[v] = 0;
+        offset[v] = 0;
         limit[v] = 0;
         limit_seen[v] = 1'b0;
       end
       current = null;
+    endfunction
+
+    // Blocks that reach the port, also from beats driven around the sender.
+    function void charge(int vl, int blocks);
+      if (vl < DATA_VLS) begin
+        abr[vl] = (abr[vl] + blocks) % CREDIT_MODULO;
+        fctbs[vl] = (fctbs[vl] + blocks) % CREDIT_MODULO;
+      end
+    endfunction
+
+    function void flow_control(int vl);
+      offset[vl] = (fctbs[vl] - abr[vl]) & (CREDIT_MODULO - 1);
+    endfunction
+
+    function int fccl(int vl);
+      return (limit[vl] + offset[vl]) % CREDIT_MODULO;
     endfunction
 
     function void on_credit(int vl, int value);
@@ -1581,7 +1613,7 @@ package ipp_model_pkg;
       if (!limit_seen[vl]) begin
         return 0;
       end
-      value = credit_diff(limit[vl], abr[vl]);
+      value = credit_diff(fccl(vl), fctbs[vl]);
       return (value < 0) ? 0 : value;
     endfunction
 
@@ -1628,12 +1660,17 @@ package ipp_model_pkg;
         return beat;
       end
       beat = current.beat(beat_index);
-      if (!current.stray && current.vl < DATA_VLS && beat_index % 2 == 0) begin
-        abr[current.vl] = (abr[current.vl] + 1) % CREDIT_MODULO;
+      if (!current.stray && beat_index % 2 == 0) begin
+        charge(current.vl, 1);
       end
       busy_cycles++;
       beat_index++;
-      if (beat_index == current.beats()) begin
+      if (beat_index == current.arriving()) begin
+        if (!current.stray && current.vl < DATA_VLS) begin
+          lost_blocks += current.blocks() - blocks_of(beat_index);
+          fctbs[current.vl] = (fctbs[current.vl] + current.blocks() - blocks_of(beat_index)) % CREDIT_MODULO;
+          flow_control(current.vl);
+        end
         current.sent = 1'b1;
         sent_packets++;
         current = null;

@@ -1802,6 +1802,178 @@ module ipp_port_tb;
     check_counters("cuts");
   endtask
 
+  // 13. DESCRIPTOR STORE FULL
+  // With every grant held, 3-beat packets of two blocks each come back to
+  // back until the credits stop the sender, which fills all 128 blocks and
+  // all 64 descriptors while the last packets are still in lookup.
+  task automatic check_delivered_once(string where, longint kept, longint earlier);
+    if (model.delivered - earlier != kept) begin
+      fail($sformatf("%s: %0d packets delivered, %0d kept", where, model.delivered - earlier, kept));
+    end
+    if (model.count[CNT_TX_PACKETS] != model.count[CNT_RX_PACKETS] - model.count[CNT_DROP_SHORT]
+        - model.count[CNT_DROP_DISABLED] - model.count[CNT_DROP_VL] - model.count[CNT_DROP_HEADER]
+        - model.count[CNT_DROP_HOP] - model.count[CNT_DROP_UNROUTABLE]) begin
+      fail($sformatf("%s: %0d packets sent of %0d received less those dropped", where,
+                     model.count[CNT_TX_PACKETS], model.count[CNT_RX_PACKETS]));
+    end
+  endtask
+
+  task automatic check_held(string where, longint blocks, int packets);
+    longint held;
+    int     in_port;
+    held = model.held_in - model.freed;
+    in_port = model.pending_packets();
+    $display("%s: %0d blocks held, %0d packets in the port, %0d waiting to be sent, most unused %0d",
+             where, held, in_port, source.backlog(), model.max_sum_unused);
+    if (held != blocks) begin
+      fail($sformatf("%s: %0d blocks held with every grant held, expected %0d", where, held, blocks));
+    end
+    if (in_port != packets) begin
+      fail($sformatf("%s: %0d packets held, expected %0d", where, in_port, packets));
+    end
+    if (source.backlog() == 0) begin
+      fail($sformatf("%s: the sender was never stopped by credits", where));
+    end
+  endtask
+
+  task automatic release_grants();
+    scheduler.book = 1'b0;
+    foreach (scheduler.hold[v]) begin
+      scheduler.hold[v] = 1'b0;
+    end
+  endtask
+
+  task automatic run_descfull();
+    int     vl_max [DATA_VLS];
+    int     vls;
+    longint earlier;
+    void'(vl_max_all(16, vl_max));
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    enable_port(table_offset, 5, vl_max);
+    source.reorder = 1'b1;
+    scheduler.grant_delay = 1;
+
+    // all eight VLs, then three of them, then all eight on a store that has wrapped
+    for (int round = 0; round < 3; round++) begin
+      vls = (round == 1) ? 3 : DATA_VLS;
+      foreach (scheduler.hold[v]) begin
+        scheduler.hold[v] = 1'b1;
+      end
+      earlier = model.delivered;
+      for (int i = 0; i < 80; i++) begin
+        send(packet_of((round == 1) ? 3 * (i % 3) : i % DATA_VLS, 66, random_key(0)));
+      end
+      core_cycles(1500);
+      check_held($sformatf("DESCFULL round %0d", round), 16 * vls, 8 * vls);
+      release_grants();
+      drain(20000, "descfull");
+      scheduler.book = 1'b1;
+      check_delivered_once("descfull", 80, earlier);
+      check_credits_returned("descfull");
+    end
+    check_counters("descfull");
+  endtask
+
+  // 14. PACKETS OF ONE BLOCK
+  // A packet cut by a sop after exactly two beats is kept in one block, so
+  // 128 blocks of credit can hold 128 packets against 64 descriptors. Each
+  // such packet is cut by a single beat on VL15, which is dropped as short
+  // and needs no credit.
+  task automatic run_desccut();
+    int        vl_max [DATA_VLS];
+    longint    earlier;
+    ipp_packet packet;
+    void'(vl_max_all(16, vl_max));
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+    foreach (scheduler.hold[v]) begin
+      scheduler.hold[v] = 1'b1;
+    end
+    earlier = model.delivered;
+    for (int i = 0; i < 136; i++) begin
+      packet = packet_of(i % DATA_VLS, 66, random_key(0));
+      packet.length = 64;
+      packet.no_eop = 1'b1;
+      send(packet);
+      send(packet_of(15, 30, random_key(0)));
+    end
+    core_cycles(2000);
+    check_held("DESCCUT", BLOCKS, BLOCKS);
+    release_grants();
+    drain(20000, "desccut");
+    scheduler.book = 1'b1;
+    check_delivered_once("desccut", 136, earlier);
+    check_credits_returned("desccut");
+    check_counters("desccut");
+  endtask
+
+  // 15. PACKETS CUT SHORT ON THE LINK
+  // The rest of a cut packet never arrives, so the partner's FCTBS runs
+  // ahead of the blocks that the port counts. Each cut is followed by a
+  // packet of the VL's whole maximum, which VL0 can send again only once
+  // the MAC has added the lost blocks from FCTBS. Every fourth cut has no
+  // eop and is ended by the sop of a packet on another VL, since its own
+  // VL has no room for the next packet while it stays open. Over the run
+  // VL0 counts past 4096 blocks.
+  function automatic int whole_length(int blocks);
+    return (blocks >= 66) ? 4162 : 64 * blocks - 2;
+  endfunction
+
+  task automatic run_linkcut();
+    int        vl_max [DATA_VLS] = '{66, 16, 12, 10, 8, 8, 4, 4};
+    int        vl;
+    int        other;
+    longint    earlier;
+    longint    kept;
+    longint    lost;
+    longint    blocks_vl0;
+    ipp_packet packet;
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+    earlier = model.delivered;
+    kept = 0;
+    lost = source.lost_blocks;
+    blocks_vl0 = 0;
+    for (int round = 0; round < 48; round++) begin
+      vl = (round % 3 == 2) ? rng.range(1, 7) : 0;
+      packet = packet_of(vl, whole_length(vl_max[vl]), random_key(0));
+      packet.link_beats = rng.range(1, packet.beats() - 1);
+      if (round % 4 == 3 && packet.link_beats >= 3) begin
+        packet.no_eop = 1'b1;
+      end
+      send(packet);
+      kept += (packet.link_beats >= 3) ? 1 : 0;
+      if (vl == 0) begin
+        blocks_vl0 += packet.blocks();
+      end
+      if (packet.no_eop) begin
+        other = (vl + rng.range(1, 7)) % DATA_VLS;
+        send(packet_of(other, 66, random_key(0)));
+        kept++;
+      end
+      send(packet_of(vl, whole_length(vl_max[vl]), random_key(0)));
+      kept++;
+      if (vl == 0) begin
+        blocks_vl0 += 66;
+      end
+    end
+    wait_sent(40000);
+    drain(20000, "linkcut");
+    $display("LINKCUT %0d blocks lost on the link, %0d blocks sent on VL0, %0d packets delivered of %0d kept",
+             source.lost_blocks - lost, blocks_vl0, model.delivered - earlier, kept);
+    check_delivered_once("linkcut", kept, earlier);
+    check_credits_returned("linkcut");
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (source.available(v) != vl_max[v]) begin
+        fail($sformatf("linkcut: the sender holds %0d credits on VL %0d at rest, maximum %0d",
+                       source.available(v), v, vl_max[v]));
+      end
+    end
+    check_counters("linkcut");
+  endtask
+
   task automatic finish_run();
     int    total;
     string text;
@@ -1877,6 +2049,9 @@ module ipp_port_tb;
       "underrun": run_underrun();
       "ring":     run_ring();
       "cuts":     run_cuts();
+      "descfull": run_descfull();
+      "desccut":  run_desccut();
+      "linkcut":  run_linkcut();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
