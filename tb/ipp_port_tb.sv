@@ -1248,6 +1248,7 @@ module ipp_port_tb;
       send(packet_of(rng.range(0, 7), length_of(rng.range(16, 40)), random_key(15)));
     end
     drain(20000, "tables random");
+    check_credits_returned("tables");
     check_counters("tables");
   endtask
 
@@ -1759,6 +1760,7 @@ module ipp_port_tb;
     scheduler.hold[2] = 1'b0;
     drain(2000, "ring drained");
     wait_drained("ring");
+    check_credits_returned("ring");
 
     // disabling takes only the enable bit
     apply(1'b0, 1'b0);
@@ -1774,8 +1776,13 @@ module ipp_port_tb;
   // Packets longer than PktLen are granted back to back, so that a cut
   // comes while the rest of an earlier one is still being freed. The
   // packet after each cut must start in the cycle after the cut beat.
+  // PktLen 16 asks for three beats and cuts on an even beat, which leaves
+  // the block of the cut beat to the rest. PktLen 24 asks for four and
+  // cuts on an odd beat, so the rest starts at the next block.
   task automatic run_cuts();
     int vl_max [DATA_VLS];
+    int pkt_len;
+    int vl;
     void'(vl_max_all(0, vl_max));
     vl_max[0] = 64;
     vl_max[1] = 64;
@@ -1787,7 +1794,9 @@ module ipp_port_tb;
         scheduler.hold[v] = 1'b1;
       end
       for (int i = 0; i < 4; i++) begin
-        send(build_packet(rng, packet_id, i % 2, 1, 3, 1, 1, 9, random_key(0), 16, packet_bytes_for_beats(beats)));
+        pkt_len = (i < 2) ? 16 : 24;
+        send(build_packet(rng, packet_id, i % 2, 1, 3, 1, 1, 9, random_key(0), pkt_len,
+                          packet_bytes_for_beats(beats + i / 2)));
         packet_id++;
       end
       send(packet_of(0, 66, random_key(0)));
@@ -1799,6 +1808,25 @@ module ipp_port_tb;
       drain(4000, $sformatf("cuts of %0d beats", beats));
     end
     check_credits_returned("cuts");
+
+    // Many cuts on VLs 1 to 7 with grants running, and packets of two and
+    // three blocks between them, so that the rests of cut packets start on
+    // every block in turn. A rest freed on the wrong VL leaves its own VL
+    // short of credit at rest.
+    vl_max = '{8, 24, 24, 16, 16, 16, 12, 12};
+    change_maxima(vl_max);
+    for (int i = 0; i < 600; i++) begin
+      vl = rng.range(1, 7);
+      if (rng.chance(30)) begin
+        send(packet_of(vl, length_of(rng.chance(50) ? 16 : 40), random_key(0)));
+      end
+      pkt_len = rng.chance(50) ? 16 : 24;
+      send(build_packet(rng, packet_id, vl, 1, 3, 1, 1, 9, random_key(0), pkt_len,
+                        packet_bytes_for_beats(declared_beats(pkt_len) + rng.range(1, 6))));
+      packet_id++;
+    end
+    drain(40000, "cuts on every block");
+    check_credits_returned("cuts on every block");
     check_counters("cuts");
   endtask
 
