@@ -204,3 +204,33 @@ Second round
        every VL can always reach its maximum.
      - ``port:credits`` (an oversubscribed apply rejected, then a legal one
        carried at full rate)
+   * - S6
+     - With every grant held, 3-beat packets back to back fill all 128
+       blocks while the last of them are still in lookup, and each takes
+       its descriptor only at its lookup result. The 64 descriptors then
+       run out exactly as the credits do, so a descriptor taken twice or
+       never freed loses or repeats a packet. A packet cut by a ``sop``
+       after exactly two beats is kept in one block, so 128 such packets
+       fit the credits but not the store.
+     - serious
+     - None for packets of two blocks or more, which the credits hold to
+       64. Packets of one block are still open: the store overflows at the
+       65th (testbench run ``desccut``, seeds 1 to 3), and a fix needs a
+       change to the RTL.
+     - ``port:descfull`` (three rounds of fill and release, each packet
+       delivered once), ``port:desccut`` (fails)
+   * - S7
+     - The partition counts ``abr[v]`` from the blocks that arrive, and the
+       sender counts FCTBS from the blocks it sent. Blocks lost behind a
+       packet cut short on the link are in FCTBS alone, so limits passed on
+       as they are leave that credit lost for good. With the testbench's
+       MAC passing limits unchanged, VL0 at 66 blocks was left with 44
+       credits after its first cut and never sent the next 4 KB packet
+       (run ``linkcut``, seed 1).
+     - serious
+     - The MAC adds the difference between FCTBS and its own count of
+       blocks passed to the partition, taken at each flow-control packet,
+       to every limit that it advertises (interface specification, section
+       Credits).
+     - ``port:linkcut`` (48 cuts, each followed by a packet of the VL's
+       whole maximum, past 4096 blocks on VL0), ``cluster:linkcut``
