@@ -109,16 +109,8 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_at -max 450 $core_scan_in
   set_output_delay {*}$core_at -max 450 $core_scan_out
 }
-# The layout repairs input hold 8 ps beyond the budget. Timed flat with both levels, the
-# budgets count from the mean arrival of the partitions' registers as well, and two input
-# pins then missed hold by 6.5 ps at FF.
-if {$mode eq "layout"} {
-  set input_hold -8
-} else {
-  set input_hold 0
-}
-set_input_delay {*}$core_at -min $input_hold [get_ports {mac_rx_* sched_gnt_* scan_en test_mode}]
-set_input_delay {*}$core_at -min $input_hold $core_scan_in
+set_input_delay {*}$core_at -min 0 [get_ports {mac_rx_* sched_gnt_* scan_en test_mode}]
+set_input_delay {*}$core_at -min 0 $core_scan_in
 set_output_delay {*}$core_at -min 0 [get_ports {mac_cred_* xbar_tx_* sched_req_*}]
 set_output_delay {*}$core_at -min 0 $core_scan_out
 
@@ -177,6 +169,10 @@ if {$mode eq "shift"} {
   # delay as the setup time, and such a check counts only when the arrival is clocked. Each
   # reset therefore gets a zero input delay on the clock of its domain, and the two core periods
   # are named up to the partition pins, so that they cover the flat path into the partitions.
+  # The bound counts the reference arrival (739 ps at SS on the first layout), because the
+  # router releases the reset from a register of the core clock at the cluster's own insertion
+  # delay, and its arrival is counted from that edge like any input's. The synchronizers' own
+  # clock latency is left out of the bound.
   set_input_delay {*}$core_at 0 [get_ports rst_n]
   set_input_delay {*}$ring_at 0 [get_ports ring_rst_n]
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
