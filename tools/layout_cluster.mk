@@ -9,16 +9,19 @@ $(PORT_VIEWS) &:
 # CLUSTER
 $(eval $(call layout_rules,ipp_cluster,$(PORT_VIEWS)))
 
-# CLUSTER CLOCK TREE, ROUTING AND GDS
+# CLUSTER CLOCK TREE, ROUTING, ECO AND GDS
 # The tree builder balances the registers against the partitions' clock pins with the
 # insertion delay that their views give, so the partitions' port registers share the top
-# stations' arrival.
+# stations' arrival. The ECO step then mends, on the routed database, the setup and hold
+# misses that the extracted layout still shows.
 ipp_cluster_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40
 ipp_cluster_ROUTED_DEF = $(ipp_cluster_RESULTS)/5_route.def
 
 .PHONY: route-ipp_cluster gds-ipp_cluster
 route-ipp_cluster: place-ipp_cluster
 	$(ipp_cluster_ORFS) CTS_ARGS='$(ipp_cluster_CTS_ARGS)' do-cts do-route
+	$(ipp_cluster_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/ipp_cluster/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep -q '^eco: done' $(ipp_cluster_LOGS)/5_4_eco.log
 	$(call layout_defs,$(ipp_cluster_RESULTS),$(ORFS_STAGES_ROUTE))
 	$(call layout_log_check,$(ipp_cluster_LOGS),4_1_cts 5_1_grt)
 
