@@ -274,16 +274,16 @@ without the eight partitions.
      - 6
      - 521
      - mac_cred 1, tw 1, scan 3, test 1
-     - 81
+     - 73
    * - north row, u_port0
      - 3449
-     - 3034
+     - 2966
      - 288
-     - 2746
+     - 2678
      - 82
-     - 2952
+     - 2884
      - mac_rx 77, mac_cred 5
-     - 557
+     - 566
    * - north row, channel 0-1
      - 187
      - 163
@@ -295,13 +295,13 @@ without the eight partitions.
      - 141
    * - north row, u_port1
      - 3449
-     - 3034
+     - 2966
      - 288
-     - 2746
+     - 2678
      - 79
-     - 2955
+     - 2887
      - mac_rx 76, mac_cred 3
-     - 489
+     - 451
    * - north row, channel 1-2
      - 187
      - 163
@@ -310,16 +310,16 @@ without the eight partitions.
      - 214
      - -51
      - mac_rx 197, mac_cred 12, tw 1, scan 1, reset 3
-     - 139
+     - 141
    * - north row, u_port2
      - 3449
-     - 3034
+     - 2966
      - 288
-     - 2746
+     - 2678
      - 78
-     - 2956
+     - 2888
      - mac_rx 74, mac_cred 4
-     - 460
+     - 483
    * - north row, channel 2-3
      - 187
      - 163
@@ -328,24 +328,24 @@ without the eight partitions.
      - 219
      - -56
      - mac_rx 202, mac_cred 15, scan 1, reset 1
-     - 138
+     - 144
    * - north row, u_port3
      - 3449
-     - 3034
+     - 2966
      - 288
-     - 2746
-     - 70
-     - 2964
-     - mac_rx 67, mac_cred 3
-     - 464
+     - 2678
+     - 71
+     - 2895
+     - mac_rx 68, mac_cred 3
+     - 450
    * - north row, east strip
      - 110
      - 98
      - 0
      - 98
-     - 222
-     - -124
-     - mac_rx 207, mac_cred 14, reset 1
+     - 221
+     - -123
+     - mac_rx 206, mac_cred 14, reset 1
      - 91
    * - south row, west strip
      - 611
@@ -355,16 +355,16 @@ without the eight partitions.
      - 103
      - 424
      - tw 79, ring 17, scan 1, reset 3, test 3
-     - 77
+     - 85
    * - south row, u_port4
      - 3449
-     - 3034
+     - 2966
      - 309
-     - 2725
+     - 2657
      - 69
-     - 2965
+     - 2897
      - xbar_tx 68, tw 1
-     - 571
+     - 584
    * - south row, channel 0-1
      - 187
      - 163
@@ -373,34 +373,34 @@ without the eight partitions.
      - 329
      - -166
      - xbar_tx 204, sched_req 28, sched_gnt 11, tw 78, reset 5, test 3
-     - 157
+     - 158
    * - south row, u_port5
      - 3449
-     - 3034
+     - 2966
      - 309
-     - 2725
+     - 2657
      - 56
-     - 2978
+     - 2910
      - xbar_tx 54, reset 2
-     - 478
+     - 515
    * - south row, channel 1-2
      - 187
      - 163
      - 79
      - 84
-     - 303
-     - -140
-     - xbar_tx 218, sched_req 2, tw 77, scan 1, reset 2, test 3
+     - 304
+     - -141
+     - xbar_tx 218, sched_req 2, tw 77, scan 1, reset 2, test 4
      - 150
    * - south row, u_port6
      - 3449
-     - 3034
+     - 2966
      - 309
-     - 2725
+     - 2657
      - 60
-     - 2974
+     - 2906
      - xbar_tx 59, reset 1
-     - 480
+     - 505
    * - south row, channel 2-3
      - 187
      - 163
@@ -409,25 +409,25 @@ without the eight partitions.
      - 338
      - -175
      - xbar_tx 215, sched_req 30, sched_gnt 8, tw 76, reset 5, test 4
-     - 157
+     - 153
    * - south row, u_port7
      - 3449
-     - 3034
+     - 2966
      - 309
-     - 2725
-     - 47
-     - 2987
-     - xbar_tx 44, sched_gnt 3
-     - 404
+     - 2657
+     - 46
+     - 2920
+     - xbar_tx 43, sched_gnt 3
+     - 406
    * - south row, east strip
      - 110
      - 98
      - 0
      - 98
-     - 231
-     - -133
-     - xbar_tx 230, ring 1
-     - 88
+     - 232
+     - -134
+     - xbar_tx 231, ring 1
+     - 91
 
 .. list-table:: M6 along the partition columns
    :header-rows: 1
@@ -449,7 +449,7 @@ without the eight partitions.
      - 27
      - 70
      - mac_rx 1, mac_cred 4, tw 1, scan 20, test 1
-     - 177
+     - 173
    * - column 0, u_port0
      - 3223
      - 1045
@@ -464,28 +464,28 @@ without the eight partitions.
      - 99
      - 83
      - 16
-     - 199
-     - -100
-     - mac_cred 3, xbar_tx 1, sched_req 27, sched_gnt 12, tw 87, ring 17, scan 41, reset 7, test 4
-     - 184
+     - 200
+     - -101
+     - mac_cred 3, xbar_tx 1, sched_req 27, sched_gnt 12, tw 87, ring 17, scan 41, reset 8, test 4
+     - 183
    * - column 0, u_port4
      - 3223
      - 1045
      - 76
      - 969
-     - 13
-     - 1032
-     - tw 2, ring 2, scan 8, reset 1
-     - 671
+     - 14
+     - 1031
+     - tw 2, ring 2, scan 9, reset 1
+     - 676
    * - column 0, south strip
      - 237
      - 121
      - 0
      - 121
-     - 95
-     - 26
-     - xbar_tx 3, sched_req 27, sched_gnt 11, tw 2, ring 17, scan 35
-     - 233
+     - 94
+     - 27
+     - xbar_tx 3, sched_req 27, sched_gnt 11, tw 2, ring 17, scan 34
+     - 232
    * - column 1, north strip
      - 180
      - 97
@@ -503,25 +503,25 @@ without the eight partitions.
      - 1
      - 1044
      - mac_cred 1
-     - 633
+     - 606
    * - column 1, channel
      - 187
      - 99
      - 85
      - 14
-     - 149
-     - -50
-     - mac_cred 5, xbar_tx 1, sched_req 2, sched_gnt 1, tw 83, ring 17, scan 31, reset 8, test 1
-     - 183
+     - 152
+     - -53
+     - mac_cred 5, xbar_tx 1, sched_req 2, sched_gnt 1, tw 84, ring 17, scan 32, reset 9, test 1
+     - 184
    * - column 1, u_port5
      - 3223
      - 1045
      - 58
      - 987
-     - 9
-     - 1036
-     - tw 4, scan 5
-     - 605
+     - 7
+     - 1038
+     - tw 3, scan 4
+     - 651
    * - column 1, south strip
      - 237
      - 121
@@ -530,33 +530,33 @@ without the eight partitions.
      - 56
      - 65
      - xbar_tx 4, sched_req 4, tw 3, ring 19, scan 22, reset 1, test 3
-     - 224
+     - 226
    * - column 2, north strip
      - 180
      - 97
      - 0
      - 97
-     - 14
-     - 83
-     - mac_rx 2, mac_cred 4, tw 1, scan 5, test 2
-     - 177
+     - 15
+     - 82
+     - mac_rx 2, mac_cred 4, tw 1, scan 6, test 2
+     - 176
    * - column 2, u_port2
      - 3223
      - 1045
      - 40
      - 1005
-     - 7
-     - 1038
-     - mac_cred 2, tw 2, scan 3
-     - 656
+     - 6
+     - 1039
+     - mac_cred 2, tw 2, scan 2
+     - 632
    * - column 2, channel
      - 187
      - 99
      - 80
      - 19
-     - 165
-     - -66
-     - mac_cred 2, xbar_tx 1, sched_req 29, sched_gnt 13, tw 78, ring 17, scan 13, reset 6, test 6
+     - 164
+     - -65
+     - mac_cred 2, xbar_tx 1, sched_req 29, sched_gnt 12, tw 78, ring 17, scan 13, reset 6, test 6
      - 184
    * - column 2, u_port6
      - 3223
@@ -566,7 +566,7 @@ without the eight partitions.
      - 9
      - 1036
      - tw 5, ring 1, scan 3
-     - 647
+     - 667
    * - column 2, south strip
      - 237
      - 121
@@ -575,7 +575,7 @@ without the eight partitions.
      - 79
      - 42
      - xbar_tx 3, sched_req 31, sched_gnt 11, tw 1, ring 18, scan 12, test 3
-     - 223
+     - 220
    * - column 3, north strip
      - 180
      - 97
@@ -584,7 +584,7 @@ without the eight partitions.
      - 8
      - 89
      - mac_rx 4, mac_cred 3, test 1
-     - 173
+     - 170
    * - column 3, u_port3
      - 3223
      - 1045
@@ -593,7 +593,7 @@ without the eight partitions.
      - 0
      - 1045
      - none
-     - 770
+     - 781
    * - column 3, channel
      - 187
      - 99
@@ -611,7 +611,7 @@ without the eight partitions.
      - 1
      - 1044
      - ring 1
-     - 696
+     - 704
    * - column 3, south strip
      - 237
      - 121
@@ -620,18 +620,18 @@ without the eight partitions.
      - 31
      - 90
      - xbar_tx 4, sched_req 5, sched_gnt 3, ring 18, test 1
-     - 213
+     - 211
 
-Over the partitions the plan has ample room. A partition offers 3,034 free M7
+Over the partitions the plan has ample room. A partition offers 2,966 free M7
 tracks across its height for the 288 or 309 bits that cross it, and 1,045 free
 tracks in the top's M6 bands for at most 76 planned bits along it. The routed
-top uses 404 to 571 M7 tracks over a partition and 605 to 770 of the M6 band
+top uses 406 to 584 M7 tracks over a partition and 606 to 781 of the M6 band
 tracks.
 
 The horizontal channel is the tight spot on M6. The core grid's stacks from
 M2 to M7 sit at every rail under every M7 strap, and they leave 99 of the 187
 M6 tracks of the channel free along a column. The table-write traffic alone
-takes 80 to 86 of them, which is why the ring's long links are planned over
+takes 76 to 87 of them, which is why the ring's long links are planned over
 the partitions and not in the channel. The routed top uses 183 or 184 M6
 tracks there, so the router runs M6 between the stacks where the count above
 takes a track as blocked along the whole column.
@@ -640,9 +640,9 @@ Placement does not follow the plan in one respect. The repair of placement
 puts the repeaters of the crossing buses in the vertical channels and the east
 strip, where the only free sites near a crossing are, so the placed count has
 213 to 338 nets at the middle of a row in a 12 um channel with 163 free M7
-tracks, and 222 and 231 nets across the east strip with 98. The router
-resolves them: the routed top uses 138 to 157 M7 tracks across a vertical
-channel and 91 and 88 across the east strip, and detailed routing ends with no
+tracks, and 221 and 232 nets across the east strip with 98. The router
+resolves them: the routed top uses 141 to 158 M7 tracks across a vertical
+channel and 91 across the east strip in each row, and detailed routing ends with no
 violation (the routing check of the closure run, record First closure round).
 
 Open points

@@ -134,6 +134,13 @@ blocks and a packet takes at least two, the store can never overflow, and a VL
 can queue as many short packets as its credits allow while its grants are
 slow. Every entry is reachable.
 
+The bound misses one case. A packet that a ``sop`` cuts after exactly two
+beats is kept and marked bad (interface specification, section Receive), and
+it takes a single block. A link that cuts packets there in a row can bring 128
+such packets into the 128 blocks, and the partition testbench's run
+``desccut`` shows the 65th lookup result finding no free descriptor. The fix
+needs a change to ``rtl/`` that is still open.
+
 ``DESC_DEPTH`` is set by this bound, at the low end of the accepted range of 8
 to 32. A larger depth would add entries that no traffic can fill.
 
@@ -411,6 +418,11 @@ loaded and 60 ps at 10 fF).
      - maximum delay of two core periods, no hold check
      - Reset asserts asynchronously and reaches every register's synchronous
        reset through the synchronizer. A register may take it a cycle late.
+       The bound counts the reference arrival, since the router releases the
+       reset from a register at the cluster's own insertion delay. The top
+       takes about 500 ps through a planned tree, a trunk along the channel
+       between the rows with a repeater every 58 um and a branch down each
+       column's west channel, and the partition about 575 ps.
    * - every port in ``shift``
      - 6.0 ns each way
      - Each side keeps 3.7 ns of the 10 ns cycle and the wire up to 2.3 ns.
@@ -428,12 +440,14 @@ Power
   strapped by M5.
 * The top has M8 and M9 straps of 2 um, the widest the rules allow, 6 um apart
   for a pair over the whole die, partitions included. Over the partitions, M7
-  straps of 0.544 um, 10.8 um apart for a pair, join M8 to each partition's M6
-  straps, so that no via pad on M7 is wider than the rules' 0.64 um. In the
-  strips and channels, M7 straps of 0.288 um, 5.4 um apart for a pair, pick up
-  the cell rails. Their offset puts two pairs into each channel between
-  columns and one into the east channel. Every via array through V6 has its
-  cuts at least 80 nm apart.
+  straps of 0.64 um, the widest the rules allow, 10.8 um apart for a pair, join
+  M8 to each partition's M6 straps. One pair straddles each partition's centre
+  line, 0.37 um to each side, because the drop analysis feeds a partition's
+  current in at the middle of each of its M6 straps. In the strips and
+  channels, M7 straps of 0.288 um, 5.4 um apart for a pair, pick up the cell
+  rails. Their offset puts two pairs into each channel between columns and one
+  into the east channel. Every via array through V6 and V7 has its cuts 80 nm
+  apart, the rules' least spacing plus the cut.
 * Power enters at micro-bumps on M9, each rail's bumps 50 um apart, and each
   pad of 16 um lands on every M9 strap of its rail under it.
 * At about 2.7 W/mm2 over a partition, a first grid with M9 alone over the
@@ -441,6 +455,11 @@ Power
   partitions' M6, and its drop was 11.8%. Its M7 straps 10.8 um apart also left
   the east channel without a ground strap and cells in the other channels up to
   9 um from one.
+* The M8 straps carry each partition's current sideways to the bump columns.
+  They are at the rules' limits, and the partitions' pitch of 232.7 um leaves
+  the worst partition at least 21 um from a bump column of one rail whatever
+  the bump grid's phase, so the grid over the partitions is set by the path
+  from the M6 straps to M8 (record Second closure round).
 * The IR budget of 3% a rail is shared, 1.0% for the partition fed at its pins
   and 2.0% for the top, because the drops of the two levels add. For IR the
   macros take 1.8 mW a 64x256, 1.2 mW a 128x64 and 0.9 mW a 256x32.
