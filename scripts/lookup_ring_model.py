@@ -20,6 +20,7 @@ def step(state, arrival, in_order=False):
 
     Returns the next state and the figures of this cycle:
     (next_state, busy_slots, busy_banks, chosen_wait, window_after).
+    A window_after above WINDOW is an arrival that the RTL would lose.
     """
     held, window, since = state
     busy_slots = sum(1 for h in held if h)
@@ -175,7 +176,66 @@ def replay(history, cycles, in_order=False):
     return waits, state
 
 
+def schedule(history, in_order=False):
+    """Entry and result cycles of every lookup of an arrival history, in arrival order.
+
+    A lookup chosen in cycle t enters in t+1 and leaves the ring HOLD cycles
+    later. Results are released in arrival order, one a cycle.
+    """
+    by_cycle = dict(history)
+    pending = []
+    entries = {}
+    state = RESET
+    cycle = 0
+    while len(entries) < len(history):
+        arrival = by_cycle.get(cycle)
+        if arrival is not None:
+            pending.append(cycle)
+        state, _slots, _banks, wait, win = step(state, arrival, in_order)
+        if win > WINDOW:
+            raise ValueError(f"window overflow at cycle {cycle}")
+        if wait is not None:
+            arrived = cycle - wait
+            pending.remove(arrived)
+            entries[arrived] = cycle + 1
+        cycle += 1
+        if cycle > history[-1][0] + 64 * (len(history) + 1):
+            raise ValueError("lookups never enter")
+    rows = []
+    released = None
+    for arrived, cls in history:
+        exit_cycle = entries[arrived] + HOLD
+        released = exit_cycle if released is None else max(exit_cycle, released + 1)
+        rows.append((arrived, cls, entries[arrived], released))
+    return rows
+
+
+def case_history(kind, lookups, rng, witness=None):
+    if kind == "witness":
+        with open(witness) as source:
+            return [tuple(int(word) for word in line.split()[:2]) for line in source if line.strip()]
+    if kind == "pattern":
+        pattern = [0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0]
+        return [(MIN_SPACING * i, pattern[i % len(pattern)]) for i in range(lookups)]
+    history = []
+    cycle = rng.randrange(4)
+    for _ in range(lookups):
+        history.append((cycle, rng.randrange(BANKS)))
+        if kind == "full" or rng.random() < 0.7:
+            cycle += MIN_SPACING
+        else:
+            cycle += rng.randint(MIN_SPACING, 4 * MIN_SPACING)
+    return history
+
+
+def write_case(path, rows):
+    with open(path, "w") as out:
+        for row in rows:
+            out.write(" ".join(str(value) for value in row) + "\n")
+
+
 def main():
+    global HOLD, WINDOW, MIN_SPACING, RESET
     parser = argparse.ArgumentParser(description="Worst waits of the lookup ring and its window.")
     parser.add_argument("--depth", type=int, default=14, help="cycles searched exhaustively from reset")
     parser.add_argument("--width", type=int, default=4000, help="states kept by the beam search")
@@ -184,8 +244,24 @@ def main():
     parser.add_argument("--random-cycles", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=2)
     parser.add_argument("--witness", help="write the worst-wait arrivals (cycle class) to this file")
+    parser.add_argument("--hold", type=int, default=HOLD, help="cycles a lookup holds its slot")
+    parser.add_argument("--window", type=int, default=WINDOW, help="entries of the entry window")
+    parser.add_argument("--spacing", type=int, default=MIN_SPACING, help="fewest cycles between arrivals")
+    parser.add_argument("--case", help="write a testbench case (arrival class entry result) to this file and stop")
+    parser.add_argument("--case-kind", choices=("random", "full", "pattern", "witness"), default="random")
+    parser.add_argument("--case-from", help="arrival history (cycle class) for --case-kind witness")
+    parser.add_argument("--lookups", type=int, default=400, help="lookups of a random or pattern case")
     args = parser.parse_args()
+    HOLD, WINDOW, MIN_SPACING = args.hold, args.window, args.spacing
+    RESET = ((0,) * POSITIONS, (), MIN_SPACING)
     rng = random.Random(args.seed)
+
+    if args.case:
+        rows = schedule(case_history(args.case_kind, args.lookups, rng, args.case_from))
+        write_case(args.case, rows)
+        waits = [entry - 1 - arrived for arrived, _cls, entry, _result in rows]
+        print(f"{args.case}: {len(rows)} lookups, worst wait {max(waits)} cycles")
+        return 0
 
     total = Worst()
     exact, states = exhaustive(args.depth)
