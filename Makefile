@@ -122,3 +122,13 @@ handoff: build/ipp_port/pnr/done build/ipp_cluster/pnr/done
 	  cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF_DIR)/; \
 	done
 	ls -l $(HANDOFF_DIR)
+
+# LOOKUP RING BOUND
+# The model's searches over start classes and arrival cycles. They find waits and
+# do not prove a bound beyond the exhaustive depth.
+RING_BOUND_OPTIONS ?=
+
+.PHONY: check-ring-bound
+check-ring-bound:
+	mkdir -p $(CHECKS_DIR)/ring_bound
+	$(PYTHON) scripts/lookup_ring_model.py --witness $(CHECKS_DIR)/ring_bound/witness.txt $(RING_BOUND_OPTIONS)

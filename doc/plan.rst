@@ -225,13 +225,62 @@ Lookup latency
    * - total, cap 41
      - 26 to 41
 
-The wait figure is the worst that the ring's cycle model
-(``scripts/lookup_ring_model.py``) found over adversarial start classes with
-one lookup every three cycles: every state within 14 cycles of reset, and beam
-and random searches beyond. It is not an exhaustive bound, so the testbench's
-``max_lookup_cycles`` figure and the classes run stand beside it. The reorder
-stage releases a result in the cycle it is due, straight into the next-hop
-table's address, so it adds no cycle.
+The wait runs from ``lookup_valid`` to the cycle in which the window chooses
+the lookup. Its figure comes from the ring's cycle model
+(``scripts/lookup_ring_model.py``), which follows the RTL in every rule that
+sets the wait:
+
+* arrivals at least three cycles apart, with any start class, and any cycle
+  may have none (the receive path drops a packet that cuts another after two
+  beats, so this holds, and other drops only remove arrivals);
+* an 8-entry window, from which the oldest lookup whose start bank has a free
+  slot is chosen, the lookup arriving in the cycle included;
+* entry on the cycle after the choice, and a slot held for 18 cycles that
+  frees at its start bank in time for a new entry there in the same cycle;
+* the gap between bank 7 and bank 0, so that class 0 waits on the gap's slot.
+
+We hold the RTL to the model with the unit testbench of the lookup ring
+(``make check-ring-model``). On each case the model writes, every lookup enters
+the ring and its result leaves in exactly the model's cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lookups
+     - worst wait
+   * - witness of the beam search below
+     - 43
+     - 14
+   * - random classes, mostly three cycles apart
+     - 600
+     - 6
+   * - random classes, three cycles apart
+     - 2,000
+     - 10
+   * - the S1 class pattern, three cycles apart
+     - 400
+     - 6
+
+The worst wait found is 14 cycles. A beam search reached it with lookups
+three cycles apart, where the lookup of class 3 arriving at cycle 114 enters
+at cycle 129, and the RTL waits the same 14 cycles on that sequence. Every
+state within 14 cycles of reset is searched exhaustively, and there the worst
+wait is 3. The 14 cycles are therefore reached but not bounded, and the cap
+has no margin. A closure over every reachable state was tried and does not
+fit: the states within 25 cycles of reset already number 94.8 million and
+grow by about a third each cycle. Symbolic searches of the same state did not
+finish either. ``make check-ring-bound`` runs the model's searches and fails
+if any finds a wait above 14 cycles or an arrival that finds the window full.
+The partition testbench's ``max_lookup_cycles`` figure and its classes run
+stand beside it.
+
+A result that leaves the ring before an older one waits in the reorder stage.
+It still leaves within 33 cycles of its own ``lookup_valid`` (14 of wait and 19
+in the ring), because the older result is due within 33 cycles of an arrival
+at least three cycles earlier. The reorder stage releases a result in the
+cycle it is due, straight into the next-hop table's address, so it adds no
+cycle.
 
 Top
 ---

@@ -244,6 +244,7 @@ def main():
     parser.add_argument("--random-cycles", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=2)
     parser.add_argument("--witness", help="write the worst-wait arrivals (cycle class) to this file")
+    parser.add_argument("--budget", type=int, default=14, help="largest wait allowed from arrival to entry choice")
     parser.add_argument("--hold", type=int, default=HOLD, help="cycles a lookup holds its slot")
     parser.add_argument("--window", type=int, default=WINDOW, help="entries of the entry window")
     parser.add_argument("--spacing", type=int, default=MIN_SPACING, help="fewest cycles between arrivals")
@@ -298,13 +299,23 @@ def main():
     print(f"worst window occupancy                {total.window} of {WINDOW}")
     print(f"worst wait of a table write           {total.write} cycles")
     print(f"lookups outstanding at most           {outstanding} (sequence numbers 16)")
-    if total.window > WINDOW or outstanding > 16:
-        print("window or sequence numbers too small")
-        return 1
     if args.witness and total.wait_history:
         with open(args.witness, "w") as out:
             for cycle, cls in total.wait_history:
                 out.write(f"{cycle} {cls}\n")
+    print()
+    failed = False
+    if total.window > WINDOW or outstanding > 16:
+        print(f"RING BOUND FAIL: window occupancy {total.window} of {WINDOW}, {outstanding} lookups outstanding of 16")
+        failed = True
+    if total.wait > args.budget:
+        print(f"RING BOUND FAIL: wait of {total.wait} cycles found against a budget of {args.budget}")
+        failed = True
+    if failed:
+        return 1
+    # The searches find waits, they do not bound them.
+    print(f"RING BOUND PASS: no wait above {args.budget} cycles found (worst {total.wait}); "
+          f"exhaustive only to {args.depth} cycles from reset")
     return 0
 
 
