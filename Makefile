@@ -152,3 +152,13 @@ handoff: $(if $(filter build,$(BUILD)),build/ipp_port/pnr/done build/ipp_cluster
 	done
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --build $(BUILD) $(addprefix --report ,$(HANDOFF_REPORTS)) \
 	  -o $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_COPIES) $(HANDOFF_SDCS)
+
+# LOOKUP RING BOUND
+# The model's searches over start classes and arrival cycles. They find waits and
+# do not prove a bound beyond the exhaustive depth.
+RING_BOUND_OPTIONS ?=
+
+.PHONY: check-ring-bound
+check-ring-bound:
+	mkdir -p $(CHECKS_DIR)/ring_bound
+	$(PYTHON) scripts/lookup_ring_model.py --witness $(CHECKS_DIR)/ring_bound/witness.txt $(RING_BOUND_OPTIONS)
