@@ -346,7 +346,8 @@ Class ``c`` has its own trie. Its root is word 0 of bank ``c``, and its level
 A pointer at level 15 reads as no route. The first leaf found is the result.
 Lookups complete in arrival order, and at most 41 cycles from the first beat at
 ``mac_rx_`` to the request at ``sched_req_`` for every packet that meets no
-backpressure. A packet meets backpressure when, at some cycle between its first
+backpressure and whose second beat follows its first in the next cycle. The
+key is in the second beat, so each idle cycle between the two adds one cycle. A packet meets backpressure when, at some cycle between its first
 beat and its request, its VL has no request left, or the request of an earlier
 packet, held back by the request limit or already past its own bound, is still
 waiting to be sent.
