@@ -96,7 +96,7 @@ check-m6-bands:
 
 # CI
 # The layout include adds its placement and floorplan check to CI_LAYOUT.
-ci: bench coverage check-bus-latency check-reset-x synth-ipp_port vt-ipp_port equiv-ipp_port synth-ipp_cluster vt-ipp_cluster $(CI_LAYOUT) early-ipp_port early-ipp_cluster
+ci: bench coverage check-bus-latency check-reset-x check-ring-model check-ring-bound synth-ipp_port vt-ipp_port equiv-ipp_port synth-ipp_cluster vt-ipp_cluster $(CI_LAYOUT) early-ipp_port early-ipp_cluster
 
 # SIGN-OFF
 # Both levels are built to GDS where their inputs changed, then signed off whole, the
