@@ -4,17 +4,17 @@
 # 590 ps to the far partition on the first layout). A trunk runs along the channel between
 # the rows with a repeater about every 58 um, and at each column's west channel a branch
 # buffer feeds the north partition and two repeaters on the way down to the south one. The
-# tree's wires are twice as wide and as far apart as the layers' own.
+# tree's wires keep the layers' own width and spacing: with a rule of twice both, the
+# cluster's DRC windows showed M4.W.5 (minimum horizontal width of M4) at the trunk's wire
+# ends on VIA34 pads, where the first layout, without the tree, had none.
 set block [ord::get_db_block]
 set ::tree_cell BUFx12f_ASAP7_75t_L
 set channel $::env(PARTITION_CHANNEL)
-create_ndr -name reset_tree -width *2 -spacing *2
 
 proc reset_tree_buffer {loads x y name} {
   set inst [insert_buffer -buffer_cell $::tree_cell -load_pins $loads -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net]
   set net [get_nets -of_objects [get_pins [$inst getName]/Y]]
-  assign_ndr -ndr reset_tree -net [get_full_name $net]
   set_dont_touch $net
   return [get_pins [$inst getName]/A]
 }
