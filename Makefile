@@ -99,13 +99,25 @@ check-m6-bands:
 ci: bench coverage check-bus-latency check-reset-x check-ring-model check-ring-bound synth-ipp_port vt-ipp_port equiv-ipp_port synth-ipp_cluster vt-ipp_cluster $(CI_LAYOUT) early-ipp_port early-ipp_cluster
 
 # SIGN-OFF
-# Both levels are built to GDS where their inputs changed, then signed off whole, the
-# partition first, and the project's own checks run on the results.
+# Both levels are built to GDS where their inputs changed and signed off whole, and the
+# project's own checks then run on the results. The partition's run starts as soon as its
+# layout is built and goes on, with its output in build/signoff/ipp_port.out, while the
+# cluster is laid out and signed off. SIGNOFF_CORES_<level> sets each run's job count.
+SIGNOFF_CORES_ipp_port ?= $(SIGNOFF_CORES)
+SIGNOFF_CORES_ipp_cluster ?= $(SIGNOFF_CORES)
 .PHONY: signoff handoff
-signoff: build/ipp_port/pnr/done build/ipp_cluster/pnr/done
+signoff:
+	$(MAKE) --no-print-directory build/ipp_port/pnr/done
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/ipp_port.toml --out build/signoff/ipp_port -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/ipp_cluster.toml --out build/signoff/ipp_cluster -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	{ $(SIGNOFF) run signoff/ipp_port.toml --out build/signoff/ipp_port -j $(SIGNOFF_CORES_ipp_port) $(SIGNOFF_FLAGS) \
+	    > build/signoff/ipp_port.out 2>&1; echo $$? > build/signoff/ipp_port.status; } & \
+	{ $(MAKE) --no-print-directory build/ipp_cluster/pnr/done && \
+	  $(SIGNOFF) run signoff/ipp_cluster.toml --out build/signoff/ipp_cluster -j $(SIGNOFF_CORES_ipp_cluster) $(SIGNOFF_FLAGS); } \
+	  || status=1; \
+	wait; \
+	echo "ipp_port sign-off (build/signoff/ipp_port.out):"; tail -n 40 build/signoff/ipp_port.out; \
+	test "$$(cat build/signoff/ipp_port.status)" = 0 || status=1; \
 	$(MAKE) --no-print-directory -k check-flat-timing check-m6-bands check-scan-shift check-scan-shift-cluster \
 	  check-bus-latency check-reset-x || status=1; \
 	exit $$status
