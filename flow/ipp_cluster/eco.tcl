@@ -103,6 +103,16 @@ set insertions {}
 foreach path $short {
   set endpoint [get_property $path endpoint]
   set hold [get_property $path slack]
+
+  # Outputs that still hold are left as they are, since a delay cell there costs the setup
+  # that flat timing reads against the same reference pin.
+  if {[llength [get_ports -quiet [get_full_name $endpoint]]]} {
+    if {$hold < 0} {
+      error [format "eco: output %s misses hold by %.1f ps at FF" [get_full_name $endpoint] [expr {-$hold}]]
+    }
+    puts [format "eco: output %s holds %.1f ps at FF, left as it is" [get_full_name $endpoint] $hold]
+    continue
+  }
   set setup_paths [find_timing_paths -path_delay max -corner slow -to $endpoint]
   set setup 1e6
   if {[llength $setup_paths]} {
