@@ -2,10 +2,11 @@
 # Hold repair after the tree counts the clock from estimated wires, and at the top's inputs it
 # left up to six delay cells in series. A delay cell is about three times slower at SS than
 # at FF, so on the routed layout some mac_rx_ and sched_gnt_ inputs missed setup at SS while
-# holding 80 ps of hold slack at FF. Here each delay cell on a path that misses setup is taken
+# holding 80 ps of hold slack at FF. Here delay cells on a path under the setup target are taken
 # out while the path keeps its hold margin at FF, judged in the functional mode on extracted
-# parasitics. Where that extraction still shows a hold miss at FF, delay cells go ahead of the
-# pin if setup allows. The changed nets are then routed again.
+# parasitics. The target leaves room for the sign-off's own extraction, which read a few ps
+# apart. Where the extraction shows hold under the floor at FF, delay cells go ahead of the pin
+# if setup allows. The changed nets are then routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -58,7 +59,7 @@ proc cell_delays {path} {
 
 # CHOICE
 set failing [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-  -endpoint_path_count 1 -slack_max 0]
+  -endpoint_path_count 1 -slack_max $setup_target]
 set removals {}
 foreach path $failing {
   set endpoint [get_property $path endpoint]
@@ -92,7 +93,7 @@ foreach path $failing {
   puts [format "eco: %s setup %.1f ps, hold at FF %.1f ps after the choice" \
     [get_full_name $endpoint] $setup $hold]
 }
-puts "eco: [llength $failing] endpoints miss setup, [llength $removals] delay cells taken out"
+puts "eco: [llength $failing] endpoints under the setup target, [llength $removals] delay cells taken out"
 
 # A delay cell adds about 12 ps at FF and up to 35 ps at SS.
 set hold_cell HB1xp67_ASAP7_75t_R
@@ -104,19 +105,28 @@ foreach path $short {
   set endpoint [get_property $path endpoint]
   set hold [get_property $path slack]
 
-  # Outputs that still hold are left as they are, since a delay cell there costs the setup
-  # that flat timing reads against the same reference pin.
-  if {[llength [get_ports -quiet [get_full_name $endpoint]]]} {
-    if {$hold < 0} {
-      error [format "eco: output %s misses hold by %.1f ps at FF" [get_full_name $endpoint] [expr {-$hold}]]
-    }
-    puts [format "eco: output %s holds %.1f ps at FF, left as it is" [get_full_name $endpoint] $hold]
-    continue
-  }
   set setup_paths [find_timing_paths -path_delay max -corner slow -to $endpoint]
   set setup 1e6
   if {[llength $setup_paths]} {
     set setup [get_property [lindex $setup_paths 0] slack]
+  }
+
+  # An output gets only the cells that bring it to the floor, since each costs setup that flat
+  # timing reads against the same reference pin.
+  if {[llength [get_ports -quiet [get_full_name $endpoint]]]} {
+    set cells [expr {int(ceil(($hold_floor - $hold) / 12.0))}]
+    if {$setup - $cells * 35.0 < $setup_target} {
+      if {$hold < 0} {
+        error [format "eco: output %s misses hold by %.1f ps at FF with %.1f ps of setup" \
+          [get_full_name $endpoint] [expr {-$hold}] $setup]
+      }
+      puts [format "eco: output %s holds %.1f ps at FF and has %.1f ps of setup, left as it is" \
+        [get_full_name $endpoint] $hold $setup]
+      continue
+    }
+    lappend insertions [list [get_full_name $endpoint] $cells]
+    puts [format "eco: output %s holds %.1f ps at FF, %d delay cells" [get_full_name $endpoint] $hold $cells]
+    continue
   }
   set cells [expr {int(ceil(($hold_margin - $hold) / 12.0))}]
   if {$setup - $cells * 35.0 < $setup_target} {
@@ -149,7 +159,7 @@ if {[llength $removals] || [llength $insertions]} {
   # Only the new cells may move when they are legalized.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $removals} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -162,6 +172,18 @@ if {[llength $removals] || [llength $insertions]} {
   }
   foreach insertion $insertions {
     lassign $insertion pin_name cells
+    set port [$block findBTerm $pin_name]
+    if {$port ne "NULL"} {
+      set box [$port getBBox]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      for {set cell 0} {$cell < $cells} {incr cell} {
+        set inst [insert_buffer -buffer_cell $hold_cell -net [get_nets [[$port getNet] getName]] \
+          -location $location -buffer_name eco_hold]
+        lappend reroute [list [$inst getName] A] [list [$inst getName] Y]
+      }
+      continue
+    }
     set split [string last / $pin_name]
     lappend reroute [list [string range $pin_name 0 [expr {$split - 1}]] [string range $pin_name [expr {$split + 1}] end]]
     set loads [get_pins $pin_name]
