@@ -100,9 +100,10 @@ ci: bench coverage check-bus-latency check-reset-x check-ring-model check-ring-b
 
 # SIGN-OFF
 # Both levels are built to GDS where their inputs changed and signed off whole, and the
-# project's own checks then run on the results. The partition's run starts as soon as its
-# layout is built and goes on, with its output in build/signoff/ipp_port.out, while the
-# cluster is laid out and signed off. SIGNOFF_CORES_<level> sets each run's job count.
+# project's own checks then run on the results. The partition's run goes on while the cluster
+# is laid out, with its output in build/signoff/ipp_port.out. The cluster's run waits for it:
+# with both runs side by side the machine went into swap, and the cluster's mutant proofs ran
+# out of time. SIGNOFF_CORES_<level> sets each run's job count.
 SIGNOFF_CORES_ipp_port ?= $(SIGNOFF_CORES)
 SIGNOFF_CORES_ipp_cluster ?= $(SIGNOFF_CORES)
 .PHONY: signoff handoff
@@ -112,12 +113,13 @@ signoff:
 	status=0; \
 	{ $(SIGNOFF) run signoff/ipp_port.toml --out build/signoff/ipp_port -j $(SIGNOFF_CORES_ipp_port) $(SIGNOFF_FLAGS) \
 	    > build/signoff/ipp_port.out 2>&1; echo $$? > build/signoff/ipp_port.status; } & \
-	{ $(MAKE) --no-print-directory build/ipp_cluster/pnr/done && \
-	  $(SIGNOFF) run signoff/ipp_cluster.toml --out build/signoff/ipp_cluster -j $(SIGNOFF_CORES_ipp_cluster) $(SIGNOFF_FLAGS); } \
-	  || status=1; \
+	$(MAKE) --no-print-directory build/ipp_cluster/pnr/done; layout=$$?; \
 	wait; \
 	echo "ipp_port sign-off (build/signoff/ipp_port.out):"; tail -n 40 build/signoff/ipp_port.out; \
 	test "$$(cat build/signoff/ipp_port.status)" = 0 || status=1; \
+	test $$layout = 0 && \
+	  $(SIGNOFF) run signoff/ipp_cluster.toml --out build/signoff/ipp_cluster -j $(SIGNOFF_CORES_ipp_cluster) $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	$(MAKE) --no-print-directory -k check-flat-timing check-m6-bands check-scan-shift check-scan-shift-cluster \
 	  check-bus-latency check-reset-x || status=1; \
 	exit $$status
