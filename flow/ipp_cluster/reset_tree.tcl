@@ -4,9 +4,7 @@
 # 590 ps to the far partition on the first layout). A trunk runs along the channel between
 # the rows with a repeater about every 58 um, and at each column's west channel a branch
 # buffer feeds the north partition and two repeaters on the way down to the south one. The
-# tree's wires keep the layers' own width and spacing: with a rule of twice both, the
-# cluster's DRC windows showed M4.W.5 (minimum horizontal width of M4) at the trunk's wire
-# ends on VIA34 pads, where the first layout, without the tree, had none.
+# tree's wires keep the layers' own width and spacing.
 set block [ord::get_db_block]
 set ::tree_cell BUFx12f_ASAP7_75t_L
 set channel $::env(PARTITION_CHANNEL)
