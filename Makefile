@@ -101,9 +101,9 @@ ci: bench coverage check-bus-latency check-reset-x check-ring-model check-ring-b
 # SIGN-OFF
 # Both levels are built to GDS where their inputs changed and signed off whole, and the
 # project's own checks then run on the results. The partition's run goes on while the cluster
-# is laid out, with its output in build/signoff/ipp_port.out. The cluster's run waits for it:
-# with both runs side by side the machine went into swap, and the cluster's mutant proofs ran
-# out of time. SIGNOFF_CORES_<level> sets each run's job count.
+# is laid out, with its output in build/signoff/ipp_port.out. The cluster's run waits for it,
+# because its levels, power and IR drop checks read the partition's report. SIGNOFF_CORES_<level>
+# sets each run's job count.
 SIGNOFF_CORES_ipp_port ?= $(SIGNOFF_CORES)
 SIGNOFF_CORES_ipp_cluster ?= $(SIGNOFF_CORES)
 .PHONY: signoff handoff
