@@ -11,13 +11,13 @@ are for the team that places the cluster in the router and connects it.
 
 The views come from ``make handoff`` (GDS, LEF, Liberty and SPEF for each
 corner, netlist and SDC for each mode, of both levels) with a manifest of their
-hashes and sources. The partition is signed off. The cluster is not: its static
-IR drop is over its share (section Power below), and its DRC and mutants have
-not been run on this layout (record First closure round). Every figure below
-names the run or file that gave it. The runs are the partition's last whole
-sign-off run (``build/signoff/ipp_port``, SIGNOFF PASS) and the cluster's
-closure run on the final layout (``build/signoff/ipp_cluster.closure``), both
-described in the record First closure round.
+hashes and sources. They are those of release 1.0 (record Release 1.0). The
+partition is signed off. The cluster is not: its whole run passes every check
+but mutants, where its bench catches 25 of 30 against a bar of 26. Its layout,
+timing, DRC, LVS and IR drop pass, and so does flat timing across both levels.
+Every figure below names the run or file that gave it. The runs are the
+partition's and the cluster's release runs (``build/signoff/ipp_port`` and
+``build/signoff/ipp_cluster``).
 
 Placement
 ---------
@@ -49,7 +49,7 @@ Pins by edge and layer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tables below are generated with this command, on the routed DEF of the
-layout that the closure run judged::
+release layout::
 
    python3 scripts/cluster_pins.py \
      build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.def
@@ -427,34 +427,34 @@ arrival at the cluster's port registers.
      - ``ring_clk`` mean arrival at port registers
      - ``ring_clk`` clock tree path, min to max
    * - SS
-     - 695.0
-     - 623.1 to 704.5
-     - 529.1
-     - 482.3 to 534.8
+     - 729.4
+     - 667.4 to 763.4
+     - 525.3
+     - 480.2 to 536.3
    * - TT
-     - 538.0
-     - 480.6 to 544.8
-     - 407.1
-     - 378.0 to 412.5
+     - 567.7
+     - 516.0 to 592.9
+     - 407.4
+     - 376.1 to 414.0
    * - FF
-     - 448.6
-     - 398.0 to 453.3
-     - 337.7
-     - 315.8 to 348.1
+     - 475.1
+     - 428.3 to 495.3
+     - 340.6
+     - 314.3 to 348.0
 
-The mean arrivals are those of the clocks check of the closure run, with the
-sign-off extraction. The clock tree paths are the rising-edge
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` and
-``ring_clk`` pins in the cluster's Liberty views (``ipp_cluster_slow``,
-``_typical`` and ``_fast``), at a clock transition of 20 ps. The same run
-measured:
+The mean arrivals are those of the clocks check of the cluster's release run
+(record Release 1.0), with the sign-off extraction. The clock tree paths are
+the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
+``clk`` and ``ring_clk`` pins in the cluster's Liberty views
+(``ipp_cluster_slow``, ``_typical`` and ``_fast``), at a clock transition of
+20 ps. The same run measured:
 
-* port-register skew on ``clk`` of 23.3 ps at SS, 17.0 ps at TT and 13.4 ps
-  at FF, against a limit of 47.05 ps (5% of the period), and 3.9 ps on
+* port-register skew on ``clk`` of 21.4 ps at SS, 19.0 ps at TT and 18.1 ps
+  at FF, against a limit of 47.05 ps (5% of the period), and 4.6 ps on
   ``ring_clk`` at SS against 200 ps;
-* a worst clock slew of 30.0 ps at TT (limit 60 ps), over 10,380 clock pins.
+* a worst clock slew of 27.2 ps at TT (limit 60 ps), over 10,380 clock pins.
 
-The slow view also states a minimum period of 897.2 ps on ``clk``, against the
+The slow view also states a minimum period of 850.9 ps on ``clk``, against the
 0.941 ns of the core clock, and a capacitance of 2.37 fF on the ``clk`` pin.
 In shift both clocks run at 10 ns.
 
@@ -512,21 +512,15 @@ Every minimum input and output delay is 0. In ``func`` the chains' setup is not
 timed, because ``scan_en`` is low and the partitions' chains run up to about
 700 um from their pins to the west edge.
 
-At the cluster's own sign-off (the slack check of the whole run that the machine
-stopped, record First closure round) setup closes with +10.3 ps at SS and hold
-with +8.6 ps at FF, with the partitions by their views. Flat timing across both
-levels (``make check-flat-timing`` on the netlists and SPEF of the two runs
-above) meets hold with +2 ps at FF and misses setup at SS in two places:
+At the cluster's own sign-off (its release run, record Release 1.0) setup
+closes with +18.9 ps at SS and hold with +6.7 ps at FF, with the partitions by
+their views. Flat timing across both levels (``make check-flat-timing`` on the
+netlists and SPEF of both release runs) meets setup with +18.9 ps at SS, on
+the same ``mac_rx_`` input path, and hold with +2 ps at FF, inside a
+partition. The reset bound and the ``xbar_tx_`` outputs are not among its 30
+worst setup paths, which are all top inputs behind hold delay cells.
 
-* ``rst_n`` reaches the reset synchronizers of partitions 3, 6 and 7 up to
-  27.1 ps after its bound (six set pins), counted from the 738.9 ps reference
-  arrival of both levels' registers;
-* ``xbar_tx_`` outputs miss by up to 11.7 ps (``xbar_tx_data[271]``, port 1),
-  because flat timing counts the budget from the mean arrival of all registers
-  of both levels and not of the top's own.
-
-Both pass in the sign-off runs of the two levels, which each judge their own
-share. The router should take the flat figures as the margin it has. The
+The router should take the flat figures as the margin it has. The
 partition's own budgets and their slacks at both levels and flat are in the
 Partition port budgets document.
 
@@ -545,11 +539,10 @@ and a bound of two core periods (1,882 ps) from the pin to every synchronizer
 of both levels, with no hold check in ``func``. The router must therefore
 drive ``rst_n`` from a register on ``clk`` and ``ring_rst_n`` from one on
 ``ring_clk``, close to their pins (196.1 um and 207.0 um on the west edge).
-The bound is nearly spent inside the cluster, by about 630 ps of the top's
-buffers and 530 ps inside a partition (record First closure round), and flat
-timing misses it by 27.1 ps (section Timing at the cluster pins). A partition
-may therefore leave reset one cycle after the others, and no run has yet
-shown what that does.
+Inside the cluster a planned tree of 12-drive buffers carries both resets
+from the pins to the partitions, and a partition takes about 575 ps more to
+its synchronizers. Flat timing meets the bound, with more slack than its
+worst path of +18.9 ps (record Release 1.0).
 
 Each domain can be reset alone, and the interface specification gives the
 outcome in its section Resets:
@@ -679,7 +672,7 @@ own registers. The chains use the kit's SDFH flops, and a chain may invert. The
 lengths and polarities below come from ``scripts/scan_chains.py`` on the
 sign-off netlists of both levels::
 
-   python3 scripts/scan_chains.py build/signoff/ipp_cluster.closure/layout/final.v \
+   python3 scripts/scan_chains.py build/signoff/ipp_cluster/layout/final.v \
      --top ipp_cluster --chains 81 --partition build/signoff/ipp_port/layout/final.v \
      --sdc constraints/ipp_cluster.sdc
 
@@ -765,20 +758,21 @@ drops add:
      - ``build/signoff/ipp_port``, pass
    * - ``ipp_cluster``, each partition drawing the 122.3 mW of its own run
      - 2.0%
-     - 2.53% (17.7 mV, in partition 1)
-     - 2.06% (14.4 mV, in partition 3)
-     - ``build/signoff/ipp_cluster.closure``, open
+     - 1.82% (12.8 mV)
+     - 1.71% (11.9 mV)
+     - the cluster's release run alone, pass
    * - sum
      - 3.0%
-     - 3.36%
-     - 2.89%
+     - 2.65%
+     - 2.54%
      -
 
-The cluster's share is exceeded on both rails, and the sum on ``VDD``. The
-worst points are where each partition's current is placed, at the centres of
-its M6 supply straps (record First closure round). The cluster draws 1,014 mW
-in the workload at TT (closure run), of which 978.6 mW are the eight partitions
-and 35.8 mW the top's own cells.
+Both levels are within their shares. The worst points are where the drop
+analysis places each partition's current, at the middle of its M6 supply
+straps, and the grid over the partitions is laid out for that path (record
+Second closure round). The cluster draws 1,014 mW in the workload at TT, of
+which 978.6 mW are the eight partitions and 35.4 mW the top's own cells
+(record Release 1.0).
 
 Estimates
 ---------
@@ -840,11 +834,9 @@ when one differs, so the views handed off are those that were judged.
      - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - the level's constraints with the mode fixed
 
-A run against the main repository's build (``make handoff
-BUILD=/var/cache/noakhali/build
-HANDOFF_RUN_ipp_cluster=/var/cache/noakhali/build/signoff/ipp_cluster.closure``)
-wrote 22 views, 1,101.8 MB, and found each GDS, the partition's views and both
-constraints equal to the inputs of the sign-off runs. Read these before use:
+On the release build, ``make handoff`` wrote 22 views, 1,081.0 MB, in
+38 s, and found each GDS, the partition's views and both constraints
+equal to the inputs of the release runs. Read these before use:
 
 * The cluster's GDS is merged by the layout flow, which reads the partition's
   GDS into the cluster's layout. The check (``scripts/gds_partitions.py``)
@@ -858,4 +850,5 @@ constraints equal to the inputs of the sign-off runs. Read these before use:
   that the budgets count from. A timer without it can take the effective SDC
   that each sign-off run writes for each mode and corner.
 * The cluster's LEF and Liberty were written from its routed database and are
-  no input of any sign-off check. The cluster's closure run is not a pass.
+  no input of any sign-off check. The cluster's release run is not a pass
+  (its mutants, see the start of these notes).
