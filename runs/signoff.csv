@@ -1,4 +1,18 @@
 name,figure,value
+ipp_cluster,bench_min_port_gbps,272.1
+ipp_cluster,cell_area_um2,6759.83
+ipp_cluster,core_area_um2,432316
+ipp_cluster,die_area_um2,435379
+ipp_cluster,excepted_endpoints,520
+ipp_cluster,exceptions,13
+ipp_cluster,hold_slack_ns,0.006723
+ipp_cluster,max_delays_ns,12.823
+ipp_cluster,period_ns,0.941
+ipp_cluster,power_mw,35.4306
+ipp_cluster,setup_slack_ns,0.018941
+ipp_cluster,synth_cells,20994
+ipp_cluster,timed_endpoints,52604
+ipp_cluster,wire_length_um,1.23277e+06
 ipp_port,bench_max_lookup_cycles,35
 ipp_port,bench_min_port_gbps,272.1
 ipp_port,cell_area_um2,9390.72

@@ -268,3 +268,63 @@ placement until a run is routed.
      - 0 by the router
      - not reported
      - not reported
+   * - :doc:`closure_second_round` (t1, new grid and reset tree)
+     - ipp_cluster
+     - GDS; M7 pair 0.64 um over the partitions, planned reset tree
+     - -23.3 at sign-off (95 input endpoints)
+     - not reported
+     - pass
+     - 383 at global route
+     - not run
+     - not reported
+     - not reported
+   * - :doc:`closure_second_round` (t2, input hold without the margin)
+     - ipp_cluster
+     - GDS
+     - pass
+     - not reported
+     - -9.3 at FF (``scan_in[78]``)
+     - not reported
+     - not run
+     - not reported
+     - not reported
+   * - :doc:`closure_second_round` (t3, with the ECO step)
+     - ipp_cluster
+     - GDS and ECO on the routed database
+     - +53.2 at sign-off
+     - not reported
+     - +4.1 at FF
+     - not reported
+     - 0 by the router
+     - not reported
+     - not reported
+   * - :doc:`release_1_0` (partition)
+     - ipp_port
+     - GDS and whole sign-off in ``make signoff``, SIGNOFF PASS
+     - +30.2 at sign-off
+     - 0
+     - +2.2 at FF
+     - 194 at global route, 0 after detailed routing
+     - 0 judged (97 of 483 windows)
+     - 55.2% (sign-off report)
+     - 9,391 (cell area)
+   * - :doc:`release_1_0` (cluster, in ``make signoff``)
+     - ipp_cluster
+     - GDS, ECO and whole sign-off beside the partition's, SIGNOFF FAIL (mutants, levels)
+     - +18.9 at sign-off
+     - 0
+     - +6.7 at FF
+     - 116 at global route after repair, 0 after detailed routing
+     - 0 judged (893 of 4,462 windows)
+     - 85.9% with the partitions (sign-off report)
+     - 6,760 (cell area)
+   * - :doc:`release_1_0` (cluster, whole run alone)
+     - ipp_cluster
+     - whole sign-off on the same build, SIGNOFF FAIL (mutants)
+     - +18.9 at sign-off
+     - 0
+     - +6.7 at FF
+     - as above
+     - stopped at 107 of 893 windows; the same GDS passed in the run above
+     - as above
+     - as above
