@@ -178,4 +178,5 @@ What is open
   and the cluster's power is 1,014 mW by the run alone (table above).
 * CI was run on commit ``df53d9b``, not on ``9e25746``. The two differ in the
   order of the runs in ``make signoff`` and in a comment of the reset tree
-  script; CI passed in 28 minutes 42 seconds alone on the machine.
+  script; CI passed in 28 minutes 42 seconds alone on the machine, and in 28
+  minutes 38 seconds on ``512b25e``, after the documents of this record.
