@@ -313,11 +313,17 @@ still forwarded and carries ``xbar_tx_bad`` on its last beat.
 
 A ``sop`` while a packet is open ends the open packet as if ``eop`` had come
 with ``err`` set, and starts a new one. A packet cut after one beat is dropped
-as short. A packet cut after two beats or more is kept and marked bad, because
-its drop decision was already taken at its second beat. The packet whose
-``sop`` cuts another after exactly two beats is dropped as short, so that
-lookups stay at least three cycles apart. A beat without ``sop`` while no
-packet is open is ignored.
+as short. A packet cut after exactly two beats is dropped as short too,
+although its drop decision was already taken at its second beat and it has
+been written and has taken its lookup. It takes no descriptor: its lookup
+result frees its block and releases its credit, and it counts in
+``drop_short``. No routed packet is that short (LRH, GRH, BTH, ICRC and VCRC
+alone take 66 bytes), and a kept packet of a single block would let the
+credits bring in more packets than the descriptor store holds. A packet cut
+after three beats or more is kept and marked bad. The packet whose ``sop``
+cuts another after exactly two beats is dropped as short, so that lookups stay
+at least three cycles apart. A beat without ``sop`` while no packet is open is
+ignored.
 
 Lookup
 ------
