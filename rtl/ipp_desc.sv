@@ -10,7 +10,10 @@ module ipp_desc
   input  logic [2:0]            packet_vl,
   input  logic [7:0]            packet_beats,
   input  logic [BLOCK_BITS-1:0] packet_first,
+  input  logic                  packet_two_beats,
+  input  logic                  packet_cut_two,
 
+  output logic                  hop_hold,
   input  logic                  hop_valid,
   input  logic                  hop_route,
   input  logic [4:0]            hop_oport,
@@ -63,13 +66,18 @@ module ipp_desc
   logic [2:0]             record_vl    [RECORDS];
   logic [7:0]             record_beats [RECORDS];
   logic [BLOCK_BITS-1:0]  record_first [RECORDS];
+  logic [RECORDS-1:0]     record_cut;              // cut after exactly two beats
   logic [RECORD_BITS-1:0] record_wr_ptr;
   logic [RECORD_BITS-1:0] record_rd_ptr;
   logic [RECORD_BITS:0]   record_count;
+  logic [RECORD_BITS:0]   record_count_next;
+  logic                   cut_two_q;
 
   // PAIRING
   logic                   pair_vl_valid;
   logic                   pair_drop;
+  logic                   pair_cut;
+  logic                   pair_short;
   logic [2:0]             pair_vl;
   logic [7:0]             pair_beats;
   logic [BLOCK_BITS-1:0]  pair_first;
@@ -148,8 +156,14 @@ module ipp_desc
       record_vl[record_wr_ptr]    <= packet_vl;
       record_beats[record_wr_ptr] <= packet_beats;
       record_first[record_wr_ptr] <= packet_first;
+      record_cut[record_wr_ptr]   <= 1'b0;
+    end
+    if (cut_two_q) begin
+      record_cut[record_wr_ptr - 1'b1] <= 1'b1;
     end
   end
+
+  assign record_count_next = record_count + (RECORD_BITS+1)'(packet_valid) - (RECORD_BITS+1)'(hop_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,16 +177,34 @@ module ipp_desc
       if (hop_valid) begin
         record_rd_ptr <= record_rd_ptr + 1'b1;
       end
-      record_count <= record_count + (RECORD_BITS+1)'(packet_valid) - (RECORD_BITS+1)'(hop_valid);
+      record_count <= record_count_next;
+    end
+  end
+
+  // SHORT PACKETS
+  // A packet still open at two beats can yet be cut there, so the result of
+  // the newest packet waits until its third beat or its cut is seen. The cut
+  // reaches its record one cycle after the packet leaves two beats, and the
+  // hold covers that cycle too.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cut_two_q <= 1'b0;
+      hop_hold  <= 1'b0;
+    end else begin
+      cut_two_q <= packet_cut_two;
+      hop_hold  <= (packet_two_beats || packet_cut_two) && record_count_next == (RECORD_BITS+1)'(1);
     end
   end
 
   // PAIRING WITH THE NEXT HOP
+  // A short packet takes no descriptor, and its single block is freed at once.
   assign pair_vl     = record_vl[record_rd_ptr];
   assign pair_beats  = record_beats[record_rd_ptr];
   assign pair_first  = record_first[record_rd_ptr];
-  assign pair_vl_valid = hop_valid && hop_route;
-  assign pair_drop     = hop_valid && !hop_route;
+  assign pair_cut    = record_cut[record_rd_ptr];
+  assign pair_short    = hop_valid && pair_cut;
+  assign pair_vl_valid = hop_valid && hop_route && !pair_cut;
+  assign pair_drop     = hop_valid && !hop_route && !pair_cut;
 
   // FREE ENTRIES
   // The lowest free entry is isolated as a one-hot vector, which drives the
@@ -190,7 +222,7 @@ module ipp_desc
     if (rst) begin
       free_map <= '1;
     end else begin
-      if (hop_valid) begin
+      if (hop_valid && !pair_cut) begin
         free_map[alloc_index] <= 1'b0;
       end
       if (job_valid && job_ready) begin
@@ -205,7 +237,7 @@ module ipp_desc
   ipp_desc_store u_store (
     .clk        (clk),
     .scan_en    (scan_en),
-    .wr_valid   (hop_valid),
+    .wr_valid   (hop_valid && !pair_cut),
     .wr_select  (alloc_select),
     .wr_vl      (pair_vl),
     .wr_first   (pair_first),
@@ -491,6 +523,9 @@ module ipp_desc
     .cut_valid          (cut_valid),
     .cut_vl             (cut_vl),
     .cut_block          (cut_block),
+    .short_free         (pair_short),
+    .short_block        (pair_first),
+    .short_vl           (pair_vl),
     .drop_query_block   (drop_query_block),
     .drop_query_written (drop_query_written),
     .drop_query_tail    (drop_query_tail),
@@ -515,13 +550,16 @@ module ipp_desc
   assign busy = record_count != '0 || free_map != '1 || walker_busy || sched_req_valid;
 
   // CHECKS
-  // Credits bound the packets held to the store size and the lookups in
-  // flight to the record FIFO.
+  // A packet takes a descriptor only once it holds two blocks, and one cut
+  // after two beats takes none, so the 128 blocks bound the packets held to
+  // the store size. A cut always finds its record still waiting. Credits
+  // bound the lookups in flight to the record FIFO.
   always @(posedge clk) begin
     if (!rst) begin
       assert (!(hop_valid && free_map == '0));
       assert (!(hop_valid && record_count == '0));
       assert (!(packet_valid && !hop_valid && record_count == (RECORD_BITS+1)'(RECORDS)));
+      assert (!(cut_two_q && (record_count == '0 || (hop_valid && record_count == (RECORD_BITS+1)'(1)))));
     end
   end
 

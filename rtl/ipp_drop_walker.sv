@@ -1,4 +1,4 @@
-// Frees the blocks of unroutable packets and the rest of cut packets, one block a cycle at most.
+// Frees the blocks of unroutable and short packets and the rest of cut packets, one block a cycle at most.
 module ipp_drop_walker
   import ipp_pkg::*;
 (
@@ -13,6 +13,10 @@ module ipp_drop_walker
   input  logic                  cut_valid,
   input  logic [2:0]            cut_vl,
   input  logic [BLOCK_BITS-1:0] cut_block,
+
+  input  logic                  short_free,         // block of a packet dropped as short
+  input  logic [BLOCK_BITS-1:0] short_block,
+  input  logic [2:0]            short_vl,
 
   output logic [BLOCK_BITS-1:0] drop_query_block,
   input  logic [1:0]            drop_query_written,
@@ -38,6 +42,7 @@ module ipp_drop_walker
   logic                  cut_turn;
   logic                  serve_cut;
   logic                  block_complete;
+  logic                  block_step;
   logic                  block_last;
   logic                  cut_done;
   logic                  cut_park;
@@ -72,6 +77,10 @@ module ipp_drop_walker
   assign block_complete = drop_query_written[1] || (drop_query_written[0] && drop_query_tail[0]);
   assign block_last     = (drop_query_written[0] && drop_query_tail[0]) ||
                           (drop_query_written[1] && drop_query_tail[1]);
+
+  // A short packet's block takes the free port at once, and the walks wait
+  // that cycle without parking.
+  assign block_step     = block_complete && !short_free;
 
   // CUT HAND-OFFS
   // Egress cannot wait, so every hand-off is kept at once, under the first
@@ -147,7 +156,7 @@ module ipp_drop_walker
   end
 
   // The next walk starts in the cycle after the last block of the one before.
-  assign cut_done  = serve_cut && block_complete && block_last;
+  assign cut_done  = serve_cut && block_step && block_last;
   assign cut_park  = serve_cut && !block_complete && !cut_valid && next_valid;
   assign cut_start = (!cut_walking || cut_done || cut_park) && next_valid;
 
@@ -160,7 +169,7 @@ module ipp_drop_walker
     end else begin
       if (!drop_walking) begin
         drop_walking <= drop_valid;
-      end else if (!serve_cut && block_complete && block_last) begin
+      end else if (!serve_cut && block_step && block_last) begin
         drop_walking <= 1'b0;
       end
 
@@ -176,14 +185,14 @@ module ipp_drop_walker
     if (!drop_walking) begin
       drop_block   <= drop_first;
       drop_walk_vl <= drop_vl;
-    end else if (!serve_cut && block_complete) begin
+    end else if (!serve_cut && block_step) begin
       drop_block <= drop_query_next;
     end
 
     if (cut_start) begin
       cut_walk_block <= next_block;
       cut_walk_vl    <= next_vl;
-    end else if (serve_cut && block_complete) begin
+    end else if (serve_cut && block_step) begin
       cut_walk_block <= drop_query_next;
     end
   end
@@ -193,13 +202,18 @@ module ipp_drop_walker
     if (rst) begin
       drop_free <= 1'b0;
     end else begin
-      drop_free <= (drop_walking || cut_walking) && block_complete;
+      drop_free <= ((drop_walking || cut_walking) && block_step) || short_free;
     end
   end
 
   always_ff @(posedge clk) begin
-    drop_free_block <= drop_query_block;
-    drop_free_vl    <= serve_cut ? cut_walk_vl : drop_walk_vl;
+    if (short_free) begin
+      drop_free_block <= short_block;
+      drop_free_vl    <= short_vl;
+    end else begin
+      drop_free_block <= drop_query_block;
+      drop_free_vl    <= serve_cut ? cut_walk_vl : drop_walk_vl;
+    end
   end
 
   assign busy = drop_walking || cut_walking || drop_free || next_valid || cut_waiting != '0;

@@ -18,6 +18,7 @@ module ipp_nexthop (
   input  logic [4:0]  slid_rd_port,
   output logic [15:0] slid_rd_data,
 
+  input  logic        hop_hold,
   output logic        hop_valid,
   output logic        hop_route,
   output logic [4:0]  hop_oport,
@@ -44,25 +45,39 @@ module ipp_nexthop (
   );
 
   // OUTPUT REGISTER
+  // A held result keeps its word here, and no other result comes while it
+  // waits, because it belongs to the newest packet.
   logic read_valid;
   logic read_hit;
+  logic out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
-      hop_valid  <= 1'b0;
+      out_valid  <= 1'b0;
     end else begin
       read_valid <= result_valid;
-      hop_valid  <= read_valid;
+      out_valid  <= read_valid || (out_valid && hop_hold);
     end
   end
 
   always_ff @(posedge clk) begin
-    read_hit  <= result_hit;
-    hop_route <= read_hit & hop_entry[31];
-    hop_oport <= hop_entry[28:24];
-    hop_sl    <= hop_entry[23:20];
-    hop_dlid  <= hop_entry[15:0];
+    read_hit <= result_hit;
+    if (read_valid) begin
+      hop_route <= read_hit & hop_entry[31];
+      hop_oport <= hop_entry[28:24];
+      hop_sl    <= hop_entry[23:20];
+      hop_dlid  <= hop_entry[15:0];
+    end
+  end
+
+  assign hop_valid = out_valid && !hop_hold;
+
+  // HOLD CHECK
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(read_valid && out_valid && hop_hold));
+    end
   end
 
   // SLID TABLE

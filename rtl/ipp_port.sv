@@ -158,9 +158,12 @@ module ipp_port
   logic [2:0]            packet_vl;
   logic [7:0]            packet_beats;
   logic [BLOCK_BITS-1:0] packet_first;
+  logic                  packet_two_beats;
+  logic                  packet_cut_two;
   logic                  result_valid;
   logic                  result_hit;
   logic [7:0]            result_index;
+  logic                  hop_hold;
   logic                  hop_valid;
   logic                  hop_route;
   logic [4:0]            hop_oport;
@@ -234,6 +237,8 @@ module ipp_port
     .packet_vl          (packet_vl),
     .packet_beats       (packet_beats),
     .packet_first       (packet_first),
+    .packet_two_beats   (packet_two_beats),
+    .packet_cut_two     (packet_cut_two),
     .ev_rx_packet       (ev_rx_packet),
     .ev_drop_short      (ev_drop_short),
     .ev_drop_disabled   (ev_drop_disabled),
@@ -338,6 +343,7 @@ module ipp_port
     .slid_wr_data      (slid_wr_data),
     .slid_rd_port      (slid_rd_port),
     .slid_rd_data      (slid_rd_data),
+    .hop_hold          (hop_hold),
     .hop_valid         (hop_valid),
     .hop_route         (hop_route),
     .hop_oport         (hop_oport),
@@ -378,6 +384,9 @@ module ipp_port
     .packet_vl          (packet_vl),
     .packet_beats       (packet_beats),
     .packet_first       (packet_first),
+    .packet_two_beats   (packet_two_beats),
+    .packet_cut_two     (packet_cut_two),
+    .hop_hold           (hop_hold),
     .hop_valid          (hop_valid),
     .hop_route          (hop_route),
     .hop_oport          (hop_oport),

@@ -42,6 +42,8 @@ module ipp_rx
   output logic [2:0]            packet_vl,
   output logic [BEATS_BITS-1:0] packet_beats,
   output logic [BLOCK_BITS-1:0] packet_first,
+  output logic                  packet_two_beats,   // the newest kept packet is open at two beats
+  output logic                  packet_cut_two,     // and a sop has just cut it there
 
   output logic                  ev_rx_packet,
   output logic                  ev_drop_short,
@@ -241,6 +243,7 @@ module ipp_rx
   // DROP DECISION
   logic short_packet;
   logic keep;
+  logic cut_two;
 
   assign decide = d_valid && d_first && (d_eop || accept);
   assign d_advance = d_valid && (!d_first || decide);
@@ -250,6 +253,24 @@ module ipp_rx
   always_ff @(posedge clk) begin
     if (decide) begin
       kept <= keep;
+    end
+  end
+
+  // A kept packet cut after exactly two beats is dropped as short although it
+  // is written and looked up, and its lookup result frees its block.
+  assign cut_two = packet_two_beats && interrupt;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_two_beats <= 1'b0;
+      packet_cut_two <= 1'b0;
+    end else begin
+      if (keep) begin
+        packet_two_beats <= 1'b1;
+      end else if (accept) begin
+        packet_two_beats <= 1'b0;
+      end
+      packet_cut_two <= cut_two;
     end
   end
 
@@ -263,7 +284,7 @@ module ipp_rx
       ev_drop_hop <= 1'b0;
     end else begin
       ev_rx_packet <= in_valid && in_sop;
-      ev_drop_short <= decide && short_packet;
+      ev_drop_short <= (decide && short_packet) || cut_two;
       ev_drop_disabled <= decide && !short_packet && !cfg_enable;
       ev_drop_vl <= decide && !short_packet && cfg_enable && pkt_vl[3];
       ev_drop_header <= decide && !short_packet && cfg_enable && !pkt_vl[3] && pkt_header_bad;
@@ -418,7 +439,7 @@ module ipp_rx
       ev_bad_packet <= 1'b0;
     end else begin
       status_valid <= status_go || pend_go;
-      ev_bad_packet <= (status_go && tail_now && tail_bad) || (pend_go && interrupt);
+      ev_bad_packet <= ((status_go && tail_now && tail_bad) || (pend_go && interrupt)) && !cut_two;
     end
   end
 
