@@ -770,6 +770,7 @@ package ipp_model_pkg;
     longint       delivered_vl [DATA_VLS];
     longint       delivered_beats;
     longint       rx_started;
+    longint       cut_at_two;
 
     // counters, wrapping at 16 bits when read
     longint       count [COUNTERS];
@@ -946,6 +947,33 @@ package ipp_model_pkg;
       waiting[current_vl].push_back(current);
     endfunction
 
+    // A kept packet cut after exactly two beats has taken its lookup but
+    // never a descriptor, so it leaves the request queue and its block is
+    // freed here, ahead of its lookup result in the port. The block then
+    // shows as free a little early, which only loosens the raise checks.
+    // An unroutable one counts as short alone, not also as unroutable.
+    function void drop_cut_at_two(longint cycle);
+      current_kept = 1'b0;
+      count[CNT_DROP_SHORT]++;
+      cut_at_two++;
+      if (!current.routed) begin
+        count[CNT_DROP_UNROUTABLE]--;
+        return;
+      end
+      // a cut that comes only after the request has no outcome in the specification
+      if (current.requested) begin
+        error($sformatf("packet %0d cut after two beats at cycle %0d, after its request at cycle %0d",
+                        current.id, cycle, current.req_cycle));
+      end
+      foreach (waiting[current.vl][i]) begin
+        if (waiting[current.vl][i] == current) begin
+          waiting[current.vl].delete(i);
+          break;
+        end
+      end
+      free_blocks(current, current.blocks_held - current.blocks_freed);
+    endfunction
+
     function void end_packet(longint cycle, bit err, int empty, bit by_sop);
       int        length;
       bit [15:0] crc;
@@ -954,6 +982,10 @@ package ipp_model_pkg;
       end
       open = 1'b0;
       if (!current_kept) begin
+        return;
+      end
+      if (by_sop && current_beats == 2) begin
+        drop_cut_at_two(cycle);
         return;
       end
       length = by_sop ? 32 * current_beats : 32 * current_beats - 2 * empty;
