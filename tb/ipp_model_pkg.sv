@@ -1508,10 +1508,14 @@ package ipp_model_pkg;
       end
     endfunction
 
+    // Counter misses are printed past the limit on errors, because they
+    // come at the end of a run whose earlier errors may have used it up.
     function void check_counters(int values[COUNTERS], string where);
       for (int i = 0; i < COUNTERS; i++) begin
         if (values[i] != int'(count[i] & 'hFFFF)) begin
-          error($sformatf("%s: counter %s reads %0d, expected %0d", where, counter_name(i), values[i], count[i] & 'hFFFF));
+          errors++;
+          $display("ERROR %s: %s: counter %s reads %0d, expected %0d", name, where, counter_name(i), values[i],
+                   count[i] & 'hFFFF);
         end
       end
     endfunction
