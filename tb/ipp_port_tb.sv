@@ -1902,37 +1902,104 @@ module ipp_port_tb;
     check_counters("descfull");
   endtask
 
-  // 14. PACKETS OF ONE BLOCK
-  // A packet cut by a sop after exactly two beats is kept in one block, so
-  // 128 blocks of credit can hold 128 packets against 64 descriptors. Each
-  // such packet is cut by a single beat on VL15, which is dropped as short
-  // and needs no credit.
+  // 14. PACKETS CUT AFTER TWO BEATS
+  // A packet cut by a sop after exactly two beats is dropped as short once
+  // it has taken its lookup, and its lookup result returns its credit
+  // without a descriptor. With every grant held, more such packets than
+  // descriptors come between 3-beat packets that fill all 128 blocks and
+  // all 64 descriptors, so a cut packet that takes or frees a descriptor
+  // loses or repeats a kept one. Each cut comes from a single beat on
+  // VL15, which is dropped as short and needs no credit, and some of the
+  // cut packets are unroutable.
+  task automatic cut_at_two(int vl, bit routed);
+    ipp_packet packet;
+    packet = packet_of(vl, 66, routed ? random_key(0) : unroutable_key());
+    packet.length = 64;
+    packet.no_eop = 1'b1;
+    send(packet);
+    send(packet_of(15, 30, random_key(0)));
+  endtask
+
+  function automatic void check_counter_step(string where, int opening[COUNTERS], int closing[COUNTERS],
+                                             int counter, longint expected);
+    int step;
+    step = (closing[counter] - opening[counter]) & 'hFFFF;
+    if (step != int'(expected & 'hFFFF)) begin
+      fail($sformatf("%s: %s rose by %0d, expected %0d", where, counter_name(counter), step, expected));
+    end
+  endfunction
+
   task automatic run_desccut();
     int        vl_max [DATA_VLS];
+    int        opening [COUNTERS];
+    int        closing [COUNTERS];
     longint    earlier;
-    ipp_packet packet;
+    longint    cuts_earlier;
+    int        kept;
+    int        cuts;
     void'(vl_max_all(16, vl_max));
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
     scheduler.grant_delay = 1;
-    foreach (scheduler.hold[v]) begin
-      scheduler.hold[v] = 1'b1;
+
+    // the second round runs on a store that has wrapped
+    for (int round = 0; round < 2; round++) begin
+      read_counters(opening);
+      foreach (scheduler.hold[v]) begin
+        scheduler.hold[v] = 1'b1;
+      end
+      earlier = model.delivered;
+      cuts_earlier = model.cut_at_two;
+      kept = 0;
+      cuts = 0;
+
+      // cuts with a kept packet after every third, 45 kept in all
+      for (int i = 0; i < 136; i++) begin
+        cut_at_two(i % DATA_VLS, i % 9 != 4);
+        cuts++;
+        if (i % 3 == 2) begin
+          send(packet_of(kept % DATA_VLS, 66, random_key(0)));
+          kept++;
+        end
+      end
+
+      // each VL filled to eight kept packets, a cut ahead of each
+      while (kept < 64) begin
+        cut_at_two(kept % DATA_VLS, 1'b1);
+        cuts++;
+        send(packet_of(kept % DATA_VLS, 66, random_key(0)));
+        kept++;
+      end
+
+      // one more on every VL, which waits for credits
+      for (int v = 0; v < DATA_VLS; v++) begin
+        send(packet_of(v, 66, random_key(0)));
+        kept++;
+      end
+
+      core_cycles(3000);
+      check_held($sformatf("DESCCUT round %0d", round), BLOCKS, 64);
+      release_grants();
+      drain(20000, "desccut");
+      scheduler.book = 1'b1;
+      wait_drained("desccut");
+      $display("DESCCUT round %0d: %0d packets cut after two beats, %0d dropped so by the model, %0d kept",
+               round, cuts, model.cut_at_two - cuts_earlier, kept);
+      if (model.cut_at_two - cuts_earlier != cuts) begin
+        fail($sformatf("desccut: %0d packets cut after two beats, the model saw %0d", cuts,
+                       model.cut_at_two - cuts_earlier));
+      end
+      check_delivered_once("desccut", kept, earlier);
+      check_credits_returned("desccut");
+
+      // the port's own counters, against the traffic rather than the model
+      read_counters(closing);
+      check_counter_step("desccut", opening, closing, CNT_RX_PACKETS, 2 * cuts + kept);
+      check_counter_step("desccut", opening, closing, CNT_DROP_SHORT, 2 * cuts);
+      check_counter_step("desccut", opening, closing, CNT_DROP_UNROUTABLE, 0);
+      check_counter_step("desccut", opening, closing, CNT_BAD_PACKETS, 0);
+      check_counter_step("desccut", opening, closing, CNT_TX_PACKETS, kept);
     end
-    earlier = model.delivered;
-    for (int i = 0; i < 136; i++) begin
-      packet = packet_of(i % DATA_VLS, 66, random_key(0));
-      packet.length = 64;
-      packet.no_eop = 1'b1;
-      send(packet);
-      send(packet_of(15, 30, random_key(0)));
-    end
-    core_cycles(2000);
-    check_held("DESCCUT", BLOCKS, BLOCKS);
-    release_grants();
-    drain(20000, "desccut");
-    scheduler.book = 1'b1;
-    check_delivered_once("desccut", 136, earlier);
-    check_credits_returned("desccut");
     check_counters("desccut");
   endtask
 
