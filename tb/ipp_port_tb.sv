@@ -1119,9 +1119,10 @@ module ipp_port_tb;
       endcase
       send(packet);
 
-      // A cut after two beats keeps the cut packet and drops the cutting
-      // one as short. Either way the cutting packet takes another VL, so
-      // that it never waits for credits that the open packet holds.
+      // A cut after two beats drops both the cut packet and the cutting
+      // one as short, and a cut after one beat keeps the cutting one.
+      // Either way the cutting packet takes another VL, so that it never
+      // waits for credits that the open packet holds.
       if (kind == 6 || kind == 7) begin
         vl = (packet.vl + rng.range(1, 7)) % DATA_VLS;
         send(packet_of(vl, length_of(rng.range(16, 40)), random_key(0)));
@@ -1152,6 +1153,9 @@ module ipp_port_tb;
     $display("CUTS %0d packets cut after two beats, %0d after one", cuts[0], cuts[1]);
     if (cuts[0] == 0 || cuts[1] == 0) begin
       fail("errors: no packet cut after one or two beats");
+    end
+    if (model.cut_at_two != cuts[0]) begin
+      fail($sformatf("errors: %0d packets cut after two beats, the model dropped %0d so", cuts[0], model.cut_at_two));
     end
   endtask
 
