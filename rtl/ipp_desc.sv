@@ -552,8 +552,9 @@ module ipp_desc
   // CHECKS
   // A packet takes a descriptor only once it holds two blocks, and one cut
   // after two beats takes none, so the 128 blocks bound the packets held to
-  // the store size. A cut always finds its record still waiting. Credits
-  // bound the lookups in flight to the record FIFO.
+  // the store size. A cut always finds its record still waiting. Lookups
+  // come at least three cycles apart and their results within about 35
+  // cycles, so the record FIFO holds every lookup in flight.
   always @(posedge clk) begin
     if (!rst) begin
       assert (!(hop_valid && free_map == '0));
