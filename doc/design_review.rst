@@ -214,11 +214,15 @@ Second round
        fit the credits but not the store.
      - serious
      - None for packets of two blocks or more, which the credits hold to
-       64. Packets of one block are still open: the store overflows at the
-       65th (testbench run ``desccut``, seeds 1 to 3), and a fix needs a
-       change to the RTL.
+       64. The store overflowed at the 65th packet of one block (run
+       ``desccut``, seeds 1 to 3), so a packet cut after exactly two beats
+       is now dropped as short. Its lookup result takes no descriptor and
+       frees its block, and a result waits while its packet is open at two
+       beats, so every packet that takes a descriptor holds two blocks.
      - ``port:descfull`` (three rounds of fill and release, each packet
-       delivered once), ``port:desccut`` (fails)
+       delivered once), ``port:desccut`` (155 packets cut after two beats
+       between 3-beat packets that fill all blocks and descriptors with
+       grants held, twice, seeds 1 to 3)
    * - S7
      - The partition counts ``abr[v]`` from the blocks that arrive, and the
        sender counts FCTBS from the blocks it sent. Blocks lost behind a

@@ -134,12 +134,24 @@ blocks and a packet takes at least two, the store can never overflow, and a VL
 can queue as many short packets as its credits allow while its grants are
 slow. Every entry is reachable.
 
-The bound misses one case. A packet that a ``sop`` cuts after exactly two
-beats is kept and marked bad (interface specification, section Receive), and
-it takes a single block. A link that cuts packets there in a row can bring 128
-such packets into the 128 blocks, and the partition testbench's run
-``desccut`` shows the 65th lookup result finding no free descriptor. The fix
-needs a change to ``rtl/`` that is still open.
+A packet that a ``sop`` cuts after exactly two beats is written in a single
+block and has already taken its lookup. It is dropped as short (interface
+specification, section Receive), because kept it would let the credits bring
+128 such packets into the 128 blocks, twice what the store holds. The receive
+side flags the cut in the packet's record beside its lookup, and the
+result then takes no descriptor and hands the block to the drop walker's free
+port. The walks wait that cycle, and the credits see the free as any other.
+
+The cut can also come after the result, when the link idles after the second
+beat. The result of the newest packet therefore waits in the next-hop output
+register while that packet is open at exactly two beats, until its third beat
+or its cut is seen. Only the newest packet can be in that state, so no other
+result ever waits behind it. A packet thus takes its descriptor only once it
+holds two blocks, and the store cannot overflow whatever the credits let in.
+The wait has a cost. A packet whose third beat comes late is requested a few
+cycles after that beat, so one whose third beat comes more than about 35
+cycles after its first misses the 41-cycle lookup bound, which the interface
+specification states without this case.
 
 ``DESC_DEPTH`` is set by this bound, at the low end of the accepted range of 8
 to 32. A larger depth would add entries that no traffic can fill.
@@ -540,3 +552,8 @@ Changes since the freeze:
   testbench's run ``cuts`` showed a packet that follows a packet cut at its
   requested length starting up to 7 cycles late, against the interface
   specification (section Scheduler interface).
+* The drop of a packet cut after exactly two beats (section Descriptors). The
+  partition testbench's run ``desccut`` showed the 65th lookup result finding
+  no free descriptor after 128 such packets were kept in one block each. The
+  change costs 575 cells in synthesis of the partition (48,099 to 48,674, 20
+  of them registers).
