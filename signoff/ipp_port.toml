@@ -142,7 +142,7 @@ reason = "the layout swaps in scan flops and stitches the chains to pins that th
 [[extra_bench]]
 top = "ipp_port_tb"
 files = ["tb/ipp_model_pkg.sv", "tb/ipp_port_tb.sv"]
-plusargs = ["+test=descfull +verilator+quiet", "+test=linkcut +verilator+quiet"]
+plusargs = ["+test=descfull +verilator+quiet", "+test=linkcut +verilator+quiet", "+test=desccut +verilator+quiet"]
 
 # COVERAGE
 [[coverage.exclude]]
