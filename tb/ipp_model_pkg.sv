@@ -11,6 +11,7 @@ package ipp_model_pkg;
   localparam int REQ_LIMIT = 12;
   localparam int REQ_VL_LIMIT = 5;
   localparam int LOOKUP_CAP = 41;
+  localparam int THIRD_BEAT_CAP = 6;
   localparam int GRANT_TO_SOP = 5;
   localparam int TW_CREDITS = 4;
   localparam int CREDIT_MODULO = 4096;
@@ -725,6 +726,7 @@ package ipp_model_pkg;
 
     // latencies and checks of this level
     int           lookup_cap;
+    int           third_beat_cap;
     int           grant_to_sop;
     int           bus_cycles;        // registers between the bench pins and the partition
     bit           check_lookup;
@@ -753,6 +755,8 @@ package ipp_model_pkg;
     int           sent_beats;
     longint       last_eop_cycle;
     int           max_lookup;
+    int           max_third_beat;
+    longint       third_beat_late;
     int           max_outstanding;
     int           max_outstanding_vl [DATA_VLS];
     event_t       recent_grants[$];
@@ -791,6 +795,7 @@ package ipp_model_pkg;
       name = label;
       tables = shared_tables;
       lookup_cap = LOOKUP_CAP;
+      third_beat_cap = THIRD_BEAT_CAP;
       grant_to_sop = GRANT_TO_SOP;
       bus_cycles = 0;
       check_lookup = 1'b1;
@@ -1085,6 +1090,26 @@ package ipp_model_pkg;
     endfunction
 
     // REQUESTS AND GRANTS
+    // The result of a packet open at exactly two beats waits for its third
+    // beat, so a late third beat moves the deadline to that beat plus its
+    // own cap. The beat and the request both cross the top's buses.
+    function longint third_beat_deadline(ipp_entry entry);
+      return entry.beat_cycle[2] + third_beat_cap + 2 * bus_cycles;
+    endfunction
+
+    function bit third_beat_decides(ipp_entry entry);
+      return entry.beat_cycle.size() >= 3 && third_beat_deadline(entry) > entry.sop_cycle + lookup_cap;
+    endfunction
+
+    function longint deadline(ipp_entry entry);
+      return third_beat_decides(entry) ? third_beat_deadline(entry) : entry.sop_cycle + lookup_cap;
+    endfunction
+
+    // A packet still at two beats has no deadline yet, as its third beat is still to come.
+    function bit past_deadline(ipp_entry entry, longint cycle);
+      return entry.beat_cycle.size() >= 3 && cycle > deadline(entry);
+    endfunction
+
     function void on_request(longint cycle, int vl, int oport, int sl, int beats, int tag, bit slot_ok);
       ipp_entry entry;
       int       latency;
@@ -1114,7 +1139,7 @@ package ipp_model_pkg;
       if (entry.held_back) begin
         held_back++;
       end
-      if (check_lookup && (entry.held_back || entry.backlogged) && latency > lookup_cap) begin
+      if (check_lookup && (entry.held_back || entry.backlogged) && cycle > deadline(entry)) begin
         excused++;
         if (!entry.held_back) begin
           excused_backlog++;
@@ -1132,10 +1157,15 @@ package ipp_model_pkg;
           end
         end
       end else if (check_lookup) begin
-        if (latency > max_lookup) begin
+        if (third_beat_decides(entry)) begin
+          third_beat_late++;
+          if (cycle - entry.beat_cycle[2] > max_third_beat) begin
+            max_third_beat = int'(cycle - entry.beat_cycle[2]);
+          end
+        end else if (latency > max_lookup) begin
           max_lookup = latency;
         end
-        if (latency > lookup_cap) begin
+        if (cycle > deadline(entry)) begin
           late_request(cycle, entry);
         end
       end
@@ -1159,36 +1189,42 @@ package ipp_model_pkg;
       end
     endfunction
 
-    // A packet that missed the cap with a request of its VL always free and
-    // no older request waiting to be sent.
+    // A packet that missed its deadline with a request of its VL always free
+    // and no older request waiting to be sent.
     function void late_request(longint cycle, ipp_entry entry);
       int     others;
-      longint deadline;
+      longint due;
       string  text;
-      deadline = entry.sop_cycle + lookup_cap;
+      due = deadline(entry);
       others = 0;
       text = "";
       foreach (request_log[i]) begin
-        if (request_log[i].cycle > deadline - 12 && request_log[i].cycle < cycle) begin
+        if (request_log[i].cycle > due - 12 && request_log[i].cycle < cycle) begin
           text = {text, $sformatf(" %0d:VL%0d/packet %0d", request_log[i].cycle, request_log[i].vl, request_log[i].id)};
           if (request_log[i].held_back) begin
             text = {text, "/held"};
           end
-          if (request_log[i].cycle > deadline - 2) begin
+          if (request_log[i].cycle > due - 2) begin
             others++;
           end
         end
       end
-      error($sformatf("packet %0d VL %0d: %0d cycles from first beat to request, cap %0d, with a request of its VL free and no backlog",
-                      entry.id, entry.vl, cycle - entry.sop_cycle, lookup_cap));
+      if (third_beat_decides(entry)) begin
+        error($sformatf("packet %0d VL %0d: %0d cycles from third beat to request, cap %0d, with a request of its VL free and no backlog",
+                        entry.id, entry.vl, cycle - entry.beat_cycle[2], third_beat_cap + 2 * bus_cycles));
+      end else begin
+        error($sformatf("packet %0d VL %0d: %0d cycles from first beat to request, cap %0d, with a request of its VL free and no backlog",
+                        entry.id, entry.vl, cycle - entry.sop_cycle, lookup_cap));
+      end
       if (error_prints < 30) begin
-        $display("  packet %0d at the bench pins: first beat %0d, second beat %0d, last beat %0d, deadline %0d, request %0d",
-                 entry.id, entry.sop_cycle, entry.beat_cycle[1], entry.beat_cycle[entry.beat_cycle.size()-1],
-                 deadline, cycle);
+        $display("  packet %0d at the bench pins: first beat %0d, second beat %0d, third beat %0d, last beat %0d, deadline %0d, request %0d",
+                 entry.id, entry.sop_cycle, entry.beat_cycle[1],
+                 (entry.beat_cycle.size() >= 3) ? entry.beat_cycle[2] : -1,
+                 entry.beat_cycle[entry.beat_cycle.size()-1], due, cycle);
         $display("  %0d requests outstanding (%0d on its VL), %0d requests from cycle %0d on, previous request on its VL %0d, its VL last full at the partition %0d",
-                 outstanding.size(), outstanding_on(entry.vl), others, deadline - 1,
+                 outstanding.size(), outstanding_on(entry.vl), others, due - 1,
                  last_request_vl[entry.vl], last_full[entry.vl]);
-        $display("  requests from cycle %0d on:%s", deadline - 11, text);
+        $display("  requests from cycle %0d on:%s", due - 11, text);
       end
     endfunction
 
@@ -1435,7 +1471,7 @@ package ipp_model_pkg;
         if (!request_free[v]) begin
           last_full[v] = cycle - bus_cycles;
           foreach (waiting[v][i]) begin
-            if (cycle >= waiting[v][i].sop_cycle + 2 * bus_cycles && cycle <= waiting[v][i].sop_cycle + lookup_cap) begin
+            if (cycle >= waiting[v][i].sop_cycle + 2 * bus_cycles && !past_deadline(waiting[v][i], cycle)) begin
               waiting[v][i].held_back = 1'b1;
               waiting[v][i].held_cycle = cycle;
             end
@@ -1455,7 +1491,7 @@ package ipp_model_pkg;
       for (int v = 0; v < DATA_VLS; v++) begin
         if (request_free[v]) begin
           foreach (waiting[v][i]) begin
-            if (waiting[v][i].held_back || cycle > waiting[v][i].sop_cycle + lookup_cap) begin
+            if (waiting[v][i].held_back || past_deadline(waiting[v][i], cycle)) begin
               if (oldest == null || waiting[v][i].id < oldest.id) begin
                 oldest = waiting[v][i];
               end

@@ -2087,6 +2087,8 @@ module ipp_port_tb;
     if (model.excused > 0) begin
       $display("EXCUSED longest %s", model.worst_excused_text);
     end
+    $display("THIRD BEAT %0d requests due by a late third beat, longest %0d cycles from that beat, cap %0d",
+             model.third_beat_late, model.max_third_beat, model.third_beat_cap);
     $display("RUN %s seed %0d: %0d cycles, %0d packets delivered, %0d errors",
              test_name, seed, cycle, model.delivered, total);
     $finish;
