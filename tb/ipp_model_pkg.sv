@@ -198,6 +198,7 @@ package ipp_model_pkg;
     bit           stray;
     int           gap_percent;
     int           link_beats;   // beats that cross the link, 0 for all
+    int           idle_before [int];   // idle cycles ahead of a beat, by its index
     bit           sent;
 
     function new(int number);
@@ -1633,6 +1634,7 @@ package ipp_model_pkg;
     longint       lost_blocks;
     ipp_packet    current;
     int           beat_index;
+    int           idled;
     longint       busy_cycles;
     longint       idle_cycles;
     longint       sent_packets;
@@ -1716,6 +1718,7 @@ package ipp_model_pkg;
             current = queue[i];
             queue.delete(i);
             beat_index = 0;
+            idled = 0;
             break;
           end
           if (!reorder) begin
@@ -1727,10 +1730,16 @@ package ipp_model_pkg;
         idle_cycles++;
         return beat;
       end
+      if (current.idle_before.exists(beat_index) && idled < current.idle_before[beat_index]) begin
+        idled++;
+        idle_cycles++;
+        return beat;
+      end
       if (beat_index > 0 && current.gap_percent > 0 && rng.chance(current.gap_percent)) begin
         idle_cycles++;
         return beat;
       end
+      idled = 0;
       beat = current.beat(beat_index);
       if (!current.stray && beat_index % 2 == 0) begin
         charge(current.vl, 1);

@@ -2073,6 +2073,129 @@ module ipp_port_tb;
     check_counters("linkcut");
   endtask
 
+  // 16. LATE THIRD BEATS
+  // The result of a packet open at exactly two beats waits for its third
+  // beat or its cut, so a third beat that comes late sets the deadline of
+  // its request. With the second beat right after the first, that is from
+  // LATE_IDLE idle cycles after the second beat on. Gaps run on both sides
+  // of that, some packets are also late at their second or fourth beat,
+  // and every late packet has others back to back behind it. Cuts at two
+  // beats come after as long idles and must be dropped as short.
+  localparam int LATE_IDLE = LOOKUP_CAP - THIRD_BEAT_CAP - 1;
+
+  int late_expected;
+
+  task automatic late_packet(int vl, int length, int second_idle, int third_idle, int fourth_idle);
+    ipp_packet packet;
+    packet = packet_of(vl, length, random_key(0));
+    packet.idle_before[1] = second_idle;
+    packet.idle_before[2] = third_idle;
+    packet.idle_before[3] = fourth_idle;
+    send(packet);
+    if (third_idle >= LATE_IDLE) begin
+      late_expected++;
+    end
+  endtask
+
+  task automatic back_to_back(int vl, int count);
+    for (int i = 0; i < count; i++) begin
+      send(packet_of((vl + 1 + i) % DATA_VLS, 66 + 32 * rng.range(0, 3), random_key(0)));
+    end
+  endtask
+
+  task automatic run_late();
+    int        vl_max [DATA_VLS];
+    int        gaps [16] = '{0, 1, 18, 19, 20, 32, 33, 34, 35, 36, 37, 41, 48, 59, 60, 0};
+    int        lengths [3] = '{66, 98, 290};
+    int        cut_gaps [7] = '{20, 32, 33, 34, 35, 40, 60};
+    int        freeing [57] = '{3, 6, 0, 3, 7, 0, 3, 3, 5, 0, 3, 6, 7, 0, 3, 5, 7, 2, 4, 5, 7, 0, 3, 4, 6, 0, 3, 3, 6,
+                                0, 1, 3, 5, 7, 0, 3, 4, 6, 0, 5, 4, 4, 6, 2, 2, 4, 5, 7, 1, 3, 2, 2, 2, 7, 7, 1, 2};
+    int        vl;
+    int        cuts;
+    longint    cuts_earlier;
+    ipp_packet packet;
+    ipp_packet cutter;
+    void'(vl_max_all(16, vl_max));
+    load_random_table(40, 24, 40, rng.range(0, 21), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+    late_expected = 0;
+    gaps[15] = rng.range(LATE_IDLE, 60);
+
+    // alone, then with traffic behind
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        vl = (i + 3 * k) % DATA_VLS;
+        late_packet(vl, lengths[k], (k == 1) ? rng.range(1, 9) : 0, gaps[i], (k == 2) ? rng.range(0, 40) : 0);
+        if (k == 0) begin
+          drain(2000, "late alone");
+        end else begin
+          back_to_back(vl, 3);
+        end
+      end
+    end
+    drain(4000, "late");
+
+    // late at the second and third beats together, and at the fourth alone
+    for (int i = 0; i < 8; i++) begin
+      late_packet(i, 66, rng.range(10, 30), rng.range(LATE_IDLE - 2, LATE_IDLE + 2), 0);
+      late_packet((i + 4) % DATA_VLS, 290, 0, 0, rng.range(30, 60));
+      back_to_back(i, 2);
+    end
+    drain(4000, "late second and fourth");
+
+    // Cuts after long idles at two beats, by a sop on VL15 or on another
+    // data VL, each followed by traffic and by a packet late at its third beat.
+    cuts_earlier = model.cut_at_two;
+    cuts = 0;
+    for (int i = 0; i < 14; i++) begin
+      vl = (i + 5) % DATA_VLS;
+      packet = packet_of(vl, 66, (i % 5 == 3) ? unroutable_key() : random_key(0));
+      packet.length = 64;
+      packet.no_eop = 1'b1;
+      packet.idle_before[1] = (i % 3 == 1) ? rng.range(1, 9) : 0;
+      send(packet);
+      cutter = packet_of((i % 2 == 0) ? 15 : (vl + rng.range(1, 7)) % DATA_VLS, 66, random_key(0));
+      cutter.idle_before[0] = cut_gaps[i % 7];
+      send(cutter);
+      cuts++;
+      back_to_back(vl, 4);
+      late_packet(vl, 98, 0, rng.range(LATE_IDLE, 60), 0);
+      back_to_back(vl, 2);
+    end
+    drain(4000, "late cuts");
+    if (model.cut_at_two - cuts_earlier != cuts) begin
+      fail($sformatf("late: %0d packets cut after two beats, the model dropped %0d so", cuts,
+                     model.cut_at_two - cuts_earlier));
+    end
+
+    // The start classes of run classes in which a lookup finds the slot at
+    // its start bank only in the cycle that it frees, with one packet late
+    // at its third beat among them, at a new place in each round.
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 57; i++) begin
+        packet = class_packet(i % DATA_VLS, (i == 14 || i == 16 || i == 55) ? 98 : 66, freeing[i], 0);
+        if (i == 14 * round + 14) begin
+          packet.idle_before[2] = LATE_IDLE + round;
+          late_expected++;
+        end
+        send(packet);
+      end
+      drain(4000, "late classes");
+    end
+
+    $display("LATE %0d requests due by a late third beat, %0d expected, longest %0d cycles from that beat; %0d cut after two beats; %0d excused",
+             model.third_beat_late, late_expected, model.max_third_beat, cuts, model.excused);
+    if (model.third_beat_late != late_expected) begin
+      fail($sformatf("late: %0d requests due by a late third beat, expected %0d", model.third_beat_late, late_expected));
+    end
+    if (model.excused > 0) begin
+      fail($sformatf("late: %0d requests excused by backpressure, which this run does not apply", model.excused));
+    end
+    check_credits_returned("late");
+    check_counters("late");
+  endtask
+
   task automatic finish_run();
     int    total;
     string text;
@@ -2153,6 +2276,7 @@ module ipp_port_tb;
       "descfull": run_descfull();
       "desccut":  run_desccut();
       "linkcut":  run_linkcut();
+      "late":     run_late();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
