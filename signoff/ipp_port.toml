@@ -142,7 +142,9 @@ reason = "the layout swaps in scan flops and stitches the chains to pins that th
 [[extra_bench]]
 top = "ipp_port_tb"
 files = ["tb/ipp_model_pkg.sv", "tb/ipp_port_tb.sv"]
-plusargs = ["+test=descfull +verilator+quiet", "+test=linkcut +verilator+quiet", "+test=desccut +verilator+quiet"]
+plusargs = ["+test=descfull +verilator+quiet", "+test=linkcut +verilator+quiet", "+test=desccut +verilator+quiet",
+            "+test=late +seed=1 +verilator+quiet", "+test=late +seed=2 +verilator+quiet",
+            "+test=late +seed=3 +verilator+quiet"]
 
 # COVERAGE
 [[coverage.exclude]]
