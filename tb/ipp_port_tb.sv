@@ -2075,26 +2075,39 @@ module ipp_port_tb;
 
   // 16. LATE THIRD BEATS
   // The result of a packet open at exactly two beats waits for its third
-  // beat or its cut, so a third beat that comes late sets the deadline of
-  // its request. With the second beat right after the first, that is from
-  // LATE_IDLE idle cycles after the second beat on. Gaps run on both sides
-  // of that, some packets are also late at their second or fourth beat,
-  // and every late packet has others back to back behind it. Cuts at two
-  // beats come after as long idles and must be dropped as short.
+  // beat or its cut, so from LATE_IDLE idle cycles after the second beat
+  // on, the third beat sets the deadline of the request. Gaps run on both
+  // sides of that, some packets are also late at their second or fourth
+  // beat, and most late packets have others back to back behind them.
+  // Cuts at two beats come after as long idles and must be dropped as short.
   localparam int LATE_IDLE = LOOKUP_CAP - THIRD_BEAT_CAP - 1;
 
   int late_expected;
+
+  function automatic bit key_routed(bit [63:0] key);
+    bit hit;
+    int oport;
+    int sl;
+    int dlid;
+    tables.route(key, table_offset, hit, oport, sl, dlid);
+    return hit;
+  endfunction
+
+  // Only a routed packet is requested, so only a routed one counts as late.
+  task automatic send_late(ipp_packet packet, int third_idle);
+    packet.idle_before[2] = third_idle;
+    send(packet);
+    if (third_idle >= LATE_IDLE && key_routed(packet.key)) begin
+      late_expected++;
+    end
+  endtask
 
   task automatic late_packet(int vl, int length, int second_idle, int third_idle, int fourth_idle);
     ipp_packet packet;
     packet = packet_of(vl, length, random_key(0));
     packet.idle_before[1] = second_idle;
-    packet.idle_before[2] = third_idle;
     packet.idle_before[3] = fourth_idle;
-    send(packet);
-    if (third_idle >= LATE_IDLE) begin
-      late_expected++;
-    end
+    send_late(packet, third_idle);
   endtask
 
   task automatic back_to_back(int vl, int count);
@@ -2175,11 +2188,7 @@ module ipp_port_tb;
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 57; i++) begin
         packet = class_packet(i % DATA_VLS, (i == 14 || i == 16 || i == 55) ? 98 : 66, freeing[i], 0);
-        if (i == 14 * round + 14) begin
-          packet.idle_before[2] = LATE_IDLE + round;
-          late_expected++;
-        end
-        send(packet);
+        send_late(packet, (i == 14 * round + 14) ? LATE_IDLE + round : 0);
       end
       drain(4000, "late classes");
     end
