@@ -353,8 +353,14 @@ A pointer at level 15 reads as no route. The first leaf found is the result.
 Lookups complete in arrival order, and at most 41 cycles from the first beat at
 ``mac_rx_`` to the request at ``sched_req_`` for every packet that meets no
 backpressure and whose second beat follows its first in the next cycle. The
-key is in the second beat, so each idle cycle between the two adds one cycle. A packet meets backpressure when, at some cycle between its first
-beat and its request, its VL has no request left, or the request of an earlier
+key is in the second beat, so each idle cycle between the two adds one cycle.
+The result of a packet that is still open at exactly two beats waits for its
+third beat, because a cut there drops the packet (section Receive). A packet
+whose third beat comes late is therefore requested at most 6 cycles after its
+third beat, where that is later than the bound above, which is the case when
+more than 33 idle cycles follow its second beat. A packet meets backpressure
+when, at some cycle between its first beat and its request, its VL has no
+request left, or the request of an earlier
 packet, held back by the request limit or already past its own bound, is still
 waiting to be sent.
 

@@ -148,10 +148,11 @@ register while that packet is open at exactly two beats, until its third beat
 or its cut is seen. Only the newest packet can be in that state, so no other
 result ever waits behind it. A packet thus takes its descriptor only once it
 holds two blocks, and the store cannot overflow whatever the credits let in.
-The wait has a cost. A packet whose third beat comes late is requested a few
-cycles after that beat, so one whose third beat comes more than about 35
-cycles after its first misses the 41-cycle lookup bound, which the interface
-specification states without this case.
+The wait has a cost. A packet whose third beat comes late is requested at most
+6 cycles after that beat, so one with more than 33 idle cycles after its
+second beat is requested later than the 41-cycle bound allows. The interface
+specification (section Lookup) states this as a second bound, and the
+partition testbench's run ``late`` holds the RTL to both.
 
 ``DESC_DEPTH`` is set by this bound, at the low end of the accepted range of 8
 to 32. A larger depth would add entries that no traffic can fill.
