@@ -139,8 +139,37 @@ foreach path $short {
     $hold $cells]
 }
 
+# SLEW ON TEST MODE
+# The layout holds test_mode low, so its slew repair sees no transition on the wires that
+# test_mode drives, while the sign-off judges their slew. Here the constant is lifted and timing
+# from the port is cut instead, and a buffer or delay cell whose routed net is over the limit
+# at SS becomes a stronger buffer. The other choices above are already made in func mode.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+set slew_pattern {^(HB[1-4]xp67|BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set resizes {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $resizes $name]} continue
+    if {![regexp $slew_pattern [get_property $cell ref_name] -> family vt]} {
+      puts "eco: slew at $pin_name, driven by $name ([get_property $cell ref_name]), left as it is"
+      continue
+    }
+    dict set resizes $name BUFx6f_ASAP7_75t_$vt
+    puts "eco: slew at $pin_name, $name becomes BUFx6f_ASAP7_75t_$vt"
+  }
+}
+set_case_analysis 0 [get_ports test_mode]
+
 # EDIT AND ROUTE
-if {[llength $removals] || [llength $insertions]} {
+if {[llength $removals] || [llength $insertions] || [dict size $resizes]} {
   set block [ord::get_db_block]
   set reroute {}
   foreach name $removals {
@@ -156,10 +185,11 @@ if {[llength $removals] || [llength $insertions]} {
 
   remove_fillers
 
-  # Only the new cells may move when they are legalized.
+  # Only the new and resized cells may move when they are legalized.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $removals} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $removals
+        && ![dict exists $resizes [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -169,6 +199,14 @@ if {[llength $removals] || [llength $insertions]} {
   global_route -start_incremental
   if {[llength $removals]} {
     remove_buffers {*}$removals
+  }
+  dict for {name master} $resizes {
+    replace_cell $name $master
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend reroute [list $name [[$iterm getMTerm] getName]]
+      }
+    }
   }
   foreach insertion $insertions {
     lassign $insertion pin_name cells
@@ -217,6 +255,8 @@ if {[llength $removals] || [llength $insertions]} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  unset_case_analysis [get_ports test_mode]
+  puts "eco: [sta::max_slew_violation_count] pins over the slew limit, test_mode free"
   write_db $::env(RESULTS_DIR)/5_route.odb
 }
 puts "eco: done"
