@@ -829,6 +829,19 @@ module ipp_cluster_tb;
     core_cycles(40);
   endtask
 
+  // At rest every block is free, so each VL is owed its whole maximum, both
+  // by the limits at the pins and at the sender.
+  task automatic check_credits_returned(string where, int vl_max[DATA_VLS]);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (source[p].available(v) != vl_max[v] || model[p].unused(v) != vl_max[v]) begin
+          fail($sformatf("%s port %0d VL %0d: %0d credits at the sender and %0d unused at rest, maximum %0d",
+                         where, p, v, source[p].available(v), model[p].unused(v), vl_max[v]));
+        end
+      end
+    end
+  endtask
+
   task automatic setup(int vl_each);
     int vl_max [DATA_VLS];
     foreach (vl_max[v]) begin
@@ -1215,6 +1228,7 @@ module ipp_cluster_tb;
     core_cycles(200);
     scheduler_hold = 1'b0;
     drain(20000, "errors cuts");
+    check_credits_returned("errors", vl_max);
     check_counters("errors");
   endtask
 
@@ -1300,6 +1314,13 @@ module ipp_cluster_tb;
   // arrives, is followed by a packet of its VL's whole maximum. VL0 has
   // room for the 4 KB packet again only once the MAC has added the lost
   // blocks from the partner's FCTBS.
+  // Ahead of them come packets longer than their PktLen, the first ones
+  // that each port keeps, so that the buffer hands out blocks in order.
+  // A 4-beat packet cut after 3 beats leaves its rest on an odd block, 64
+  // of them cover every odd block, and 6-beat packets cut after 4 beats
+  // then leave rests on blocks of both parities. The long packets reuse
+  // every block, and the check at rest finds any block that the background
+  // walk lost or freed twice.
   function automatic int whole_length(int blocks);
     return (blocks >= 66) ? 4162 : 64 * blocks - 2;
   endfunction
@@ -1316,6 +1337,13 @@ module ipp_cluster_tb;
     for (int p = 0; p < PORTS; p++) begin
       earlier[p] = model[p].delivered;
       kept[p] = 0;
+      for (int i = 0; i < 106; i++) begin
+        vl = i % DATA_VLS;
+        source[p].queue.push_back(build_packet(rng, packet_id, vl, 1, 3, 1, 1, 9, port_key(p), (i < 64) ? 16 : 24,
+                                               packet_bytes_for_beats((i < 64) ? 4 : 6) + 2 * rng.range(0, 14)));
+        packet_id++;
+        kept[p]++;
+      end
       for (int round = 0; round < 6; round++) begin
         vl = (round % 3 == 2) ? rng.range(1, 7) : 0;
         packet = packet_of(vl, whole_length(vl_max[vl]), port_key(p));
@@ -1330,13 +1358,8 @@ module ipp_cluster_tb;
       if (model[p].delivered - earlier[p] != kept[p]) begin
         fail($sformatf("linkcut port %0d: %0d packets delivered, %0d kept", p, model[p].delivered - earlier[p], kept[p]));
       end
-      for (int v = 0; v < DATA_VLS; v++) begin
-        if (source[p].available(v) != vl_max[v] || model[p].unused(v) != vl_max[v]) begin
-          fail($sformatf("linkcut port %0d VL %0d: %0d credits at the sender and %0d unused at rest, maximum %0d",
-                         p, v, source[p].available(v), model[p].unused(v), vl_max[v]));
-        end
-      end
     end
+    check_credits_returned("linkcut", vl_max);
     $display("LINKCUT %0d blocks lost on the link on port 0", source[0].lost_blocks);
     check_counters("linkcut");
   endtask
