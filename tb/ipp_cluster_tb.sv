@@ -842,6 +842,17 @@ module ipp_cluster_tb;
     end
   endtask
 
+  // A kept packet of two beats whose open packet is cut by the sop of a
+  // one-beat packet on VL15.
+  task automatic cut_at_two(int port, int vl);
+    ipp_packet packet;
+    packet = packet_of(vl, 66, port_key(port));
+    packet.length = 64;
+    packet.no_eop = 1'b1;
+    source[port].queue.push_back(packet);
+    source[port].queue.push_back(packet_of(15, 30, port_key(port)));
+  endtask
+
   task automatic setup(int vl_each);
     int vl_max [DATA_VLS];
     foreach (vl_max[v]) begin
@@ -1167,6 +1178,7 @@ module ipp_cluster_tb;
   // 6. ERRORS
   task automatic run_errors();
     int        vl_max [DATA_VLS];
+    longint    earlier_cuts [PORTS];
     ipp_packet packet;
     load_tables(1'b0);
     foreach (vl_max[v]) begin
@@ -1208,6 +1220,29 @@ module ipp_cluster_tb;
     scheduler_hold = 1'b0;
     drain(20000, "errors full store");
     scheduler_eager = 1'b0;
+
+    // The same fill with a packet cut after exactly two beats ahead of each
+    // kept one. The cut packets take no descriptor, so the 64 kept packets
+    // must still find one each.
+    scheduler_hold = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      earlier_cuts[p] = model[p].cut_at_two;
+      for (int i = 0; i < 64; i++) begin
+        cut_at_two(p, i % DATA_VLS);
+        source[p].queue.push_back(packet_of(i % DATA_VLS, 66, port_key(p)));
+      end
+    end
+    core_cycles(700);
+    scheduler_eager = 1'b1;
+    scheduler_hold = 1'b0;
+    drain(20000, "errors cuts after two beats");
+    scheduler_eager = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (model[p].cut_at_two - earlier_cuts[p] != 64) begin
+        fail($sformatf("errors port %0d: 64 packets cut after two beats, the model saw %0d",
+                       p, model[p].cut_at_two - earlier_cuts[p]));
+      end
+    end
 
     // Three cuts granted back to back on every port, the last while the
     // rest of the first is still being freed, and nothing granted behind
