@@ -1066,6 +1066,16 @@ module ipp_cluster_tb;
     end
     drain(20000, "ring and tables");
 
+    // Every port looks up a key under each top nibble, so that its lookups
+    // end on a leaf at every bank of the ring.
+    for (int nibble = 0; nibble < 16; nibble++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        source[p].queue.push_back(packet_of(rng.range(0, 7), 66, key_under(rng, routes[(nibble + p) % 16].value, 4)));
+      end
+    end
+    drain(20000, "ring and tables, every nibble");
+    check_credits_returned("ring and tables", vl_max);
+
     // An apply while enabled that changes nothing is taken as it is.
     apply_all(1'b1, table_offset, 5, vl_max);
     check_counters("ring and tables");
@@ -1276,6 +1286,7 @@ module ipp_cluster_tb;
     int        mtu;
     int        offset;
     int        longest;
+    bit [63:0] key;
     ipp_packet packet;
     load_tables(1'b1);
     foreach (vl_max[v]) begin
@@ -1284,14 +1295,14 @@ module ipp_cluster_tb;
     apply_all(1'b1, table_offset, 5, vl_max);
     scheduler_delay = 1;
 
-    // At MTU codes 2 to 4 every port gets the longest PktLen kept and the
+    // At MTU codes 1 to 4 every port gets the longest PktLen kept and the
     // next one dropped, a long packet with gaps, packets longer and shorter
     // than their PktLen, and packets whose next hop is invalid between
     // routed ones. At code 3 START_OFFSET is 0, so most keys start in a
     // class whose trie misses.
     mtu = 5;
     offset = table_offset;
-    for (int code = 2; code <= 4; code++) begin
+    for (int code = 1; code <= 4; code++) begin
       apply_all(1'b0, offset, mtu, vl_max);
       offset = (code == 3) ? 0 : table_offset;
       apply_all(1'b1, offset, code, vl_max);
@@ -1303,7 +1314,7 @@ module ipp_cluster_tb;
                                                  pkt_len, 162));
           packet_id++;
         end
-        packet = packet_of(rng.range(0, 7), 4 * 150 + 2, port_key(p));
+        packet = packet_of(rng.range(0, 7), 4 * ((longest < 150) ? longest : 150) + 2, port_key(p));
         packet.gap_percent = 70;
         source[p].queue.push_back(packet);
         source[p].queue.push_back(build_packet(rng, packet_id, rng.range(0, 7), 1, 3, 1, 1, 9, port_key(p),
@@ -1339,8 +1350,20 @@ module ipp_cluster_tb;
           end
           drain(2000, "mtu unroutable");
         end
+
+        // A lookup ends at the first entry without a route, even where
+        // the nibble after it would find a leaf in the root that follows.
+        for (int p = 0; p < PORTS; p++) begin
+          for (int start_class = 0; start_class < 8; start_class++) begin
+            key = missing_key(start_class);
+            key[59:56] = key[63:60];
+            source[p].queue.push_back(packet_of(rng.range(0, 7), 66, key));
+          end
+        end
+        drain(2000, "mtu misses");
       end
     end
+    check_credits_returned("mtu", vl_max);
     check_counters("mtu");
   endtask
 
