@@ -972,7 +972,56 @@ module ipp_cluster_tb;
     end
     $display("LATENCY grant to first beat %0d cycles at the cluster pins on every port and lane",
              GRANT_TO_SOP + 2 * BUS_CYCLES);
+    run_ring_patterns();
     check_counters("bus latency");
+  endtask
+
+  // The start classes of the lookup ring's longest waits, from searches of
+  // its cycle model, in 3-beat packets back to back: a witness of the worst
+  // wait, a sequence in which one lookup finds its slot only in the cycle
+  // that the slot frees (packets 14, 16 and 55 have four beats), and a
+  // repeating pattern that keeps lookups waiting in the window. Each port
+  // turns the classes by its own number, which leaves the ring's timing as
+  // it is and keeps the ports on different outputs. Every request must come
+  // within the lookup cap.
+  function automatic bit [63:0] class_key(int start_class);
+    return key_under(rng, routes[2 * start_class + rng.range(0, 1)].value, 4);
+  endfunction
+
+  task automatic run_ring_patterns();
+    int witness [30] = '{6, 1, 4, 7, 2, 3, 7, 7, 3, 4, 4, 1, 2, 4, 3, 0, 2, 3, 2, 0, 0, 2, 6, 3, 1, 1, 3, 7, 7, 0};
+    int freeing [57] = '{3, 6, 0, 3, 7, 0, 3, 3, 5, 0, 3, 6, 7, 0, 3, 5, 7, 2, 4, 5, 7, 0, 3, 4, 6, 0, 3, 3, 6,
+                         0, 1, 3, 5, 7, 0, 3, 4, 6, 0, 5, 4, 4, 6, 2, 2, 4, 5, 7, 1, 3, 2, 2, 2, 7, 7, 1, 2};
+    int pattern [11] = '{0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0};
+    int worst;
+    int length;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 30; i++) begin
+        source[p].queue.push_back(packet_of(i % DATA_VLS, 66, class_key((witness[i] + p) % 8)));
+      end
+    end
+    drain(3000, "ring witness");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 57; i++) begin
+        length = (i == 14 || i == 16 || i == 55) ? 98 : 66;
+        source[p].queue.push_back(packet_of(i % DATA_VLS, length, class_key((freeing[i] + p) % 8)));
+      end
+    end
+    drain(3000, "ring freeing slot");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 110; i++) begin
+        source[p].queue.push_back(packet_of(i % DATA_VLS, 66, class_key((pattern[i % 11] + p) % 8)));
+      end
+    end
+    drain(3000, "ring pattern");
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (model[p].max_lookup > worst) begin
+        worst = model[p].max_lookup;
+      end
+    end
+    $display("LATENCY ring patterns: longest first beat to request %0d cycles at the cluster pins, cap %0d",
+             worst, model[0].lookup_cap);
   endtask
 
   // 3. LANES
