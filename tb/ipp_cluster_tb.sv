@@ -829,6 +829,30 @@ module ipp_cluster_tb;
     core_cycles(40);
   endtask
 
+  // At rest every block is free, so each VL is owed its whole maximum, both
+  // by the limits at the pins and at the sender.
+  task automatic check_credits_returned(string where, int vl_max[DATA_VLS]);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (source[p].available(v) != vl_max[v] || model[p].unused(v) != vl_max[v]) begin
+          fail($sformatf("%s port %0d VL %0d: %0d credits at the sender and %0d unused at rest, maximum %0d",
+                         where, p, v, source[p].available(v), model[p].unused(v), vl_max[v]));
+        end
+      end
+    end
+  endtask
+
+  // A kept packet of two beats whose open packet is cut by the sop of a
+  // one-beat packet on VL15.
+  task automatic cut_at_two(int port, int vl);
+    ipp_packet packet;
+    packet = packet_of(vl, 66, port_key(port));
+    packet.length = 64;
+    packet.no_eop = 1'b1;
+    source[port].queue.push_back(packet);
+    source[port].queue.push_back(packet_of(15, 30, port_key(port)));
+  endtask
+
   task automatic setup(int vl_each);
     int vl_max [DATA_VLS];
     foreach (vl_max[v]) begin
@@ -948,7 +972,56 @@ module ipp_cluster_tb;
     end
     $display("LATENCY grant to first beat %0d cycles at the cluster pins on every port and lane",
              GRANT_TO_SOP + 2 * BUS_CYCLES);
+    run_ring_patterns();
     check_counters("bus latency");
+  endtask
+
+  // The start classes of the lookup ring's longest waits, from searches of
+  // its cycle model, in 3-beat packets back to back: a witness of the worst
+  // wait, a sequence in which one lookup finds its slot only in the cycle
+  // that the slot frees (packets 14, 16 and 55 have four beats), and a
+  // repeating pattern that keeps lookups waiting in the window. Each port
+  // turns the classes by its own number, which leaves the ring's timing as
+  // it is and keeps the ports on different outputs. Every request must come
+  // within the lookup cap.
+  function automatic bit [63:0] class_key(int start_class);
+    return key_under(rng, routes[2 * start_class + rng.range(0, 1)].value, 4);
+  endfunction
+
+  task automatic run_ring_patterns();
+    int witness [30] = '{6, 1, 4, 7, 2, 3, 7, 7, 3, 4, 4, 1, 2, 4, 3, 0, 2, 3, 2, 0, 0, 2, 6, 3, 1, 1, 3, 7, 7, 0};
+    int freeing [57] = '{3, 6, 0, 3, 7, 0, 3, 3, 5, 0, 3, 6, 7, 0, 3, 5, 7, 2, 4, 5, 7, 0, 3, 4, 6, 0, 3, 3, 6,
+                         0, 1, 3, 5, 7, 0, 3, 4, 6, 0, 5, 4, 4, 6, 2, 2, 4, 5, 7, 1, 3, 2, 2, 2, 7, 7, 1, 2};
+    int pattern [11] = '{0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0};
+    int worst;
+    int length;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 30; i++) begin
+        source[p].queue.push_back(packet_of(i % DATA_VLS, 66, class_key((witness[i] + p) % 8)));
+      end
+    end
+    drain(3000, "ring witness");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 57; i++) begin
+        length = (i == 14 || i == 16 || i == 55) ? 98 : 66;
+        source[p].queue.push_back(packet_of(i % DATA_VLS, length, class_key((freeing[i] + p) % 8)));
+      end
+    end
+    drain(3000, "ring freeing slot");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 110; i++) begin
+        source[p].queue.push_back(packet_of(i % DATA_VLS, 66, class_key((pattern[i % 11] + p) % 8)));
+      end
+    end
+    drain(3000, "ring pattern");
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (model[p].max_lookup > worst) begin
+        worst = model[p].max_lookup;
+      end
+    end
+    $display("LATENCY ring patterns: longest first beat to request %0d cycles at the cluster pins, cap %0d",
+             worst, model[0].lookup_cap);
   endtask
 
   // 3. LANES
@@ -1041,6 +1114,16 @@ module ipp_cluster_tb;
       end
     end
     drain(20000, "ring and tables");
+
+    // Every port looks up a key under each top nibble, so that its lookups
+    // end on a leaf at every bank of the ring.
+    for (int nibble = 0; nibble < 16; nibble++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        source[p].queue.push_back(packet_of(rng.range(0, 7), 66, key_under(rng, routes[(nibble + p) % 16].value, 4)));
+      end
+    end
+    drain(20000, "ring and tables, every nibble");
+    check_credits_returned("ring and tables", vl_max);
 
     // An apply while enabled that changes nothing is taken as it is.
     apply_all(1'b1, table_offset, 5, vl_max);
@@ -1154,6 +1237,7 @@ module ipp_cluster_tb;
   // 6. ERRORS
   task automatic run_errors();
     int        vl_max [DATA_VLS];
+    longint    earlier_cuts [PORTS];
     ipp_packet packet;
     load_tables(1'b0);
     foreach (vl_max[v]) begin
@@ -1196,6 +1280,29 @@ module ipp_cluster_tb;
     drain(20000, "errors full store");
     scheduler_eager = 1'b0;
 
+    // The same fill with a packet cut after exactly two beats ahead of each
+    // kept one. The cut packets take no descriptor, so the 64 kept packets
+    // must still find one each.
+    scheduler_hold = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      earlier_cuts[p] = model[p].cut_at_two;
+      for (int i = 0; i < 64; i++) begin
+        cut_at_two(p, i % DATA_VLS);
+        source[p].queue.push_back(packet_of(i % DATA_VLS, 66, port_key(p)));
+      end
+    end
+    core_cycles(700);
+    scheduler_eager = 1'b1;
+    scheduler_hold = 1'b0;
+    drain(20000, "errors cuts after two beats");
+    scheduler_eager = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (model[p].cut_at_two - earlier_cuts[p] != 64) begin
+        fail($sformatf("errors port %0d: 64 packets cut after two beats, the model saw %0d",
+                       p, model[p].cut_at_two - earlier_cuts[p]));
+      end
+    end
+
     // Three cuts granted back to back on every port, the last while the
     // rest of the first is still being freed, and nothing granted behind
     // them. Port 0 also gets a VL15 packet cut after 514 beats, which is
@@ -1215,6 +1322,7 @@ module ipp_cluster_tb;
     core_cycles(200);
     scheduler_hold = 1'b0;
     drain(20000, "errors cuts");
+    check_credits_returned("errors", vl_max);
     check_counters("errors");
   endtask
 
@@ -1227,6 +1335,7 @@ module ipp_cluster_tb;
     int        mtu;
     int        offset;
     int        longest;
+    bit [63:0] key;
     ipp_packet packet;
     load_tables(1'b1);
     foreach (vl_max[v]) begin
@@ -1235,14 +1344,14 @@ module ipp_cluster_tb;
     apply_all(1'b1, table_offset, 5, vl_max);
     scheduler_delay = 1;
 
-    // At MTU codes 2 to 4 every port gets the longest PktLen kept and the
+    // At MTU codes 1 to 4 every port gets the longest PktLen kept and the
     // next one dropped, a long packet with gaps, packets longer and shorter
     // than their PktLen, and packets whose next hop is invalid between
     // routed ones. At code 3 START_OFFSET is 0, so most keys start in a
     // class whose trie misses.
     mtu = 5;
     offset = table_offset;
-    for (int code = 2; code <= 4; code++) begin
+    for (int code = 1; code <= 4; code++) begin
       apply_all(1'b0, offset, mtu, vl_max);
       offset = (code == 3) ? 0 : table_offset;
       apply_all(1'b1, offset, code, vl_max);
@@ -1254,7 +1363,7 @@ module ipp_cluster_tb;
                                                  pkt_len, 162));
           packet_id++;
         end
-        packet = packet_of(rng.range(0, 7), 4 * 150 + 2, port_key(p));
+        packet = packet_of(rng.range(0, 7), 4 * ((longest < 150) ? longest : 150) + 2, port_key(p));
         packet.gap_percent = 70;
         source[p].queue.push_back(packet);
         source[p].queue.push_back(build_packet(rng, packet_id, rng.range(0, 7), 1, 3, 1, 1, 9, port_key(p),
@@ -1290,8 +1399,20 @@ module ipp_cluster_tb;
           end
           drain(2000, "mtu unroutable");
         end
+
+        // A lookup ends at the first entry without a route, even where
+        // the nibble after it would find a leaf in the root that follows.
+        for (int p = 0; p < PORTS; p++) begin
+          for (int start_class = 0; start_class < 8; start_class++) begin
+            key = missing_key(start_class);
+            key[59:56] = key[63:60];
+            source[p].queue.push_back(packet_of(rng.range(0, 7), 66, key));
+          end
+        end
+        drain(2000, "mtu misses");
       end
     end
+    check_credits_returned("mtu", vl_max);
     check_counters("mtu");
   endtask
 
@@ -1300,6 +1421,13 @@ module ipp_cluster_tb;
   // arrives, is followed by a packet of its VL's whole maximum. VL0 has
   // room for the 4 KB packet again only once the MAC has added the lost
   // blocks from the partner's FCTBS.
+  // Ahead of them come packets longer than their PktLen, the first ones
+  // that each port keeps, so that the buffer hands out blocks in order.
+  // A 4-beat packet cut after 3 beats leaves its rest on an odd block, 64
+  // of them cover every odd block, and 6-beat packets cut after 4 beats
+  // then leave rests on blocks of both parities. The long packets reuse
+  // every block, and the check at rest finds any block that the background
+  // walk lost or freed twice.
   function automatic int whole_length(int blocks);
     return (blocks >= 66) ? 4162 : 64 * blocks - 2;
   endfunction
@@ -1316,6 +1444,13 @@ module ipp_cluster_tb;
     for (int p = 0; p < PORTS; p++) begin
       earlier[p] = model[p].delivered;
       kept[p] = 0;
+      for (int i = 0; i < 106; i++) begin
+        vl = i % DATA_VLS;
+        source[p].queue.push_back(build_packet(rng, packet_id, vl, 1, 3, 1, 1, 9, port_key(p), (i < 64) ? 16 : 24,
+                                               packet_bytes_for_beats((i < 64) ? 4 : 6) + 2 * rng.range(0, 14)));
+        packet_id++;
+        kept[p]++;
+      end
       for (int round = 0; round < 6; round++) begin
         vl = (round % 3 == 2) ? rng.range(1, 7) : 0;
         packet = packet_of(vl, whole_length(vl_max[vl]), port_key(p));
@@ -1330,13 +1465,8 @@ module ipp_cluster_tb;
       if (model[p].delivered - earlier[p] != kept[p]) begin
         fail($sformatf("linkcut port %0d: %0d packets delivered, %0d kept", p, model[p].delivered - earlier[p], kept[p]));
       end
-      for (int v = 0; v < DATA_VLS; v++) begin
-        if (source[p].available(v) != vl_max[v] || model[p].unused(v) != vl_max[v]) begin
-          fail($sformatf("linkcut port %0d VL %0d: %0d credits at the sender and %0d unused at rest, maximum %0d",
-                         p, v, source[p].available(v), model[p].unused(v), vl_max[v]));
-        end
-      end
     end
+    check_credits_returned("linkcut", vl_max);
     $display("LINKCUT %0d blocks lost on the link on port 0", source[0].lost_blocks);
     check_counters("linkcut");
   endtask
