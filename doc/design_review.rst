@@ -222,7 +222,11 @@ Second round
      - ``port:descfull`` (three rounds of fill and release, each packet
        delivered once), ``port:desccut`` (155 packets cut after two beats
        between 3-beat packets that fill all blocks and descriptors with
-       grants held, twice, seeds 1 to 3)
+       grants held, twice, seeds 1 to 3), ``port:late`` (results that wait
+       for a third beat after up to 60 idle cycles, held to 6 cycles after
+       it, and cuts at two beats after long idles), ``cluster:errors``
+       (a packet cut after two beats ahead of each of 64 kept packets on
+       every port)
    * - S7
      - The partition counts ``abr[v]`` from the blocks that arrive, and the
        sender counts FCTBS from the blocks it sent. Blocks lost behind a
