@@ -540,7 +540,7 @@ Partition registers
    * - 0x03
      - ``MTU``
      - rw
-     - bits 2:0: 1 to 5 for 256 to 4096 bytes
+     - bits 2:0: 1 to 5 for 256 to 4096 bytes, 0 read as 1, 6 and 7 as 5
    * - 0x08 to 0x0F
      - ``VL_MAX[v]``
      - rw
@@ -567,7 +567,9 @@ needs a second apply once the port is drained.
 Writing ``CTRL`` with snapshot set copies the counters into the snapshot
 registers. Software waits for the busy bit to clear before reading them. A core
 reset clears the counters and the snapshot registers. Drained means no packet
-is in the buffer, no lookup in flight and no request outstanding.
+is arriving, none is in the buffer, no lookup is in flight and no request is
+outstanding. A packet that arrives while the port is disabled is dropped, but
+the port is not drained until its last beat has come.
 
 Head registers
 ~~~~~~~~~~~~~~
