@@ -934,6 +934,8 @@ int main(int argc, char** argv)
   };
 
   // REPORT
+  search.layers.clear();
+  collect({&search.reached});
   Totals all = totals(search.reached);
   std::printf("%s %d cycles from reset: %llu states of ring, window and last arrival "
               "(%zu of window and last arrival), %llu tracked lookup ages, %zu nodes, %.0f s\n",
