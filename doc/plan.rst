@@ -283,16 +283,96 @@ the ring and its result leaves in exactly the model's cycle:
 
 The worst wait found is 14 cycles. A beam search reached it with lookups
 three cycles apart, where the lookup of class 3 arriving at cycle 114 enters
-at cycle 129, and the RTL waits the same 14 cycles on that sequence. Every
-state within 14 cycles of reset is searched exhaustively, and there the worst
-wait is 3. The 14 cycles are therefore reached but not bounded, and the cap
-has no margin. A closure over every reachable state was tried and does not
-fit: the states within 25 cycles of reset already number 94.8 million and
-grow by about a third each cycle. Symbolic searches of the same state did not
-finish either. ``make check-ring-bound`` runs the model's searches and fails
-if any finds a wait above 14 cycles or an arrival that finds the window full.
-The partition testbench's ``max_lookup_cycles`` figure and its classes run
-stand beside it.
+at cycle 129, and the RTL waits the same 14 cycles on that sequence.
+``make check-ring-bound`` runs the model's searches and fails if any finds a
+wait above 14 cycles or an arrival that finds the window full. The partition
+testbench's ``max_lookup_cycles`` figure and its classes run stand beside it.
+
+The 14 cycles are reached but not bounded, and the cap has no margin. A bound
+needs a closure over every state reachable from reset, which
+``make check-ring-fixpoint`` searches for (``scripts/lookup_ring_fixpoint.cc``).
+Its state holds the classes chosen in each of the last 17 cycles, which give
+every slot's position and hold count, the window's classes in order and the
+cycles since the last arrival. No choice depends on a lookup's age, so ages
+are left out of the state. Each lookup's age is followed on its own instead,
+from its arrival to its choice, beside the states it waits in, and that gives
+the worst wait exactly. The states are held as a decision diagram over the 17
+cycles. The search fails with the shortest arrival sequence from reset when a
+lookup waits past the budget or an arrival finds the window full, and it also
+fails when it runs out of its memory (6,000 MB) or time. It first replays the
+four cases of the unit testbench and checks that every lookup enters in the
+cycle the case gives, and the model then replays the search's witness of the
+worst wait.
+
+On the real ring the closure does not fit. The search runs out of its memory
+in cycle 37 after 18 minutes, with 1,693 million states found within 36 cycles
+of reset and a worst wait of 9 cycles so far. With an arrival every two
+cycles, where the model's beam search finds waits of 41 cycles and a full
+window, it runs out of memory in cycle 21, before it can show either. It is
+therefore not part of ``make ci``. The same search closes on rings with a
+shorter hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold (cycles)
+     - cycles to the fixpoint
+     - states
+     - worst wait (cycles)
+     - run time
+   * - 9
+     - 70
+     - 102,937
+     - 5
+     - 0.6 s
+   * - 10
+     - 71
+     - 421,305
+     - 6
+     - 1.4 s
+   * - 11
+     - 99
+     - 1,459,289
+     - 6
+     - 4 s
+   * - 12
+     - 157
+     - 7,409,603
+     - 9
+     - 30 s
+   * - 13
+     - 174
+     - 28,198,563
+     - 9
+     - 83 s
+   * - 14
+     - 171
+     - 107,608,753
+     - 11
+     - 5.5 min
+   * - 15
+     - 223
+     - 398,872,340
+     - 11
+     - 17 min
+
+With each cycle of hold the states grow about 3.7 times, the diagram about 3
+times (3.1 million nodes at 14 cycles) and the run time about 3.3 times. At 18
+cycles that comes to about 20 billion states and 250 million nodes, some 16 GB
+at 64 bytes a node, and about 10 hours, so this closure is out of reach on the
+machine. The worst waits in the table bound the wait only for those holds.
+``make check-ring-fixpoint-fails`` holds the search to a failure it must
+find: with a budget of 8 cycles on the 13-cycle hold it stops at cycle 42 on
+the lookup that arrived at cycle 33, and exits with a failure.
+
+The bound concerns operation from reset, and from an arbitrary state it does
+not hold. From a state with seven slots held and five lookups waiting, for
+example, the model makes a lookup wait 15 cycles. That state has twelve lookups
+in flight, which would all have arrived within the last 30 cycles if no
+earlier wait passed 14 cycles, and arrivals three cycles apart allow ten, so
+no arrival sequence from reset reaches it first. ``rst`` clears the window and
+the valid bit of every slot, so the closure from reset covers every state the
+RTL can reach.
 
 A result that leaves the ring before an older one waits in the reorder stage.
 It still leaves within 33 cycles of its own ``lookup_valid`` (14 of wait and 19
