@@ -603,6 +603,11 @@ module ipp_cluster_tb;
   // SOFTWARE
   int ctrl_enable;
 
+  // MTU codes outside 1 to 5 act as the nearest end of the range.
+  function automatic int effective_mtu(int code);
+    return (code < 1) ? 1 : (code > 5) ? 5 : code;
+  endfunction
+
   // The same settings and an enable applied on every partition.
   task automatic apply_all(bit enable, int start_offset, int mtu, int vl_max[DATA_VLS]);
     int status [PORTS];
@@ -614,7 +619,7 @@ module ipp_cluster_tb;
       end
       if (!model[p].enabled) begin
         model[p].start_offset = start_offset;
-        model[p].mtu = mtu;
+        model[p].mtu = effective_mtu(mtu);
         foreach (vl_max[v]) begin
           model[p].vl_max[v] = vl_max[v];
         end
@@ -1331,6 +1336,10 @@ module ipp_cluster_tb;
     int        pattern [11] = '{0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0};
     int        prefixes [2] = '{9, 26};
     int        missing_classes [2][3] = '{'{6, 3, 5}, '{3, 0, 2}};
+    int        outside_codes [3] = '{0, 6, 7};
+    int        status [PORTS];
+    bit        held [PORTS];
+    int        waited;
     int        vl_max [DATA_VLS];
     int        mtu;
     int        offset;
@@ -1412,6 +1421,61 @@ module ipp_cluster_tb;
         drain(2000, "mtu misses");
       end
     end
+
+    // Codes 0, 6 and 7 keep the longest PktLen of 256 or 4096 bytes and
+    // drop the next one.
+    foreach (outside_codes[i]) begin
+      apply_all(1'b0, offset, mtu, vl_max);
+      apply_all(1'b1, offset, outside_codes[i], vl_max);
+      mtu = outside_codes[i];
+      longest = (mtu_bytes(effective_mtu(mtu)) + 128 - 2) / 4;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int pkt_len = longest; pkt_len <= longest + 1; pkt_len++) begin
+          source[p].queue.push_back(build_packet(rng, packet_id, rng.range(0, 7), 0, 3, 1, 1, 64, port_key(p),
+                                                 pkt_len, 162));
+          packet_id++;
+        end
+      end
+      drain(20000, "mtu outside range");
+    end
+
+    // Every disabled port gets a 12-beat VL15 packet, held after its third
+    // beat, and must not read drained until the rest has come. VL15 takes
+    // no credits, so the dropped packet leaves the limits as they are.
+    apply_all(1'b0, offset, mtu, vl_max);
+    for (int p = 0; p < PORTS; p++) begin
+      source[p].queue.push_back(packet_of(15, 66 + 32 * 9, port_key(p)));
+      held[p] = 1'b0;
+    end
+    waited = 0;
+    while (held.sum() with (int'(item)) < PORTS && waited < 200) begin
+      @(negedge clk);
+      waited++;
+      for (int p = 0; p < PORTS; p++) begin
+        if (source[p].current != null && source[p].beat_index >= 3) begin
+          source[p].paused = 1'b1;
+          held[p] = 1'b1;
+        end
+      end
+    end
+    if (held.sum() with (int'(item)) < PORTS) begin
+      fail("mtu drained: a packet on a disabled port did not reach its third beat");
+    end
+    read_all(REG_STATUS, status);
+    for (int p = 0; p < PORTS; p++) begin
+      if (status[p][0]) begin
+        fail($sformatf("port %0d STATUS %02h reads drained while a packet is arriving", p, status[p]));
+      end
+      source[p].paused = 1'b0;
+    end
+    drain(2000, "mtu drained");
+    read_all(REG_STATUS, status);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!status[p][0]) begin
+        fail($sformatf("port %0d STATUS %02h not drained after its dropped packet", p, status[p]));
+      end
+    end
+    apply_all(1'b1, offset, mtu, vl_max);
     check_credits_returned("mtu", vl_max);
     check_counters("mtu");
   endtask
