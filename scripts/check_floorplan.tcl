@@ -362,7 +362,7 @@ if {$stage eq "placed"} {
 # A chain is followed from scan_in through buffers and inverters to each SI pin,
 # and from each flop's QN to the next SI pin or to scan_out.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 proc repeater_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -397,7 +397,7 @@ proc next_in_chain {net} {
         return [list flop $inst $inversions]
       }
       if {[is_repeater $inst]} {
-        set flips [expr {[string match INV* [[$inst getMaster] getName]] ? 1 : 0}]
+        set flips [expr {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]] ? 1 : 0}]
         lappend pending [list [repeater_output $inst] [expr {$inversions + $flips}]]
       }
     }
@@ -504,7 +504,7 @@ if {$stage eq "placed"} {
           incr wrong_polarity
         }
       } elseif {[is_repeater $inst]} {
-        set flips [expr {[string match INV* [[$inst getMaster] getName]] ? 1 : 0}]
+        set flips [expr {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]] ? 1 : 0}]
         lappend pending [list [repeater_output $inst] [expr {$inversions + $flips}]]
       }
     }
