@@ -328,3 +328,33 @@ placement until a run is routed.
      - stopped at 107 of 893 windows; the same GDS passed in the run above
      - as above
      - as above
+   * - :doc:`closure_third_round` (partition)
+     - ipp_port
+     - GDS and whole sign-off in ``make signoff``, SIGNOFF PASS
+     - +67.4 at sign-off
+     - 0
+     - +6.4
+     - 196 at global route, 0 after detailed routing
+     - 0 judged (97 of 483 windows)
+     - 55.5% (sign-off report)
+     - 9,541 (cell area)
+   * - :doc:`closure_third_round` (cluster, in ``make signoff``)
+     - ipp_cluster
+     - GDS, ECO and whole sign-off, stopped after its mutant check failed on a pending row that covered no failure
+     - +2.0 at sign-off
+     - 0
+     - +2.2 at FF
+     - 0 after detailed routing
+     - not reached
+     - 85.9% with the partitions (sign-off report)
+     - 6,780 (cell area)
+   * - :doc:`closure_third_round` (cluster, by hand on the same build)
+     - ipp_cluster
+     - whole sign-off, SIGNOFF PASS
+     - +2.0 at sign-off
+     - 0
+     - +2.2 at FF
+     - 0 after detailed routing
+     - 0 judged (893 of 4,462 windows)
+     - 85.9% with the partitions (sign-off report)
+     - 6,780 (cell area)
