@@ -11,19 +11,39 @@ are for the team that places the cluster in the router and connects it.
 
 The views come from ``make handoff`` (GDS, LEF, Liberty and SPEF for each
 corner, netlist and SDC for each mode, of both levels) with a manifest of their
-hashes and sources. They are those of release 1.0 (record Release 1.0). The
-partition is signed off. The cluster is not: its whole run passes every check
-but mutants, where its bench catches 25 of 30 against a bar of 26. Its layout,
-timing, DRC, LVS and IR drop pass, and so does flat timing across both levels.
-Every figure below names the run or file that gave it. The runs are the
-partition's and the cluster's release runs (``build/signoff/ipp_port`` and
-``build/signoff/ipp_cluster``).
+hashes and sources. They are those of the third closure round (record Third
+closure round, section Whole run), where both levels are signed off on one
+build. The partition's whole run in ``make signoff`` on ``885f65f`` passed all
+28 checks that apply (SIGNOFF PASS). The cluster's run in that command failed
+its mutant check only on a pending row that no longer covered a failure, so the
+command was stopped and the cluster's whole run was made again by hand on the
+same build with the files of ``5ea80b2``. It passed all 29 checks that apply
+(SIGNOFF PASS). Flat timing across both levels and the project's own checks
+passed after them. Since release 1.0 the RTL drops a packet that a ``sop`` cuts
+after exactly two beats as short (interface specification, section Receive).
+
+Every figure below names the run or file that gave it. The runs are these two
+whole runs (``build/signoff/ipp_port`` and ``build/signoff/ipp_cluster``) and
+the checks and ``make handoff`` after them on the same build. A figure that
+these do not give keeps the release 1.0 value and names that run (record
+Release 1.0).
+
+Two items are still open:
+
+* The lookup unit's latency bound, a worst wait of 14 cycles at the ring's
+  entry under the 41-cycle cap, is reached by search, not yet proved for every
+  reachable state (the plan, section Lookup latency).
+* In the cluster's run its bench leaves mutants 0, 2, 13 and 19 alive, and 92
+  and 93 in control logic. It catches 26 of 30 and 18 of 20, against bars of
+  85% and 70%. The reasons are in the record Third closure round, section
+  Cluster testbench and mutants.
 
 Placement
 ---------
 
-The cluster is 965.00 x 451.17 um (the cluster's flow settings and its routed
-DEF). Its pins fix its sides in the router:
+The cluster is 965.00 x 451.17 um, as in release 1.0 (the cluster's flow
+settings, its routed DEF and the placement check of its whole run). Its pins
+fix its sides in the router:
 
 * north edge: the MAC buses of all eight ports, ``mac_rx_`` in and
   ``mac_cred_`` out, toward the MACs;
@@ -39,23 +59,27 @@ the south edge. The pins of a port's bus stand over the east half of its
 column. The request lanes stand under the west halves of columns 1 and 3.
 
 The cluster uses every metal layer. It routes signals on M2 to M7, and its
-power grid runs M8 and M9 straps over the whole die. Its LEF (110.7 MB) gives
-its own metal on M1 to M9 shape by shape as obstructions, not as one blanket
-over the outline. We planned no router net over the cluster, and none has
-been checked there. Cluster pins are on M7 on the north and south edges and on
-M6 on the west edge, so the router meets them on those layers.
+power grid runs M8 and M9 straps over the whole die. Its LEF (110.5 MB in the
+hand-off manifest) gives its own metal on M1 to M9 shape by shape as
+obstructions, not as one blanket over the outline. We planned no router net
+over the cluster, and none has been checked there. Cluster pins are on M7 on
+the north and south edges and on M6 on the west edge, so the router meets them
+on those layers.
 
 Pins by edge and layer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tables below are generated with this command, on the routed DEF of the
-release layout::
+layout of the third closure round::
 
    python3 scripts/cluster_pins.py \
      build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.def
 
 Spans are along the edge from the die's lower left corner. The closest pitch
-is between neighbouring pins of a slice.
+is between neighbouring pins of a slice. Against release 1.0 every pin keeps its
+edge and layer. The bus slices moved by up to 12 um along their edge, and the
+reset, test and ring pins of the west edge by up to 91 um (``rst_n`` from
+196.1 to 286.7 um).
 
 Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.def``).
 
@@ -103,133 +127,133 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - port 0
      - M7
      - 16
-     - 163.6 to 259.7
+     - 151.7 to 258.2
      - 0.128
    * - north
      - ``mac_cred_``
      - port 1
      - M7
      - 16
-     - 396.2 to 419.6
+     - 384.1 to 420.0
      - 0.128
    * - north
      - ``mac_cred_``
      - port 2
      - M7
      - 16
-     - 628.6 to 725.1
+     - 616.6 to 725.1
      - 0.128
    * - north
      - ``mac_cred_``
      - port 3
      - M7
      - 16
-     - 861.2 to 957.8
+     - 849.2 to 957.8
      - 0.128
    * - north
      - ``mac_cred_``
      - port 4
      - M7
      - 16
-     - 163.5 to 259.6
+     - 151.3 to 259.7
      - 0.128
    * - north
      - ``mac_cred_``
      - port 5
      - M7
      - 16
-     - 395.9 to 492.4
+     - 384.0 to 492.4
      - 0.128
    * - north
      - ``mac_cred_``
      - port 6
      - M7
      - 16
-     - 628.9 to 725.0
+     - 616.8 to 725.0
      - 0.128
    * - north
      - ``mac_cred_``
      - port 7
      - M7
      - 16
-     - 861.3 to 957.7
+     - 849.6 to 957.7
      - 0.128
    * - north
      - ``mac_rx_``
      - port 0
      - M7
      - 272
-     - 186.5 to 259.5
+     - 186.5 to 259.6
      - 0.128
    * - north
      - ``mac_rx_``
      - port 1
      - M7
      - 272
-     - 419.0 to 492.3
+     - 418.6 to 492.3
      - 0.128
    * - north
      - ``mac_rx_``
      - port 2
      - M7
      - 272
-     - 652.0 to 724.9
+     - 651.9 to 724.9
      - 0.128
    * - north
      - ``mac_rx_``
      - port 3
      - M7
      - 272
-     - 884.8 to 957.6
+     - 884.9 to 957.6
      - 0.128
    * - north
      - ``mac_rx_``
      - port 4
      - M7
      - 272
-     - 192.1 to 256.7
+     - 191.9 to 257.2
      - 0.128
    * - north
      - ``mac_rx_``
      - port 5
      - M7
      - 272
-     - 424.5 to 490.0
+     - 424.3 to 489.9
      - 0.128
    * - north
      - ``mac_rx_``
      - port 6
      - M7
      - 272
-     - 657.4 to 722.2
+     - 657.4 to 722.7
      - 0.128
    * - north
      - ``mac_rx_``
      - port 7
      - M7
      - 272
-     - 889.9 to 954.9
+     - 889.7 to 955.3
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 0
      - M7
      - 11
-     - 271.9 to 306.3
+     - 271.9 to 306.7
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 1
      - M7
      - 11
-     - 738.1 to 774.9
+     - 737.7 to 773.1
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 2
      - M7
      - 11
-     - 272.0 to 330.9
+     - 277.9 to 329.9
      - 0.256
    * - south
      - ``sched_gnt_``
@@ -243,7 +267,7 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - lane 0
      - M7
      - 28
-     - 272.1 to 382.1
+     - 272.0 to 382.1
      - 0.128
    * - south
      - ``sched_req_``
@@ -257,49 +281,49 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - lane 2
      - M7
      - 28
-     - 279.3 to 382.0
-     - 0.384
+     - 286.0 to 382.0
+     - 0.640
    * - south
      - ``sched_req_``
      - lane 3
      - M7
      - 28
-     - 739.7 to 746.0
+     - 739.6 to 746.0
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 0
      - M7
      - 272
-     - 190.4 to 259.7
+     - 190.4 to 259.6
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 1
      - M7
      - 272
-     - 423.1 to 491.9
+     - 423.1 to 491.8
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 2
      - M7
      - 272
-     - 655.8 to 725.1
+     - 655.8 to 724.9
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 3
      - M7
      - 272
-     - 888.5 to 957.5
+     - 888.5 to 957.2
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 4
      - M7
      - 272
-     - 190.2 to 259.5
+     - 190.2 to 259.7
      - 0.128
    * - south
      - ``xbar_tx_``
@@ -313,7 +337,7 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - port 6
      - M7
      - 272
-     - 655.6 to 725.0
+     - 655.6 to 725.1
      - 0.128
    * - south
      - ``xbar_tx_``
@@ -334,70 +358,70 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - 
      - M6
      - 1
-     - 246.5
+     - 242.4
      - 
    * - west
      - ``ring_in_``
      - 
      - M6
      - 18
-     - 237.5 to 254.5
+     - 235.9 to 252.0
      - 0.128
    * - west
      - ``ring_out_``
      - 
      - M6
      - 18
-     - 16.1 to 44.9
+     - 16.1 to 39.8
      - 0.128
    * - west
      - ``ring_rst_n``
      - 
      - M6
      - 1
-     - 207.0
+     - 260.9
      - 
    * - west
      - ``rst_n``
      - 
      - M6
      - 1
-     - 196.1
+     - 286.7
      - 
    * - west
      - ``scan_en``
      - 
      - M6
      - 1
-     - 220.0
+     - 219.9
      - 
    * - west
      - ``scan_in``
      - 
      - M6
      - 81
-     - 3.9 to 446.2
+     - 3.5 to 446.2
      - 0.128
    * - west
      - ``scan_out``
      - 
      - M6
      - 81
-     - 4.6 to 448.4
+     - 4.6 to 448.9
      - 0.128
    * - west
      - ``test_mode``
      - 
      - M6
      - 1
-     - 198.7
+     - 276.4
      -
 
 Clocks
 ------
 
 Both clocks enter on the west edge on M6, ``clk`` at 219.5 um and
-``ring_clk`` at 246.5 um (table above). ``ring_clk`` is asynchronous to
+``ring_clk`` at 242.4 um (table above). ``ring_clk`` is asynchronous to
 ``clk``. Every crossing between them is held by a synchronizer or a
 synchronized handshake, and the constraints bound each one by a maximum delay
 of one core period without clock latency and without a hold check. There are
@@ -427,46 +451,48 @@ arrival at the cluster's port registers.
      - ``ring_clk`` mean arrival at port registers
      - ``ring_clk`` clock tree path, min to max
    * - SS
-     - 729.4
-     - 667.4 to 763.4
-     - 525.3
-     - 480.2 to 536.3
+     - 778.7
+     - 713.4 to 802.1
+     - 524.7
+     - 477.0 to 541.0
    * - TT
-     - 567.7
-     - 516.0 to 592.9
-     - 407.4
-     - 376.1 to 414.0
+     - 604.2
+     - 551.8 to 617.3
+     - 405.6
+     - 370.0 to 414.3
    * - FF
-     - 475.1
-     - 428.3 to 495.3
-     - 340.6
-     - 314.3 to 348.0
+     - 504.8
+     - 459.3 to 515.3
+     - 338.6
+     - 307.9 to 344.6
 
-The mean arrivals are those of the clocks check of the cluster's release run
-(record Release 1.0), with the sign-off extraction. The clock tree paths are
+The mean arrivals are those of the clocks check of the cluster's whole run in
+the third closure round, with the sign-off extraction. The clock tree paths are
 the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 ``clk`` and ``ring_clk`` pins in the cluster's Liberty views
-(``ipp_cluster_slow``, ``_typical`` and ``_fast``), at a clock transition of
-20 ps. The same run measured:
+(``ipp_cluster_slow``, ``_typical`` and ``_fast``) that ``make handoff`` took
+from the same build, at a clock transition of 20 ps. Against release 1.0 the
+``clk`` arrival is about 30 to 50 ps later. The same run measured:
 
-* port-register skew on ``clk`` of 21.4 ps at SS, 19.0 ps at TT and 18.1 ps
-  at FF, against a limit of 47.05 ps (5% of the period), and 4.6 ps on
+* port-register skew on ``clk`` of 16.6 ps at SS, 13.0 ps at TT and 12.9 ps
+  at FF, against a limit of 47.05 ps (5% of the period), and 21.3 ps on
   ``ring_clk`` at SS against 200 ps;
-* a worst clock slew of 27.2 ps at TT (limit 60 ps), over 10,380 clock pins.
+* a worst clock slew of 25.2 ps at TT (limit 60 ps), over 10,380 clock pins.
 
-The slow view also states a minimum period of 850.9 ps on ``clk``, against the
-0.941 ns of the core clock, and a capacitance of 2.37 fF on the ``clk`` pin.
+The slow view also states a minimum period of 855.9 ps on ``clk``, against the
+0.941 ns of the core clock, and a capacitance of 2.66 fF on the ``clk`` pin.
 In shift both clocks run at 10 ns.
 
 Timing at the cluster pins
 --------------------------
 
-The budgets are in the cluster's constraints. Each is the router's share of a
-register-to-register cycle between a router register and a cluster station,
-counted from the mean arrival at the cluster's port registers. Inputs see a
-BUFx2 driver and outputs a 10 fF load. Setup uncertainty is 28 ps on ``clk``
-and 120 ps on ``ring_clk`` (300 ps in shift), hold uncertainty 8 ps, with 5%
-derates both ways.
+The budgets are in the cluster's constraints, and the ``func`` and ``shift``
+SDC that ``make handoff`` wrote in the third closure round state the same
+values as release 1.0. Each is the router's share of a register-to-register
+cycle between a router register and a cluster station, counted from the mean
+arrival at the cluster's port registers. Inputs see a BUFx2 driver and outputs
+a 10 fF load. Setup uncertainty is 28 ps on ``clk`` and 120 ps on ``ring_clk``
+(300 ps in shift), hold uncertainty 8 ps, with 5% derates both ways.
 
 .. list-table:: Cluster pin budgets (ps)
    :header-rows: 1
@@ -512,17 +538,22 @@ Every minimum input and output delay is 0. In ``func`` the chains' setup is not
 timed, because ``scan_en`` is low and the partitions' chains run up to about
 700 um from their pins to the west edge.
 
-At the cluster's own sign-off (its release run, record Release 1.0) setup
-closes with +18.9 ps at SS and hold with +6.7 ps at FF, with the partitions by
+At the cluster's own sign-off (its whole run in the third closure round) setup
+closes with +2.0 ps at SS, on the input path from ``sched_gnt_tag[14]`` into
+lane 2's pin register, and hold with +2.2 ps at FF, with the partitions by
 their views. Flat timing across both levels (``make check-flat-timing`` on the
-netlists and SPEF of both release runs) meets setup with +18.9 ps at SS, on
-the same ``mac_rx_`` input path, and hold with +2 ps at FF, inside a
-partition. The reset bound and the ``xbar_tx_`` outputs are not among its 30
-worst setup paths, which are all top inputs behind hold delay cells.
+netlists and SPEF of both whole runs) meets setup with +1.9 ps at SS on the
+same path, and hold with +2.1 ps at FF on a scan connection between two top
+registers, into the scan input of a register of port 5's ``mac_cred_`` pin
+station. That is 17 ps less setup margin than release 1.0 gave. The flat report
+lists the ten worst paths of each group. Those of ``clk`` are all top inputs
+(``sched_gnt_`` and ``mac_rx_``) behind hold delay cells, and no ``xbar_tx_``
+output is among them. The reset bound is met with +2.1 ps (section Resets).
 
-The router should take the flat figures as the margin it has. The
-partition's own budgets and their slacks at both levels and flat are in the
-Partition port budgets document.
+The router should take the flat figures as the margin it has, which is about
+2 ps for setup, for hold and for the reset bound. The partition's own budgets
+and their slacks at both levels and flat are in the Partition port budgets
+document.
 
 Resets
 ------
@@ -538,11 +569,12 @@ The constraints give each reset a zero input delay on its own domain's clock
 and a bound of two core periods (1,882 ps) from the pin to every synchronizer
 of both levels, with no hold check in ``func``. The router must therefore
 drive ``rst_n`` from a register on ``clk`` and ``ring_rst_n`` from one on
-``ring_clk``, close to their pins (196.1 um and 207.0 um on the west edge).
-Inside the cluster a planned tree of 12-drive buffers carries both resets
-from the pins to the partitions, and a partition takes about 575 ps more to
-its synchronizers. Flat timing meets the bound, with more slack than its
-worst path of +18.9 ps (record Release 1.0).
+``ring_clk``, close to their pins (286.7 um and 260.9 um on the west edge).
+Inside the cluster a planned buffer tree carries both resets from the pins to
+the partitions, and a partition takes about 575 ps more to its synchronizers
+(record Release 1.0). Flat timing after the third closure round's runs meets
+the bound with +2.1 ps, from ``rst_n`` to the core synchronizer of partition 3,
+so the register that drives ``rst_n`` must sit close to its pin.
 
 Each domain can be reset alone, and the interface specification gives the
 outcome in its section Resets:
@@ -591,7 +623,8 @@ overflowing, so each MAC must keep to them:
 Both directions pass exactly two top registers, so a beat at a cluster pin in
 cycle ``t`` is at its partition in cycle ``t+2``, and a credit update leaves
 the cluster two cycles after the partition sends it (interface specification,
-section Bus latency).
+section Bus latency). ``make check-bus-latency`` on the build of the third
+closure round measured exactly 2 cycles on all 40 port buses.
 
 Parity
 ------
@@ -650,9 +683,9 @@ Ring
 ----
 
 The ring runs at 4.0 ns on ``ring_clk`` and carries frames of two 16-bit words.
-It enters at ``ring_in_`` (west edge, 237.5 to 254.5 um), passes the head in
+It enters at ``ring_in_`` (west edge, 235.9 to 252.0 um), passes the head in
 the top and the partitions 0 to 7 in turn, and leaves at ``ring_out_`` (16.1 to
-44.9 um). Each node passes every word on after one register, and partition 7
+39.8 um). Each node passes every word on after one register, and partition 7
 drives ``ring_out_`` through the logic that restores the node field, with no
 top register between.
 
@@ -669,11 +702,13 @@ The cluster has 81 scan chains, all starting and ending on the west edge.
 ``scan_in[9*p+k]`` is chain ``k`` of partition ``p``, which runs straight from
 the cluster pin to the partition pin, and chains 72 to 80 run through the top's
 own registers. The chains use the kit's SDFH flops, and a chain may invert. The
-lengths and polarities below come from ``scripts/scan_chains.py`` on the
-sign-off netlists of both levels::
+lengths and polarities below are those that ``make check-scan-shift-cluster``
+found on the routed netlists of both levels in the build of the third closure
+round, with this command::
 
-   python3 scripts/scan_chains.py build/signoff/ipp_cluster/layout/final.v \
-     --top ipp_cluster --chains 81 --partition build/signoff/ipp_port/layout/final.v \
+   python3 scripts/scan_chains.py build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.v \
+     --top ipp_cluster --chains 81 \
+     --partition build/ipp_port/pnr/results/asap7/ipp_port/base/6_final.v \
      --sdc constraints/ipp_cluster.sdc
 
 .. list-table::
@@ -685,11 +720,11 @@ sign-off netlists of both levels::
      - inverting
    * - ``9*p`` to ``9*p+6`` (partition chains 0 to 6)
      - ``clk``
-     - 1,578
+     - 1,580
      - no
    * - ``9*p+7`` (partition chain 7)
      - ``clk``
-     - 1,573
+     - 1,579
      - yes
    * - ``9*p+8`` (partition chain 8)
      - ``ring_clk``
@@ -708,9 +743,10 @@ sign-off netlists of both levels::
      - 185
      - yes
 
-That is 112,816 flops in all. ``make check-scan-shift-cluster`` shifts every
-chain through exactly its length, and it passes on all 81 chains (Noakhali-IPP,
-section Targets and results).
+That is 112,976 flops in all, 160 more than in release 1.0, all in the
+partitions' chains. ``make check-scan-shift-cluster`` shifts every chain
+through exactly its length, and it passed on all 81 chains after the whole
+runs (record Third closure round, section Whole run).
 
 * ``scan_en`` at 1 shifts the chains. It also drives the test enable of every
   clock gate, so every gated register shifts. In function it is 0.
@@ -737,8 +773,10 @@ ways, and a pad of 16 um that lands on every M9 strap of its rail under it.
 On the routed top that is 180 ``VDD`` bumps (20 by 9, the first at 7.08,
 6.08 um) and 171 ``VSS`` bumps (19 by 9, the first at 29.08, 28.08 um), which
 ``scripts/bump_sources.py`` writes as 4,543 and 4,131 feed points for the
-sign-off. The bump grid, its pitch and the pad are our assumption, not the
-router's bump map, and the IR drop must be run again on the router's map.
+sign-off. The IR drop of the cluster's whole run in the third closure round fed
+the rails at these same points. The bump grid, its pitch and the pad are our
+assumption, not the router's bump map, and the IR drop must be run again on
+the router's map.
 
 The static IR budget is 3% a rail, shared between the levels because their
 drops add:
@@ -756,23 +794,24 @@ drops add:
      - 0.83% (5.8 mV)
      - 0.83% (5.8 mV)
      - ``build/signoff/ipp_port``, pass
-   * - ``ipp_cluster``, each partition drawing the 122.3 mW of its own run
+   * - ``ipp_cluster``, each partition drawing the 122.4 mW of its own run
      - 2.0%
-     - 1.82% (12.8 mV)
-     - 1.71% (11.9 mV)
-     - the cluster's release run alone, pass
+     - 1.83% (12.8 mV)
+     - 1.71% (12.0 mV)
+     - ``build/signoff/ipp_cluster``, pass
    * - sum
      - 3.0%
-     - 2.65%
+     - 2.66%
      - 2.54%
      -
 
-Both levels are within their shares. The worst points are where the drop
-analysis places each partition's current, at the middle of its M6 supply
-straps, and the grid over the partitions is laid out for that path (record
-Second closure round). The cluster draws 1,014 mW in the workload at TT, of
-which 978.6 mW are the eight partitions and 35.4 mW the top's own cells
-(record Release 1.0).
+Both rows are the whole runs of the third closure round. The partition's drops
+are unchanged from release 1.0. Both levels are within their shares. The worst
+points are where the drop analysis places each partition's current, at the
+middle of its M6 supply straps, and the grid over the partitions is laid out
+for that path (record Second closure round). The cluster draws 1,015 mW in the
+workload at TT, of which 979.1 mW are the eight partitions and 35.8 mW the
+top's own cells (the cluster's whole run in the third closure round).
 
 Estimates
 ---------
@@ -786,8 +825,8 @@ estimates:
 * setup and hold of every path through an SRAM, at every corner. Both corners
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
-* the partition's power (122.3 mW, of which 98.8 mW are macros, by the
-  partition's run), the cluster's 1,014 mW, and so both IR drops above;
+* the partition's power (122.4 mW, of which 98.7 mW are macros, by the
+  partition's run), the cluster's 1,015 mW, and so both IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
   DRC and LVS do not see inside them. The kit has no LVS deck, and the
   sign-off's LVS traces metal to the cells' pins only;
@@ -834,21 +873,23 @@ when one differs, so the views handed off are those that were judged.
      - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - the level's constraints with the mode fixed
 
-On the release build, ``make handoff`` wrote 22 views, 1,081.0 MB, in
-38 s, and found each GDS, the partition's views and both constraints
-equal to the inputs of the release runs. Read these before use:
+On the build of the third closure round, ``make handoff`` passed and wrote
+22 views, 1,081.4 MB, in 39 s (record Third closure round, section Whole run).
+Its manifest found each GDS, the partition's views and both constraints equal
+to the inputs of the whole runs. Read these before use:
 
 * The cluster's GDS is merged by the layout flow, which reads the partition's
   GDS into the cluster's layout. The check (``scripts/gds_partitions.py``)
-  finds the cell ``ipp_port`` placed eight times, R0, with the same shapes and
-  instances as in the partition's own GDS. The 262 standard cells that both
-  levels use hold each of their shapes twice, since the kit's copy and the
-  partition's land on each other. The SRAM cells are empty.
+  finds the cell ``ipp_port`` placed eight times with the same shapes and
+  instances as in the partition's own GDS, and the routed DEF places all eight
+  unrotated (R0). On the release 1.0 build the check also found that the 262
+  standard cells that both levels use hold each of their shapes twice, since
+  the kit's copy and the partition's land on each other (record Release 1.0).
+  The SRAM cells are empty.
 * Each level's three SPEF files are the same file (one extraction, see
   section Estimates).
 * The SDCs still source the sign-off's ``sdc.tcl`` for the mean clock arrival
   that the budgets count from. A timer without it can take the effective SDC
   that each sign-off run writes for each mode and corner.
 * The cluster's LEF and Liberty were written from its routed database and are
-  no input of any sign-off check. The cluster's release run is not a pass
-  (its mutants, see the start of these notes).
+  no input of any sign-off check, which the manifest states for each of them.
