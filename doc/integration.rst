@@ -35,7 +35,7 @@ Two items are still open:
   reachable state (the plan, section Lookup latency).
 * In the cluster's run its bench leaves mutants 0, 2, 13 and 19 alive, and 92
   and 93 in control logic. It catches 26 of 30 and 18 of 20, against bars of
-  85% and 70%. The reasons are in the record Third closure round, section
+  26 and 14. The reasons are in the record Third closure round, section
   Cluster testbench and mutants.
 
 Placement
