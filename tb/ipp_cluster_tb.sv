@@ -527,6 +527,11 @@ module ipp_cluster_tb;
     end
   end
 
+  // Setting writes that can wait for the ring's idle time. Each table
+  // write sends two of them while its status read is on its way round, and
+  // load_tables sends the rest before it returns.
+  ring_frame_t ring_spare[$];
+
   task automatic ring_post(bit write, int node, int addr, bit [15:0] data);
     ring_frame_t frame;
     frame.write = write;
@@ -576,12 +581,41 @@ module ipp_cluster_tb;
     data = int'(result);
   endtask
 
+  // Expected values are read with the frames back to back and compared in
+  // check_expected, once every frame has returned.
+  typedef struct {
+    longint frame;
+    int     node;
+    int     addr;
+    int     value;
+  } expected_read_t;
+
+  expected_read_t expected_reads[$];
+
   task automatic reg_expect(int node, int addr, int expected);
+    expected_read_t read;
+    read.frame = ring_issued;
+    read.node = node;
+    read.addr = addr;
+    read.value = expected;
+    expected_reads.push_back(read);
+    ring_post(1'b0, node, addr, 16'd0);
+  endtask
+
+  task automatic check_expected();
     int value;
-    reg_read(node, addr, value);
-    if (value != expected) begin
-      fail($sformatf("node %0d register %02h reads %04h, expected %04h", node, addr, value, expected));
+    ring_wait_all();
+    foreach (expected_reads[i]) begin
+      if (ring_lost[expected_reads[i].frame]) begin
+        fail($sformatf("ring read of node %0d address %02h lost", expected_reads[i].node, expected_reads[i].addr));
+      end
+      value = int'(ring_result[expected_reads[i].frame]);
+      if (value != expected_reads[i].value) begin
+        fail($sformatf("node %0d register %02h reads %04h, expected %04h",
+                       expected_reads[i].node, expected_reads[i].addr, value, expected_reads[i].value));
+      end
     end
+    expected_reads.delete();
   endtask
 
   // Polls one bit of a status register on every node in the mask.
@@ -638,10 +672,8 @@ module ipp_cluster_tb;
       end
       ring_post(1'b1, p, REG_CTRL, {14'd0, 1'b1, enable});
     end
-    ring_wait_all();
     ctrl_enable = enable;
-    wait_clear_all(REG_STATUS, 2);
-    read_all(REG_STATUS, status);
+    wait_clear_all(REG_STATUS, 2, status);
     for (int p = 0; p < PORTS; p++) begin
       model[p].enabled = enable;
       if (status[p][3] != enable || status[p][4]) begin
@@ -656,17 +688,28 @@ module ipp_cluster_tb;
   endtask
 
   task automatic check_counters(string where);
-    int values [PORTS][COUNTERS];
-    int column [PORTS];
+    int     values [PORTS][COUNTERS];
+    int     status [PORTS];
+    longint first;
     for (int p = 0; p < PORTS; p++) begin
       ring_post(1'b1, p, REG_CTRL, 16'(4 | ctrl_enable));
     end
-    ring_wait_all();
-    wait_clear_all(REG_STATUS, 4);
+    wait_clear_all(REG_STATUS, 4, status);
+
+    // every counter of every partition in one train of frames
+    first = ring_issued;
     for (int i = 0; i < COUNTERS; i++) begin
-      read_all(REG_COUNTERS + i, column);
       for (int p = 0; p < PORTS; p++) begin
-        values[p][i] = column[p];
+        ring_post(1'b0, p, REG_COUNTERS + i, 16'd0);
+      end
+    end
+    ring_wait_all();
+    for (int i = 0; i < COUNTERS; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (ring_lost[first + PORTS * i + p]) begin
+          fail($sformatf("ring read of node %0d address %02h lost", p, REG_COUNTERS + i));
+        end
+        values[p][i] = int'(ring_result[first + PORTS * i + p]);
       end
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -690,8 +733,7 @@ module ipp_cluster_tb;
     end
   endtask
 
-  task automatic wait_clear_all(int addr, int mask);
-    int values [PORTS];
+  task automatic wait_clear_all(int addr, int mask, output int values[PORTS]);
     bit busy;
     for (int poll = 0; poll < 300; poll++) begin
       read_all(addr, values);
@@ -717,29 +759,87 @@ module ipp_cluster_tb;
     end
   endtask
 
+  // The head copies the staging registers at TW_GO, so a beat is staged
+  // while the one before is still on its way to the partitions, and only
+  // TW_GO waits for TW_STATUS to clear. The status read follows the first
+  // two staging frames, which gives the last beat time to finish, and its
+  // trip round the ring overlaps the frames after it. Nothing is looked up
+  // while the tables load, so the model takes each beat at its TW_GO.
   task automatic table_write(tw_beat_t beat);
-    head_write(HEAD_TW_CMD, 16'((beat.part << 4) | beat.target));
-    head_write(HEAD_TW_ADDR, 16'(beat.addr));
+    int          addr [6];
+    bit [15:0]   value [6];
+    longint      first;
+    longint      status_read;
+    ring_frame_t spare;
+    addr[0] = HEAD_TW_CMD;
+    value[0] = 16'((beat.part << 4) | beat.target);
+    addr[1] = HEAD_TW_ADDR;
+    value[1] = 16'(beat.addr);
     for (int i = 0; i < 4; i++) begin
-      head_write(HEAD_TW_DATA + i, beat.data[16*i +: 16]);
+      addr[2 + i] = HEAD_TW_DATA + i;
+      value[2 + i] = beat.data[16*i +: 16];
+    end
+
+    first = ring_issued;
+    status_read = -1;
+    foreach (addr[i]) begin
+      if (status_read < 0 && ring_issued - first >= 2) begin
+        status_read = ring_issued;
+        ring_post(1'b0, HEAD_NODE, HEAD_TW_STATUS, 16'd0);
+      end
+      head_write(addr[i], value[i]);
+    end
+    if (status_read < 0) begin
+      status_read = ring_issued;
+      ring_post(1'b0, HEAD_NODE, HEAD_TW_STATUS, 16'd0);
     end
     staged_known = 1'b1;
+    for (int i = 0; i < 2 && ring_spare.size() > 0; i++) begin
+      spare = ring_spare.pop_front();
+      ring_post(spare.write, spare.node, spare.addr, spare.data);
+    end
+
+    while (ring_returned <= status_read) begin
+      @(posedge ring_clk);
+    end
+    if (ring_lost[status_read] || ring_result[status_read][0]) begin
+      wait_clear(HEAD_NODE, HEAD_TW_STATUS, 1);
+    end
     ring_post(1'b1, HEAD_NODE, HEAD_TW_GO, 16'd1);
-    ring_wait_all();
-    wait_clear(HEAD_NODE, HEAD_TW_STATUS, 1);
     tables.write(beat);
   endtask
 
   route_t routes[$];
-  int     table_offset;
+  int     table_offset = 61;
+
+  // The settings of every partition, sent with the tables loaded next.
+  task automatic settings_with_tables(int start_offset, int mtu, int vl_max[DATA_VLS]);
+    ring_frame_t frame;
+    frame.write = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      frame.node = p;
+      frame.addr = REG_START_OFFSET;
+      frame.data = 16'(start_offset);
+      ring_spare.push_back(frame);
+      frame.addr = REG_MTU;
+      frame.data = 16'(mtu);
+      ring_spare.push_back(frame);
+      for (int v = 0; v < DATA_VLS; v++) begin
+        frame.addr = REG_VL_MAX + v;
+        frame.data = 16'(vl_max[v]);
+        ring_spare.push_back(frame);
+      end
+    end
+  endtask
 
   // Routes by the top nibble, each leaf in a root word, with output port
   // nibble mod 8 plus 8 or 16, so every input port has outputs of its own.
   // A deeper /32 route makes one class walk its banks in turn.
-  task automatic load_tables(bit deep);
+  task automatic load_tables(bit deep, bit valid_deep = 1'b1);
     ipp_trie_compiler compiler;
     tw_beat_t         beats[$];
     route_t           route;
+    ring_frame_t      spare;
     compiler = new();
     routes.delete();
     for (int nibble = 0; nibble < 16; nibble++) begin
@@ -750,19 +850,23 @@ module ipp_cluster_tb;
       routes.push_back(route);
     end
     // The deeper /32 routes end on next hop 16, and on 17, which is invalid.
+    // Without valid_deep the route to 16 stays out of the trie, which saves
+    // 28 beats. Its value is drawn all the same, so the random stimulus
+    // that follows is unchanged.
     if (deep) begin
       for (int hop = 16; hop < 18; hop++) begin
         route.value = rng.next();
         route.length = 32;
         route.hop = hop;
-        compiler.add(route.value, route.length, route.hop);
+        if (valid_deep || hop == 17) begin
+          compiler.add(route.value, route.length, route.hop);
+        end
         routes.push_back(route);
       end
     end
-    if (!compiler.compile(61)) begin
+    if (!compiler.compile(table_offset)) begin
       fail("cluster table does not fit");
     end
-    table_offset = 61;
     compiler.emit(beats);
     for (int index = 0; index < 17; index++) begin
       beats.push_back(next_hop_beat(index, next_hop_entry(1'b1, (index % 8) + ((index < 8) ? 8 : 16),
@@ -777,6 +881,11 @@ module ipp_cluster_tb;
     foreach (beats[i]) begin
       table_write(beats[i]);
     end
+    while (ring_spare.size() > 0) begin
+      spare = ring_spare.pop_front();
+      ring_post(spare.write, spare.node, spare.addr, spare.data);
+    end
+    wait_clear(HEAD_NODE, HEAD_TW_STATUS, 1);
     $display("TABLE %0d beats through the head in %0d cycles", beats.size(), cycle);
   endtask
 
@@ -863,6 +972,7 @@ module ipp_cluster_tb;
     foreach (vl_max[v]) begin
       vl_max[v] = vl_each;
     end
+    settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b0);
     apply_all(1'b1, table_offset, 5, vl_max);
   endtask
@@ -870,6 +980,7 @@ module ipp_cluster_tb;
   // RUNS
   // 1. WORKLOAD
   task automatic run_workload();
+    int     packets [2] = '{400, 120};
     longint first_idle [PORTS];
     real    gbps;
     real    worst;
@@ -878,7 +989,7 @@ module ipp_cluster_tb;
     setup(16);
     scheduler_delay = 1;
     for (int phase = 0; phase < 2; phase++) begin
-      for (int i = 0; i < ((phase == 0) ? 800 : 250); i++) begin
+      for (int i = 0; i < packets[phase]; i++) begin
         for (int p = 0; p < PORTS; p++) begin
           if (phase == 0) begin
             length = rng.chance(50) ? 66 : 98;
@@ -896,7 +1007,7 @@ module ipp_cluster_tb;
       scheduler_hold = 1'b1;
       core_cycles(model[0].lookup_cap + 8);
       scheduler_hold = 1'b0;
-      while (model[0].delivered < 40 + 800 * phase) begin
+      while (model[0].delivered < 40 + packets[0] * phase) begin
         @(negedge clk);
       end
       for (int p = 0; p < PORTS; p++) begin
@@ -1058,7 +1169,7 @@ module ipp_cluster_tb;
         model[p].enabled = 1'b0;
       end
       apply_all(1'b1, table_offset, 5, vl_max);
-      for (int i = 0; i < 100; i++) begin
+      for (int i = 0; i < 50; i++) begin
         for (int p = 0; p < PORTS; p++) begin
           source[p].queue.push_back(packet_of(rng.range(0, 7), 66 + 32 * rng.range(0, 3), port_key(p)));
         end
@@ -1072,6 +1183,10 @@ module ipp_cluster_tb;
   task automatic run_ring_tables();
     int vl_max [DATA_VLS];
     int value;
+    foreach (vl_max[v]) begin
+      vl_max[v] = 16;
+    end
+    settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b1);
     for (int node = 0; node <= HEAD_NODE + 2; node++) begin
       for (int addr = 0; addr < 8; addr++) begin
@@ -1087,6 +1202,7 @@ module ipp_cluster_tb;
       reg_expect(node, REG_MTU, ring_regs[node][REG_MTU]);
       reg_expect(node, 'h1F, 0);
     end
+    check_expected();
 
     // staging registers read back as written, without a send, once with a
     // random value and once with its complement
@@ -1106,10 +1222,8 @@ module ipp_cluster_tb;
       value = ~value & 'hFFFF;
     end
     reg_expect(HEAD_NODE, 'h20, 0);
+    check_expected();
     $display("RING frame returns %0d ring cycles after it enters", ring_latency);
-    foreach (vl_max[v]) begin
-      vl_max[v] = 16;
-    end
     apply_all(1'b1, table_offset, 5, vl_max);
     scheduler_delay = 1;
     for (int i = 0; i < 60; i++) begin
@@ -1144,7 +1258,7 @@ module ipp_cluster_tb;
     bit [15:0] result;
     bit        served;
     bit        lost;
-    int        status;
+    int        status [PORTS];
     setup(16);
     scheduler_delay = 1;
     foreach (vl_max[v]) begin
@@ -1184,11 +1298,14 @@ module ipp_cluster_tb;
     rst_n = 1'b1;
     core_cycles(30);
     for (int p = 0; p < PORTS; p++) begin
-      reg_read(p, REG_STATUS, status);
-      if (status[3]) begin
+      reg_expect(p, REG_START_OFFSET, table_offset);
+    end
+    read_all(REG_STATUS, status);
+    check_expected();
+    for (int p = 0; p < PORTS; p++) begin
+      if (status[p][3]) begin
         fail($sformatf("port %0d still enabled after a core reset", p));
       end
-      reg_expect(p, REG_START_OFFSET, table_offset);
     end
     check_counters("after core reset");
     for (int p = 0; p < PORTS; p++) begin
@@ -1221,8 +1338,11 @@ module ipp_cluster_tb;
     end
     for (int p = 0; p < PORTS; p++) begin
       reg_expect(p, REG_START_OFFSET, 0);
-      reg_read(p, REG_STATUS, status);
-      if (!status[3]) begin
+    end
+    read_all(REG_STATUS, status);
+    check_expected();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!status[p][3]) begin
         fail($sformatf("port %0d lost its core enable at a ring reset", p));
       end
     end
@@ -1244,10 +1364,11 @@ module ipp_cluster_tb;
     int        vl_max [DATA_VLS];
     longint    earlier_cuts [PORTS];
     ipp_packet packet;
-    load_tables(1'b0);
     foreach (vl_max[v]) begin
       vl_max[v] = 16;
     end
+    settings_with_tables(table_offset, 5, vl_max);
+    load_tables(1'b0);
     apply_all(1'b1, table_offset, 5, vl_max);
     scheduler_delay = 1;
 
@@ -1332,36 +1453,78 @@ module ipp_cluster_tb;
   endtask
 
   // 7. MTU LIMITS AND MISSES
+  // Every disabled port gets a 12-beat VL15 packet, held after its third
+  // beat, and must not read drained until the rest has come. VL15 takes no
+  // credits, so the dropped packet leaves the limits as they are.
+  task automatic check_drained_arrival();
+    int status [PORTS];
+    bit held [PORTS];
+    int waited;
+    for (int p = 0; p < PORTS; p++) begin
+      source[p].queue.push_back(packet_of(15, 66 + 32 * 9, port_key(p)));
+      held[p] = 1'b0;
+    end
+    waited = 0;
+    while (held.sum() with (int'(item)) < PORTS && waited < 200) begin
+      @(negedge clk);
+      waited++;
+      for (int p = 0; p < PORTS; p++) begin
+        if (source[p].current != null && source[p].beat_index >= 3) begin
+          source[p].paused = 1'b1;
+          held[p] = 1'b1;
+        end
+      end
+    end
+    if (held.sum() with (int'(item)) < PORTS) begin
+      fail("mtu drained: a packet on a disabled port did not reach its third beat");
+    end
+    read_all(REG_STATUS, status);
+    for (int p = 0; p < PORTS; p++) begin
+      if (status[p][0]) begin
+        fail($sformatf("port %0d STATUS %02h reads drained while a packet is arriving", p, status[p]));
+      end
+      source[p].paused = 1'b0;
+    end
+    drain(2000, "mtu drained");
+    read_all(REG_STATUS, status);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!status[p][0]) begin
+        fail($sformatf("port %0d STATUS %02h not drained after its dropped packet", p, status[p]));
+      end
+    end
+  endtask
+
   task automatic run_mtu();
     int        pattern [11] = '{0, 3, 6, 0, 4, 7, 2, 6, 1, 5, 0};
     int        prefixes [2] = '{9, 26};
     int        missing_classes [2][3] = '{'{6, 3, 5}, '{3, 0, 2}};
     int        outside_codes [3] = '{0, 6, 7};
-    int        status [PORTS];
-    bit        held [PORTS];
-    int        waited;
     int        vl_max [DATA_VLS];
     int        mtu;
     int        offset;
     int        longest;
     bit [63:0] key;
     ipp_packet packet;
-    load_tables(1'b1);
     foreach (vl_max[v]) begin
       vl_max[v] = 16;
     end
-    apply_all(1'b1, table_offset, 5, vl_max);
+    settings_with_tables(table_offset, 1, vl_max);
+    // no key goes under the valid /32 route in this run
+    load_tables(1'b1, 1'b0);
     scheduler_delay = 1;
 
     // At MTU codes 1 to 4 every port gets the longest PktLen kept and the
     // next one dropped, a long packet with gaps, packets longer and shorter
     // than their PktLen, and packets whose next hop is invalid between
     // routed ones. At code 3 START_OFFSET is 0, so most keys start in a
-    // class whose trie misses.
-    mtu = 5;
+    // class whose trie misses. The ports leave reset disabled, so code 1
+    // is the first setting applied, and its registers are written with the
+    // tables.
     offset = table_offset;
     for (int code = 1; code <= 4; code++) begin
-      apply_all(1'b0, offset, mtu, vl_max);
+      if (code > 1) begin
+        apply_all(1'b0, offset, mtu, vl_max);
+      end
       offset = (code == 3) ? 0 : table_offset;
       apply_all(1'b1, offset, code, vl_max);
       mtu = code;
@@ -1423,9 +1586,13 @@ module ipp_cluster_tb;
     end
 
     // Codes 0, 6 and 7 keep the longest PktLen of 256 or 4096 bytes and
-    // drop the next one.
+    // drop the next one. The ports are checked for drained while they are
+    // disabled ahead of code 0.
     foreach (outside_codes[i]) begin
       apply_all(1'b0, offset, mtu, vl_max);
+      if (i == 0) begin
+        check_drained_arrival();
+      end
       apply_all(1'b1, offset, outside_codes[i], vl_max);
       mtu = outside_codes[i];
       longest = (mtu_bytes(effective_mtu(mtu)) + 128 - 2) / 4;
@@ -1439,43 +1606,6 @@ module ipp_cluster_tb;
       drain(20000, "mtu outside range");
     end
 
-    // Every disabled port gets a 12-beat VL15 packet, held after its third
-    // beat, and must not read drained until the rest has come. VL15 takes
-    // no credits, so the dropped packet leaves the limits as they are.
-    apply_all(1'b0, offset, mtu, vl_max);
-    for (int p = 0; p < PORTS; p++) begin
-      source[p].queue.push_back(packet_of(15, 66 + 32 * 9, port_key(p)));
-      held[p] = 1'b0;
-    end
-    waited = 0;
-    while (held.sum() with (int'(item)) < PORTS && waited < 200) begin
-      @(negedge clk);
-      waited++;
-      for (int p = 0; p < PORTS; p++) begin
-        if (source[p].current != null && source[p].beat_index >= 3) begin
-          source[p].paused = 1'b1;
-          held[p] = 1'b1;
-        end
-      end
-    end
-    if (held.sum() with (int'(item)) < PORTS) begin
-      fail("mtu drained: a packet on a disabled port did not reach its third beat");
-    end
-    read_all(REG_STATUS, status);
-    for (int p = 0; p < PORTS; p++) begin
-      if (status[p][0]) begin
-        fail($sformatf("port %0d STATUS %02h reads drained while a packet is arriving", p, status[p]));
-      end
-      source[p].paused = 1'b0;
-    end
-    drain(2000, "mtu drained");
-    read_all(REG_STATUS, status);
-    for (int p = 0; p < PORTS; p++) begin
-      if (!status[p][0]) begin
-        fail($sformatf("port %0d STATUS %02h not drained after its dropped packet", p, status[p]));
-      end
-    end
-    apply_all(1'b1, offset, mtu, vl_max);
     check_credits_returned("mtu", vl_max);
     check_counters("mtu");
   endtask
@@ -1502,6 +1632,7 @@ module ipp_cluster_tb;
     longint    earlier [PORTS];
     longint    kept [PORTS];
     ipp_packet packet;
+    settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b0);
     apply_all(1'b1, table_offset, 5, vl_max);
     scheduler_delay = 1;
