@@ -250,7 +250,8 @@ Figures
      -
    * - port-register skew on ``clk`` at SS
      - 9.9 ps
-     - 16.6 ps (21.3 ps worst over the corners)
+     - 16.6 ps on ``clk`` at SS, the worst corner (21.3 ps is ``ring_clk``'s at SS,
+       against its 200 ps)
    * - static IR drop, VDD and VSS
      - 0.83% and 0.83%
      - 1.83% and 1.71%
