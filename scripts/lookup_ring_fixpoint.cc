@@ -853,6 +853,7 @@ int main(int argc, char** argv)
   int memory_mb = 6000;
   int most_seconds = 1800;
   std::string witness_path;
+  bool with_witness = true;
   std::vector<std::string> cases;
   for (int i = 1; i < argc; i++) {
     std::string name = argv[i];
@@ -870,13 +871,15 @@ int main(int argc, char** argv)
       memory_mb = option(argc, argv, i);
     } else if (name == "--seconds") {
       most_seconds = option(argc, argv, i);
+    } else if (name == "--no-witness") {
+      with_witness = false;
     } else if (name == "--witness" && i + 1 < argc) {
       witness_path = argv[++i];
     } else if (name == "--case" && i + 1 < argc) {
       cases.push_back(argv[++i]);
     } else {
       std::fprintf(stderr, "usage: %s [--hold N] [--spacing N] [--window N] [--budget N] [--depth N] "
-                   "[--memory-mb N] [--seconds N] [--witness FILE] [--case FILE]...\n", argv[0]);
+                   "[--memory-mb N] [--seconds N] [--witness FILE] [--no-witness] [--case FILE]...\n", argv[0]);
       return 2;
     }
   }
@@ -970,7 +973,12 @@ int main(int argc, char** argv)
     return 1;
   }
 
-  auto arrivals = witness_of(&Search::worst);
+  // The worst wait's witness repeats the search up to its cycle, which on the
+  // real ring takes about as long again: --no-witness leaves it out.
+  std::vector<std::pair<int, int>> arrivals;
+  if (with_witness) {
+    arrivals = witness_of(&Search::worst);
+  }
   int arrived = search.worst.cycle - search.worst.figure;
   int latency = 1 + hold + search.worst.figure;
   std::printf("worst wait from arrival to entry      %d cycles (lookup arriving in cycle %d, chosen in cycle %d)\n",
@@ -978,8 +986,12 @@ int main(int argc, char** argv)
   std::printf("worst lookup_valid to result_valid    %d cycles\n", latency);
   std::printf("worst window occupancy                %d of %d\n", search.most_window, window);
   std::printf("lookups outstanding at most           %d (sequence numbers 16)\n", (latency + spacing - 1) / spacing);
-  std::printf("shortest witness of the worst wait    %s\n", describe(arrivals).c_str());
-  if (!witness_path.empty()) {
+  if (with_witness) {
+    std::printf("shortest witness of the worst wait    %s\n", describe(arrivals).c_str());
+  } else {
+    std::printf("shortest witness of the worst wait    not searched (--no-witness)\n");
+  }
+  if (with_witness && !witness_path.empty()) {
     write_witness(witness_path, arrivals);
   }
   if (!closed) {
