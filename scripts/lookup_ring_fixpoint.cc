@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <atomic>
 #include <chrono>
 #include <cstdint>
 #include <cstdio>
@@ -6,8 +7,10 @@
 #include <cstring>
 #include <fstream>
 #include <map>
+#include <memory>
 #include <sstream>
 #include <string>
+#include <thread>
 #include <vector>
 
 namespace {
@@ -37,19 +40,46 @@ struct Node {
   uint32_t child[VALUES];
 };
 
-std::vector<Node> nodes;
-std::vector<uint32_t> unique_slots;
+// The nodes and the unique table are shared by the worker threads of a
+// step. A node's number is taken before it is published in the unique table,
+// so a child always has a lower number than its parent. Two threads that make
+// the same node at once publish one of them, and the other stays unused until
+// the next collection.
+struct NodeStore {
+  std::unique_ptr<Node[]> data;
+  std::atomic<size_t> used{0};
+
+  Node& operator[](size_t id) { return data[id]; }
+  size_t size() const { return used.load(std::memory_order_relaxed); }
+  void reserve(size_t capacity) { data.reset(new Node[capacity]); }
+  void resize(size_t size) { used.store(size); }
+  void push_back(const Node& node) { data[used++] = node; }
+};
+
+NodeStore nodes;
+std::atomic<uint32_t>* unique_slots = nullptr;
+size_t unique_size = 0;
 uint64_t unique_mask = 0;
 size_t node_limit = 0;
 std::vector<uint64_t> counts;
+int threads = 1;
 
 struct CacheEntry {
   uint64_t key;
   uint32_t value;
 };
 
-std::vector<CacheEntry> cache;
+// Each worker thread keeps its own operation cache.
+std::vector<std::vector<CacheEntry>> caches;
 uint64_t cache_mask = 0;
+thread_local int worker = 0;
+
+void clear_caches()
+{
+  for (auto& cache : caches) {
+    std::fill(cache.begin(), cache.end(), CacheEntry{0, 0});
+  }
+}
 
 enum Operation : uint64_t { UNITE = 1, DIFFER = 2, FREE = 3, TRUNCATE = 4 };
 
@@ -74,19 +104,19 @@ uint64_t node_hash(const Node& node)
   return hash;
 }
 
-void rebuild_unique(size_t size)
+// The table has twice as many slots as the node limit, so it is never full.
+void rebuild_unique()
 {
-  std::vector<uint32_t> slots(size, 0);
-  uint64_t mask = size - 1;
-  for (uint32_t id = 2; id < nodes.size(); id++) {
-    uint64_t slot = node_hash(nodes[id]) & mask;
-    while (slots[slot]) {
-      slot = (slot + 1) & mask;
-    }
-    slots[slot] = id;
+  for (size_t slot = 0; slot < unique_size; slot++) {
+    unique_slots[slot].store(0, std::memory_order_relaxed);
   }
-  unique_slots.swap(slots);
-  unique_mask = mask;
+  for (uint32_t id = 2; id < nodes.size(); id++) {
+    uint64_t slot = node_hash(nodes[id]) & unique_mask;
+    while (unique_slots[slot].load(std::memory_order_relaxed)) {
+      slot = (slot + 1) & unique_mask;
+    }
+    unique_slots[slot].store(id, std::memory_order_relaxed);
+  }
 }
 
 uint32_t make(const Node& node)
@@ -98,24 +128,64 @@ uint32_t make(const Node& node)
   if (empty) {
     return EMPTY;
   }
-  if ((nodes.size() + 1) * 2 > unique_slots.size()) {
-    rebuild_unique(unique_slots.size() * 2);
-  }
   uint64_t slot = node_hash(node) & unique_mask;
-  while (unique_slots[slot]) {
-    uint32_t id = unique_slots[slot];
+  uint32_t fresh = 0;
+  while (true) {
+    uint32_t id = unique_slots[slot].load(std::memory_order_acquire);
+    if (id == 0) {
+      if (fresh == 0) {
+        size_t taken = nodes.used.fetch_add(1);
+        if (taken >= node_limit) {
+          throw OutOfMemory();
+        }
+        fresh = static_cast<uint32_t>(taken);
+        nodes[fresh] = node;
+      }
+      uint32_t expected = 0;
+      if (unique_slots[slot].compare_exchange_strong(expected, fresh, std::memory_order_acq_rel)) {
+        return fresh;
+      }
+      id = expected;
+    }
     if (std::memcmp(&nodes[id], &node, sizeof node) == 0) {
       return id;
     }
     slot = (slot + 1) & unique_mask;
   }
-  if (nodes.size() >= node_limit) {
+}
+
+// Runs body(i) for i from 0 to count - 1 on the worker threads. A worker that
+// runs out of nodes stops the others, and the caller then runs out as well.
+template <typename Body>
+void parallel_for(size_t count, Body body)
+{
+  if (threads <= 1 || count <= 1) {
+    for (size_t i = 0; i < count; i++) {
+      body(i);
+    }
+    return;
+  }
+  std::atomic<size_t> next{0};
+  std::atomic<bool> failed{false};
+  std::vector<std::thread> pool;
+  for (int w = 0; w < threads; w++) {
+    pool.emplace_back([&, w] {
+      worker = w;
+      try {
+        for (size_t i = next++; i < count && !failed; i = next++) {
+          body(i);
+        }
+      } catch (const OutOfMemory&) {
+        failed = true;
+      }
+    });
+  }
+  for (std::thread& thread : pool) {
+    thread.join();
+  }
+  if (failed) {
     throw OutOfMemory();
   }
-  uint32_t id = static_cast<uint32_t>(nodes.size());
-  unique_slots[slot] = id;
-  nodes.push_back(node);
-  return id;
 }
 
 uint64_t cache_key(Operation operation, uint64_t first, uint64_t second)
@@ -125,7 +195,7 @@ uint64_t cache_key(Operation operation, uint64_t first, uint64_t second)
 
 bool cached(uint64_t key, uint32_t& value)
 {
-  const CacheEntry& entry = cache[mix(key) & cache_mask];
+  const CacheEntry& entry = caches[worker][mix(key) & cache_mask];
   if (entry.key != key) {
     return false;
   }
@@ -135,7 +205,7 @@ bool cached(uint64_t key, uint32_t& value)
 
 uint32_t store(uint64_t key, uint32_t value)
 {
-  cache[mix(key) & cache_mask] = {key, value};
+  caches[worker][mix(key) & cache_mask] = {key, value};
   return value;
 }
 
@@ -182,8 +252,8 @@ void collect(std::vector<Set*> roots)
       tail = renumber[tail];
     }
   }
-  rebuild_unique(unique_slots.size());
-  std::fill(cache.begin(), cache.end(), CacheEntry{0, 0});
+  rebuild_unique();
+  clear_caches();
   counts.clear();
 }
 
@@ -534,53 +604,107 @@ void add(Set& set, const Top& top, uint32_t tail)
   slot = unite(slot, tail);
 }
 
-Set step(Search& search, const Set& layer, int cycle)
-{
+// What one state of the layer finds with one arrival. The worker threads take
+// these tasks in any order, and their findings are merged in the order of the
+// tasks, which is the order in which one thread would have found them.
+struct Found {
   Set next;
-  for (const auto& [key, tail] : layer) {
-    Top top = unpack(key);
-    for (int arrival = -1; arrival <= last_arrival(top); arrival++) {
-      int candidates[MOST_WINDOW + 2];
-      int count = candidates_of(top, arrival, candidates);
-      // The histories split by the first candidate with a free slot, and what
-      // is left blocks every candidate.
-      uint32_t rest = tail;
-      for (int chosen = 0; chosen <= count && rest != EMPTY; chosen++) {
-        uint32_t part = rest;
-        if (chosen < count) {
-          bool repeated = std::find(candidates, candidates + chosen, candidates[chosen]) != candidates + chosen;
-          part = repeated ? EMPTY : free_for(rest, candidates[chosen], 1);
-          if (part == EMPTY) {
-            continue;
-          }
-          rest = differ(rest, part);
-        }
-        int index = chosen < count ? chosen : -1;
-        Outcome outcome = follow(top, arrival, candidates, count, index);
-        if (outcome.overflow) {
-          if (top.marked == UNMARKED) {
-            note(search.overflow, cycle, key, part, arrival, outcome.plain.length);
-          }
-          continue;
-        }
-        uint32_t following = prepend(index >= 0 ? candidates[index] : NONE, truncate(part, 1));
-        if (top.marked == UNMARKED) {
-          add(next, outcome.plain, following);
-          search.most_window = std::max(search.most_window, outcome.plain.length);
-        }
-        if (outcome.wait > search.worst.figure) {
-          search.worst = event_at(cycle, key, part, arrival, outcome.wait);
-        }
-        if (outcome.spawned) {
-          if (outcome.tracked.age > budget) {
-            note(search.late, cycle, key, part, arrival, outcome.tracked.age);
-          } else {
-            add(next, outcome.tracked, following);
-          }
-        }
+  Event worst;
+  Event late;
+  Event overflow;
+  int most_window = 0;
+};
+
+void expand(Found& here, uint64_t key, uint32_t tail, int arrival, int cycle)
+{
+  Top top = unpack(key);
+  int candidates[MOST_WINDOW + 2];
+  int count = candidates_of(top, arrival, candidates);
+  // The histories split by the first candidate with a free slot, and what
+  // is left blocks every candidate.
+  uint32_t rest = tail;
+  for (int chosen = 0; chosen <= count && rest != EMPTY; chosen++) {
+    uint32_t part = rest;
+    if (chosen < count) {
+      bool repeated = std::find(candidates, candidates + chosen, candidates[chosen]) != candidates + chosen;
+      part = repeated ? EMPTY : free_for(rest, candidates[chosen], 1);
+      if (part == EMPTY) {
+        continue;
+      }
+      rest = differ(rest, part);
+    }
+    int index = chosen < count ? chosen : -1;
+    Outcome outcome = follow(top, arrival, candidates, count, index);
+    if (outcome.overflow) {
+      if (top.marked == UNMARKED) {
+        note(here.overflow, cycle, key, part, arrival, outcome.plain.length);
+      }
+      continue;
+    }
+    uint32_t following = prepend(index >= 0 ? candidates[index] : NONE, truncate(part, 1));
+    if (top.marked == UNMARKED) {
+      add(here.next, outcome.plain, following);
+      here.most_window = std::max(here.most_window, outcome.plain.length);
+    }
+    if (outcome.wait > here.worst.figure) {
+      here.worst = event_at(cycle, key, part, arrival, outcome.wait);
+    }
+    if (outcome.spawned) {
+      if (outcome.tracked.age > budget) {
+        note(here.late, cycle, key, part, arrival, outcome.tracked.age);
+      } else {
+        add(here.next, outcome.tracked, following);
       }
     }
   }
+}
+
+Set step(Search& search, const Set& layer, int cycle)
+{
+  struct Task {
+    uint64_t key;
+    uint32_t tail;
+    int arrival;
+  };
+  std::vector<Task> tasks;
+  for (const auto& [key, tail] : layer) {
+    for (int arrival = -1; arrival <= last_arrival(unpack(key)); arrival++) {
+      tasks.push_back({key, tail, arrival});
+    }
+  }
+  std::vector<Found> found(tasks.size());
+  parallel_for(tasks.size(), [&](size_t t) {
+    expand(found[t], tasks[t].key, tasks[t].tail, tasks[t].arrival, cycle);
+  });
+
+  std::map<uint64_t, std::vector<uint32_t>> parts;
+  for (Found& here : found) {
+    if (search.overflow.cycle < 0 && here.overflow.cycle >= 0) {
+      search.overflow = here.overflow;
+    }
+    if (search.late.cycle < 0 && here.late.cycle >= 0) {
+      search.late = here.late;
+    }
+    if (here.worst.figure > search.worst.figure) {
+      search.worst = here.worst;
+    }
+    search.most_window = std::max(search.most_window, here.most_window);
+    for (const auto& [key, tail] : here.next) {
+      parts[key].push_back(tail);
+    }
+  }
+  Set next;
+  std::vector<std::pair<uint32_t*, const std::vector<uint32_t>*>> unions;
+  for (const auto& [key, list] : parts) {
+    unions.push_back({&next[key], &list});
+  }
+  parallel_for(unions.size(), [&](size_t u) {
+    uint32_t all = EMPTY;
+    for (uint32_t tail : *unions[u].second) {
+      all = unite(all, tail);
+    }
+    *unions[u].first = all;
+  });
   return next;
 }
 
@@ -766,8 +890,8 @@ struct Run {
 Run search_from_reset(Search& search, int depth, bool keep_layers, int memory_mb, int most_seconds)
 {
   nodes.resize(2);
-  rebuild_unique(size_t(1) << 20);
-  std::fill(cache.begin(), cache.end(), CacheEntry{0, 0});
+  rebuild_unique();
+  clear_caches();
   counts.clear();
 
   Run run;
@@ -785,12 +909,21 @@ Run search_from_reset(Search& search, int depth, bool keep_layers, int memory_mb
       Set following = step(search, search.layers.back(), run.cycle);
       run.cycle++;
       Set fresh;
-      for (const auto& [key, tail] : following) {
-        uint32_t& known = search.reached[key];
-        uint32_t added = differ(tail, known);
-        if (added != EMPTY) {
-          fresh[key] = added;
-          known = unite(known, added);
+      std::vector<std::pair<uint64_t, uint32_t>> reached_now(following.begin(), following.end());
+      std::vector<uint32_t*> known(reached_now.size());
+      for (size_t i = 0; i < reached_now.size(); i++) {
+        known[i] = &search.reached[reached_now[i].first];
+      }
+      std::vector<uint32_t> added(reached_now.size(), EMPTY);
+      parallel_for(reached_now.size(), [&](size_t i) {
+        added[i] = differ(reached_now[i].second, *known[i]);
+        if (added[i] != EMPTY) {
+          *known[i] = unite(*known[i], added[i]);
+        }
+      });
+      for (size_t i = 0; i < reached_now.size(); i++) {
+        if (added[i] != EMPTY) {
+          fresh[reached_now[i].first] = added[i];
         }
       }
       run.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
@@ -871,6 +1004,8 @@ int main(int argc, char** argv)
       memory_mb = option(argc, argv, i);
     } else if (name == "--seconds") {
       most_seconds = option(argc, argv, i);
+    } else if (name == "--threads") {
+      threads = option(argc, argv, i);
     } else if (name == "--no-witness") {
       with_witness = false;
     } else if (name == "--witness" && i + 1 < argc) {
@@ -879,9 +1014,13 @@ int main(int argc, char** argv)
       cases.push_back(argv[++i]);
     } else {
       std::fprintf(stderr, "usage: %s [--hold N] [--spacing N] [--window N] [--budget N] [--depth N] "
-                   "[--memory-mb N] [--seconds N] [--witness FILE] [--no-witness] [--case FILE]...\n", argv[0]);
+                   "[--memory-mb N] [--seconds N] [--threads N] [--witness FILE] [--no-witness] [--case FILE]...\n", argv[0]);
       return 2;
     }
+  }
+  if (threads < 1 || threads > 64) {
+    std::fprintf(stderr, "threads 1 to 64 only\n");
+    return 2;
   }
   if (hold < 3 || hold > 23 || spacing < 1 || spacing > 15 || window < 1 || window > MOST_WINDOW - 1
       || budget < 0 || budget > 62) {
@@ -892,17 +1031,28 @@ int main(int argc, char** argv)
 
   // MEMORY
   // Each node costs its children, two unique-table slots and a count.
-  size_t cache_entries = size_t(1) << 23;
-  cache.assign(cache_entries, {0, 0});
+  // Each worker thread has a cache of its own.
+  size_t cache_entries = size_t(1) << (threads > 1 ? 22 : 23);
+  caches.assign(threads, std::vector<CacheEntry>(cache_entries, CacheEntry{0, 0}));
   cache_mask = cache_entries - 1;
   size_t budget_bytes = size_t(memory_mb) << 20;
-  size_t fixed_bytes = cache_entries * sizeof(CacheEntry);
+  size_t fixed_bytes = threads * cache_entries * sizeof(CacheEntry);
   node_limit = budget_bytes > fixed_bytes ? (budget_bytes - fixed_bytes) / (sizeof(Node) + 28) : 0;
   node_limit = std::min<size_t>(node_limit, size_t(1) << 30);
   nodes.reserve(node_limit);
   nodes.push_back(Node{});
   nodes.push_back(Node{});
-  rebuild_unique(size_t(1) << 20);
+  unique_size = size_t(1) << 20;
+  while (unique_size < 2 * node_limit) {
+    unique_size *= 2;
+  }
+  unique_mask = unique_size - 1;
+  unique_slots = static_cast<std::atomic<uint32_t>*>(std::calloc(unique_size, sizeof(std::atomic<uint32_t>)));
+  if (unique_slots == nullptr) {
+    std::fprintf(stderr, "cannot allocate the unique table\n");
+    return 2;
+  }
+  rebuild_unique();
 
   size_t cases_passed = 0;
   for (const std::string& path : cases) {
