@@ -202,6 +202,57 @@ check-ring-fixpoint: $(RING_FIXPOINT)
 	test "$$(sed -n 's/^worst wait from arrival to entry *\([0-9]*\) .*/\1/p' $(RING_FIXPOINT_DIR)/search.log)" = \
 	  "$$(sed -n 's/.* worst wait \([0-9]*\) cycles$$/\1/p' $(RING_FIXPOINT_DIR)/replay.log)"
 
+# LOOKUP PROOFS
+# Two proofs by exhaustive search over every state reachable from reset, in a
+# copy of the sources under build/ (tests/lookup_proofs.sby):
+# - match: for any arrivals, the lookup unit chooses in every cycle the lookup
+#   that the ring's cycle model chooses, so the fixpoint search's bound on the
+#   model's waits holds for the RTL;
+# - spacing: the receive path's assertions hold for any input, among them that
+#   lookups leave it at least three cycles apart, as the model assumes.
+# check-lookup-proofs-fails must see each fail on a copy of the RTL with a
+# known fault: a window that lets an arrival in its own cycle go before an older
+# lookup it could choose, so that the arrival is lost, and the receive path
+# without the drop of a packet that cuts another after two beats.
+SBY ?= sby
+LOOKUP_PROOF_DIR := $(CHECKS_DIR)/lookup_proofs
+LOOKUP_PROOF_FILES := tests/lookup_proofs.sby tests/lookup_ring_model.sv tests/lookup_ring_match.sv tests/lookup_spacing_proof.sv \
+  tests/formal_sram_64x256.sv rtl/ipp_pkg.sv rtl/ipp_lookup.sv rtl/ipp_lookup_gap.sv rtl/ipp_lookup_reorder.sv \
+  rtl/ipp_lookup_stage.sv rtl/ipp_lookup_window.sv rtl/ipp_rx.sv
+LOOKUP_PROOF_TASKS := match spacing
+
+# copy_proof_sources(folder): the proof's sources in folder, as in the project
+define copy_proof_sources
+rm -rf $(1) && mkdir -p $(1)
+cp --parents $(LOOKUP_PROOF_FILES) $(1)
+endef
+
+.PHONY: check-lookup-proofs check-lookup-proofs-fails
+check-lookup-proofs:
+	$(call copy_proof_sources,$(LOOKUP_PROOF_DIR)/project)
+	status=0; for task in $(LOOKUP_PROOF_TASKS); do \
+	  (cd $(LOOKUP_PROOF_DIR)/project/tests && $(SBY) -f lookup_proofs.sby -d ../$$task $$task) \
+	    > $(LOOKUP_PROOF_DIR)/$$task.log 2>&1; \
+	  if grep -q 'DONE (PASS, rc=0)' $(LOOKUP_PROOF_DIR)/$$task.log; then echo "LOOKUP PROOF PASS: $$task"; \
+	  else echo "LOOKUP PROOF FAIL: $$task (see $(LOOKUP_PROOF_DIR)/$$task.log)"; tail -n 5 $(LOOKUP_PROOF_DIR)/$$task.log; status=1; fi; \
+	done; exit $$status
+
+check-lookup-proofs-fails:
+	$(call copy_proof_sources,$(LOOKUP_PROOF_DIR)/faults)
+	sed -i 's/assign take_arrival  = arrival_ready & ~pick_any;/assign take_arrival  = arrival_ready;/' \
+	  $(LOOKUP_PROOF_DIR)/faults/rtl/ipp_lookup_window.sv
+	sed -i 's/short_packet = d_eop || in_sop || in_eop || pkt_after_two;/short_packet = d_eop || in_sop || in_eop;/' \
+	  $(LOOKUP_PROOF_DIR)/faults/rtl/ipp_rx.sv
+	! cmp -s rtl/ipp_lookup_window.sv $(LOOKUP_PROOF_DIR)/faults/rtl/ipp_lookup_window.sv
+	! cmp -s rtl/ipp_rx.sv $(LOOKUP_PROOF_DIR)/faults/rtl/ipp_rx.sv
+	status=0; for task in $(LOOKUP_PROOF_TASKS); do \
+	  (cd $(LOOKUP_PROOF_DIR)/faults/tests && $(SBY) -f lookup_proofs.sby -d ../$$task $$task) \
+	    > $(LOOKUP_PROOF_DIR)/$$task.fault.log 2>&1; \
+	  if grep -q 'DONE (FAIL, rc=2)' $(LOOKUP_PROOF_DIR)/$$task.fault.log; then \
+	    echo "LOOKUP PROOF FAILS AS IT MUST: $$task"; grep 'failed assertion' $(LOOKUP_PROOF_DIR)/$$task.fault.log | head -n 3; \
+	  else echo "LOOKUP PROOF DID NOT FAIL: $$task (see $(LOOKUP_PROOF_DIR)/$$task.fault.log)"; status=1; fi; \
+	done; exit $$status
+
 # A budget below a ring's worst wait must be found broken. The 13-cycle hold
 # closes in a minute with a worst wait of 9 cycles, so a budget of 8 must fail
 # with a witness.
