@@ -96,7 +96,8 @@ check-m6-bands:
 
 # CI
 # The layout include adds its placement and floorplan check to CI_LAYOUT.
-ci: bench coverage check-bus-latency check-reset-x check-ring-model check-ring-bound synth-ipp_port vt-ipp_port equiv-ipp_port synth-ipp_cluster vt-ipp_cluster $(CI_LAYOUT) early-ipp_port early-ipp_cluster
+ci: bench coverage check-bus-latency check-reset-x check-ring-model check-ring-bound check-lookup-spacing \
+  check-lookup-proofs-fails synth-ipp_port vt-ipp_port equiv-ipp_port synth-ipp_cluster vt-ipp_cluster $(CI_LAYOUT) early-ipp_port early-ipp_cluster
 
 # SIGN-OFF
 # Both levels are built to GDS where their inputs changed and signed off whole, and the
@@ -220,6 +221,9 @@ LOOKUP_PROOF_FILES := tests/lookup_proofs.sby tests/lookup_ring_model.sv tests/l
   tests/formal_sram_64x256.sv rtl/ipp_pkg.sv rtl/ipp_lookup.sv rtl/ipp_lookup_gap.sv rtl/ipp_lookup_reorder.sv \
   rtl/ipp_lookup_stage.sv rtl/ipp_lookup_window.sv rtl/ipp_rx.sv
 LOOKUP_PROOF_TASKS := match spacing
+# A proof still running after this many seconds fails. TMPDIR is short, since
+# ABC can hang with a long one where TERM is unset, as in CI.
+LOOKUP_PROOF_SECONDS ?= 3600
 
 # copy_proof_sources(folder): the proof's sources in folder, as in the project
 define copy_proof_sources
@@ -227,11 +231,16 @@ rm -rf $(1) && mkdir -p $(1)
 cp --parents $(LOOKUP_PROOF_FILES) $(1)
 endef
 
-.PHONY: check-lookup-proofs check-lookup-proofs-fails
+# CI runs the spacing proof, which takes a second, and the faults; the match
+# proof takes about eight minutes and stays out of it.
+.PHONY: check-lookup-proofs check-lookup-proofs-fails check-lookup-spacing
+check-lookup-spacing:
+	$(MAKE) --no-print-directory check-lookup-proofs LOOKUP_PROOF_TASKS=spacing
+
 check-lookup-proofs:
 	$(call copy_proof_sources,$(LOOKUP_PROOF_DIR)/project)
 	status=0; for task in $(LOOKUP_PROOF_TASKS); do \
-	  (cd $(LOOKUP_PROOF_DIR)/project/tests && $(SBY) -f lookup_proofs.sby -d ../$$task $$task) \
+	  (cd $(LOOKUP_PROOF_DIR)/project/tests && TMPDIR=/tmp timeout $(LOOKUP_PROOF_SECONDS) $(SBY) -f lookup_proofs.sby -d ../$$task $$task) \
 	    > $(LOOKUP_PROOF_DIR)/$$task.log 2>&1; \
 	  if grep -q 'DONE (PASS, rc=0)' $(LOOKUP_PROOF_DIR)/$$task.log; then echo "LOOKUP PROOF PASS: $$task"; \
 	  else echo "LOOKUP PROOF FAIL: $$task (see $(LOOKUP_PROOF_DIR)/$$task.log)"; tail -n 5 $(LOOKUP_PROOF_DIR)/$$task.log; status=1; fi; \
@@ -246,7 +255,7 @@ check-lookup-proofs-fails:
 	! cmp -s rtl/ipp_lookup_window.sv $(LOOKUP_PROOF_DIR)/faults/rtl/ipp_lookup_window.sv
 	! cmp -s rtl/ipp_rx.sv $(LOOKUP_PROOF_DIR)/faults/rtl/ipp_rx.sv
 	status=0; for task in $(LOOKUP_PROOF_TASKS); do \
-	  (cd $(LOOKUP_PROOF_DIR)/faults/tests && $(SBY) -f lookup_proofs.sby -d ../$$task $$task) \
+	  (cd $(LOOKUP_PROOF_DIR)/faults/tests && TMPDIR=/tmp timeout $(LOOKUP_PROOF_SECONDS) $(SBY) -f lookup_proofs.sby -d ../$$task $$task) \
 	    > $(LOOKUP_PROOF_DIR)/$$task.fault.log 2>&1; \
 	  if grep -q 'DONE (FAIL, rc=2)' $(LOOKUP_PROOF_DIR)/$$task.fault.log; then \
 	    echo "LOOKUP PROOF FAILS AS IT MUST: $$task"; grep 'failed assertion' $(LOOKUP_PROOF_DIR)/$$task.fault.log | head -n 3; \
