@@ -233,7 +233,7 @@ Lookup latency
    * - entry bus to the start bank
      - 1
    * - wait for a free slot at the start bank
-     - 0 to 14
+     - 0 to 14 planned; 15 reached (below)
    * - two laps of the ring
      - 18
    * - next-hop read and output register
@@ -243,7 +243,7 @@ Lookup latency
    * - wait for the request slot
      - 0 to 1
    * - total, cap 41
-     - 26 to 41
+     - 26 to 41 planned; 42 possible with a wait of 15
 
 The wait runs from ``lookup_valid`` to the cycle in which the window chooses
 the lookup. Its figure comes from the ring's cycle model
@@ -281,17 +281,71 @@ the ring and its result leaves in exactly the model's cycle:
    * - the S1 class pattern, three cycles apart
      - 400
      - 6
+   * - witness of the congestion search below
+     - 180
+     - 15
 
-The worst wait found is 14 cycles. A beam search reached it with lookups
-three cycles apart, where the lookup of class 3 arriving at cycle 114 enters
-at cycle 129, and the RTL waits the same 14 cycles on that sequence.
-``make check-ring-bound`` runs the model's searches and fails if any finds a
-wait above 14 cycles or an arrival that finds the window full. The partition
-testbench's ``max_lookup_cycles`` figure and its classes run stand beside it.
+A beam search of the model (``make check-ring-bound``) reached a wait of 14
+cycles with lookups three cycles apart, where the lookup of class 3 arriving
+at cycle 114 enters at cycle 129, and the RTL waits the same 14 cycles on that
+sequence. That search keeps the states whose oldest lookup has waited longest.
 
-The 14 cycles are reached but not bounded, and the cap has no margin. A bound
-needs a closure over every state reachable from reset, which
-``make check-ring-fixpoint`` searches for (``scripts/lookup_ring_fixpoint.cc``).
+**The wait of 14 cycles does not hold.** A second beam search
+(``scripts/lookup_ring_beam.cc``, ``make check-ring-congestion``) keeps the
+most congested states instead: the sum of the waiting lookups' ages, the
+slots taken and the lookups waiting. With 100,000 states over 1,500 cycles it
+finds a wait of 15 cycles in cycle 543: after 180 arrivals from reset, all at
+least three cycles apart, the lookup of class 2 arriving at cycle 528 enters
+the ring at cycle 544, and its result leaves 34 cycles after its
+``lookup_valid``, one more than the 33 that the table above allows. The lookup
+unit's testbench runs that sequence on the RTL (case ``ring_wait15``, written
+by the model from the search's arrivals with ``make ring-wait15-case``), and
+every lookup enters and leaves in the model's cycle, so the RTL waits 15
+cycles too. The fixpoint search's rules give the same cycles. With the other
+steps of the table, the request for that packet comes 41 or 42 cycles after
+its first beat, depending on the request slot, against the cap of 41. This is
+a reason for an RTL change, which is not made yet.
+``make check-ring-congestion`` fails on it and stays out of CI until the RTL
+is mended. The earlier searches had not found it: the exhaustive search from
+reset reached cycle 50 on the real ring, and the first beam search kept
+states by their oldest lookup.
+
+What holds is the chain from the RTL to the model. Two proofs carry it, and
+``make check-lookup-proofs`` runs them by exhaustive search over every state
+reachable from reset (``tests/lookup_proofs.sby``):
+
+* ``spacing``: the receive path's assertions hold for any input from the MAC,
+  among them that lookups leave it at least three cycles apart, which is the
+  model's arrival rule. Property-directed reachability proves it in under a
+  second (``tests/lookup_spacing_proof.sv``).
+* ``match``: for any arrivals, not only three cycles apart, the lookup unit
+  chooses in every cycle the lookup that the model chooses, and its window
+  holds the same lookups in the same order (``tests/lookup_ring_match.sv``
+  against ``tests/lookup_ring_model.sv``, which follows the rules of the
+  fixpoint search below). Induction over 24 cycles proves it in about eight
+  minutes. The trie banks' read data is left free, so it holds for any table
+  contents. The model's rules are therefore the RTL's in every reachable
+  state, and the unit testbench's cases above show the same in simulation.
+
+An induction over 8 to 36 cycles on the model with each lookup's age was
+tried for the third step, that no lookup waits more than 14 cycles. With invariants that every state reachable from
+reset meets (lookups in flight arrived at least three cycles apart, in arrival
+order in the window, and every choice of the last 17 cycles consistent with
+the slots taken before it) the induction over 8 cycles still failed, on a
+state whose history holds a run of lookups that each waited 12 to 14 cycles.
+The congestion search above then found such a run from reset, so the third
+step is false, and the induction was stopped. Its harness is not part of the
+project.
+
+``make check-lookup-proofs-fails`` must see both fail on copies of the
+RTL with a known fault, and they do: ``match`` on a window that lets an arrival
+go in its own cycle before an older lookup it could choose, which loses the
+arrival (its window differs from the model's after four cycles), and
+``spacing`` on a receive path without the drop of a packet that cuts another
+after two beats (two lookups two cycles apart after eight cycles).
+
+The fixpoint search for the model's bound is ``make check-ring-fixpoint``
+(``scripts/lookup_ring_fixpoint.cc``).
 Its state holds the classes chosen in each of the last 17 cycles, which give
 every slot's position and hold count, the window's classes in order and the
 cycles since the last arrival. No choice depends on a lookup's age, so ages
@@ -309,7 +363,15 @@ On the real ring the closure does not fit. The search runs out of its memory
 in cycle 37 after 18 minutes, with 1,693 million states found within 36 cycles
 of reset and a worst wait of 9 cycles so far. With an arrival every two
 cycles, where the model's beam search finds waits of 41 cycles and a full
-window, it runs out of memory in cycle 21, before it can show either. It is
+window, it runs out of memory in cycle 21, before it can show either.
+``--threads N`` runs each cycle's states on N threads, with the same states,
+worst waits and witnesses as one thread on holds of 9 to 12 cycles, and three
+times as fast on 10 threads at the 13-cycle hold. On the real ring with 12
+threads and 36,000 MB (``--no-witness``) it reached cycle 40 after 9 minutes
+with 142 million nodes, and cycle 50 after 34 minutes with 315 million nodes
+and 362 million new states in those ten cycles. Its limit in that memory is
+590 million nodes, which at that growth comes before cycle 60, and the closures
+of the shorter holds took 170 to 220 cycles; it was stopped at cycle 50. It is
 therefore not part of ``make ci``. The same search closes on rings with a
 shorter hold:
 
@@ -360,8 +422,9 @@ shorter hold:
 With each cycle of hold the states grow about 3.7 times, the diagram about 3
 times (3.1 million nodes at 14 cycles) and the run time about 3.3 times. At 18
 cycles that comes to about 20 billion states and 250 million nodes, some 16 GB
-at 64 bytes a node, and about 10 hours, so this closure is out of reach on the
-machine. The worst waits in the table bound the wait only for those holds.
+at 64 bytes a node, and about 10 hours on one thread. The threaded run above
+held more nodes than that by cycle 50, so the estimate is low, and this
+closure is out of reach on the machine. The worst waits in the table bound the wait only for those holds.
 ``make check-ring-fixpoint-fails`` holds the search to a failure it must
 find: with a budget of 8 cycles on the 13-cycle hold it stops at cycle 42 on
 the lookup that arrived at cycle 33, and exits with a failure.
@@ -376,9 +439,10 @@ the valid bit of every slot, so the closure from reset covers every state the
 RTL can reach.
 
 A result that leaves the ring before an older one waits in the reorder stage.
-It still leaves within 33 cycles of its own ``lookup_valid`` (14 of wait and 19
-in the ring), because the older result is due within 33 cycles of an arrival
-at least three cycles earlier. The reorder stage releases a result in the
+Where no wait passes 14 cycles it still leaves within 33 cycles of its own
+``lookup_valid`` (14 of wait and 19 in the ring), because the older result is
+due within 33 cycles of an arrival at least three cycles earlier; with the
+wait of 15 cycles above, a result leaves after 34. The reorder stage releases a result in the
 cycle it is due, straight into the next-hop table's address, so it adds no
 cycle.
 
