@@ -114,7 +114,7 @@ check-flat-timing: $(SDC_ipp_cluster) scripts/flat_timing.tcl
 RING_MODEL_RTL ?= rtl/ipp_pkg.sv rtl/ipp_lookup.sv rtl/ipp_lookup_gap.sv rtl/ipp_lookup_reorder.sv \
   rtl/ipp_lookup_stage.sv rtl/ipp_lookup_window.sv rtl/ipp_sram_64x256.sv models/fakeram7_64x256.sv
 RING_CASES ?= tests/cases/ring_witness.txt tests/cases/ring_random.txt tests/cases/ring_full.txt \
-  tests/cases/ring_pattern.txt
+  tests/cases/ring_pattern.txt tests/cases/ring_wait15.txt
 RING_MODEL_DIR := $(CHECKS_DIR)/ring_model
 
 define newline
