@@ -2205,6 +2205,196 @@ module ipp_port_tb;
     check_counters("late");
   endtask
 
+  // 17. LONGEST RING WAIT
+  // The arrival sequence that a beam search of the ring's cycle model for
+  // the longest wait found, as each lookup_valid cycle after the first with
+  // its start class. In the model the lookup at cycle 528 waits 15 cycles
+  // for a slot at its start bank and leaves the lookup unit 34 cycles after
+  // its lookup_valid. The lookup_valid cycles are checked on the probe that
+  // LOOKUP_PROBE builds in, which a netlist does not have, and without it
+  // the run fails. +wait_class gives the lookup at 528 another class.
+  localparam int WAIT_LOOKUPS = 180;
+  localparam int WAIT_CYCLE = 528;
+  localparam int WAIT_ARRIVALS [WAIT_LOOKUPS][2] = '{
+    '{0, 7}, '{4, 2}, '{7, 5}, '{11, 0}, '{14, 4}, '{17, 6}, '{20, 5}, '{23, 2}, '{26, 4}, '{29, 6},
+    '{32, 0}, '{35, 3}, '{38, 4}, '{41, 5}, '{44, 7}, '{47, 2}, '{50, 4}, '{53, 5}, '{56, 7}, '{59, 1},
+    '{62, 2}, '{65, 4}, '{68, 5}, '{71, 0}, '{74, 3}, '{77, 4}, '{80, 6}, '{83, 0}, '{86, 1}, '{89, 3},
+    '{92, 4}, '{95, 5}, '{98, 0}, '{101, 3}, '{104, 4}, '{107, 6}, '{110, 0}, '{113, 1}, '{116, 3}, '{119, 5},
+    '{122, 7}, '{125, 4}, '{128, 3}, '{131, 5}, '{134, 5}, '{137, 0}, '{140, 2}, '{143, 3}, '{146, 5}, '{149, 3},
+    '{152, 1}, '{155, 3}, '{158, 4}, '{161, 7}, '{164, 4}, '{167, 2}, '{170, 2}, '{173, 4}, '{176, 0}, '{179, 0},
+    '{182, 2}, '{185, 1}, '{188, 6}, '{191, 0}, '{194, 0}, '{197, 3}, '{200, 7}, '{203, 7}, '{206, 0}, '{209, 7},
+    '{212, 5}, '{215, 7}, '{218, 7}, '{221, 1}, '{224, 4}, '{227, 6}, '{230, 6}, '{233, 7}, '{236, 4}, '{239, 5},
+    '{242, 6}, '{245, 5}, '{248, 2}, '{251, 4}, '{254, 4}, '{257, 7}, '{260, 2}, '{263, 3}, '{266, 4}, '{269, 5},
+    '{272, 0}, '{275, 1}, '{278, 2}, '{281, 6}, '{284, 7}, '{287, 1}, '{290, 3}, '{293, 4}, '{296, 7}, '{299, 0},
+    '{302, 1}, '{305, 4}, '{308, 6}, '{311, 7}, '{314, 1}, '{317, 3}, '{320, 4}, '{323, 7}, '{326, 0}, '{329, 1},
+    '{332, 4}, '{335, 6}, '{338, 7}, '{341, 1}, '{344, 3}, '{347, 4}, '{350, 7}, '{353, 0}, '{356, 0}, '{359, 4},
+    '{362, 6}, '{365, 7}, '{368, 1}, '{371, 2}, '{374, 4}, '{377, 7}, '{380, 5}, '{384, 3}, '{387, 5}, '{390, 5},
+    '{393, 0}, '{396, 2}, '{399, 0}, '{402, 6}, '{405, 6}, '{408, 0}, '{411, 4}, '{414, 4}, '{417, 6}, '{420, 5},
+    '{423, 1}, '{426, 4}, '{429, 4}, '{432, 7}, '{435, 2}, '{438, 3}, '{441, 4}, '{444, 5}, '{447, 0}, '{450, 1},
+    '{453, 3}, '{456, 6}, '{459, 7}, '{462, 1}, '{465, 3}, '{468, 4}, '{471, 7}, '{474, 0}, '{477, 1}, '{480, 4},
+    '{483, 6}, '{486, 7}, '{489, 7}, '{492, 3}, '{495, 5}, '{498, 5}, '{501, 0}, '{504, 3}, '{507, 3}, '{510, 6},
+    '{513, 6}, '{516, 0}, '{519, 3}, '{522, 4}, '{525, 7}, '{528, 2}, '{531, 7}, '{534, 0}, '{537, 7}, '{540, 1}
+  };
+
+  bit     wait_watch;
+  longint wait_first_beat[$];
+  longint wait_request[$];
+  int     wait_request_vl[$];
+  longint wait_lookup[$];
+  longint wait_result[$];
+
+  // Taken at the falling edge and counted as at the next rising edge, as the core cycle counts.
+  always @(negedge clk) begin
+    if (wait_watch) begin
+      if (mac_rx_valid && mac_rx_sop) begin
+        wait_first_beat.push_back(cycle + 1);
+      end
+      if (sched_req_valid) begin
+        wait_request.push_back(cycle + 1);
+        wait_request_vl.push_back(int'(sched_req_vl));
+      end
+`ifdef LOOKUP_PROBE
+      if (dut.lookup_valid) begin
+        wait_lookup.push_back(cycle + 1);
+      end
+      if (dut.result_valid) begin
+        wait_result.push_back(cycle + 1);
+      end
+`endif
+    end
+  end
+
+  int wait_class;
+
+  function automatic int wait_class_of(int index);
+    return (WAIT_ARRIVALS[index][0] == WAIT_CYCLE) ? wait_class : WAIT_ARRIVALS[index][1];
+  endfunction
+
+  task automatic check_wait_round(int round);
+    int    lookups;
+    int    latency;
+    int    longest;
+    int    longest_index;
+    int    unit;
+    int    misplaced;
+    string text;
+    if (wait_first_beat.size() != WAIT_LOOKUPS || wait_request.size() != WAIT_LOOKUPS) begin
+      fail($sformatf("ringwait round %0d: %0d first beats and %0d requests, expected %0d of each",
+                     round, wait_first_beat.size(), wait_request.size(), WAIT_LOOKUPS));
+    end
+    lookups = (wait_request.size() < wait_first_beat.size()) ? wait_request.size() : wait_first_beat.size();
+
+    // requests in arrival order
+    for (int i = 0; i < lookups; i++) begin
+      if (wait_request_vl[i] != i % DATA_VLS) begin
+        fail($sformatf("ringwait round %0d: request %0d on VL %0d, expected %0d", round, i, wait_request_vl[i],
+                       i % DATA_VLS));
+        break;
+      end
+    end
+
+    // lookup_valid cycles against the sequence
+    if (wait_lookup.size() != WAIT_LOOKUPS || wait_result.size() != WAIT_LOOKUPS) begin
+      fail($sformatf("ringwait round %0d: %0d lookups and %0d results at the lookup unit, expected %0d",
+                     round, wait_lookup.size(), wait_result.size(), WAIT_LOOKUPS));
+    end
+    misplaced = 0;
+    for (int i = 0; i < wait_lookup.size() && i < WAIT_LOOKUPS; i++) begin
+      if (int'(wait_lookup[i] - wait_lookup[0]) != WAIT_ARRIVALS[i][0]) begin
+        misplaced++;
+        if (misplaced <= 3) begin
+          fail($sformatf("ringwait round %0d: lookup %0d valid at +%0d, expected +%0d", round, i,
+                         wait_lookup[i] - wait_lookup[0], WAIT_ARRIVALS[i][0]));
+        end
+      end
+    end
+    if (wait_lookup.size() > 0) begin
+      text = "";
+      for (int i = 0; i < 6 && i < wait_lookup.size(); i++) begin
+        text = {text, $sformatf(" +%0d", wait_lookup[i] - wait_lookup[0])};
+      end
+      $display("RINGWAIT round %0d: first lookup_valid at cycle %0d (%0s), then at%s ..., %0d of %0d at their cycles",
+               round, wait_lookup[0], (wait_lookup[0] % 2 == 0) ? "even" : "odd", text,
+               wait_lookup.size() - misplaced, WAIT_LOOKUPS);
+    end
+
+    // the lookups around the longest wait
+    for (int i = WAIT_LOOKUPS - 11; i < lookups; i++) begin
+      unit = (i < wait_lookup.size() && i < wait_result.size()) ? int'(wait_result[i] - wait_lookup[i]) : -1;
+      $display("RINGWAIT round %0d lookup %0d: +%0d class %0d, lookup unit %0d cycles, first beat %0d, request %0d, %0d cycles",
+               round, i + 1, WAIT_ARRIVALS[i][0], wait_class_of(i), unit, wait_first_beat[i], wait_request[i],
+               wait_request[i] - wait_first_beat[i]);
+    end
+    longest = 0;
+    longest_index = 0;
+    for (int i = 0; i < lookups; i++) begin
+      latency = int'(wait_request[i] - wait_first_beat[i]);
+      if (latency > longest) begin
+        longest = latency;
+        longest_index = i;
+      end
+    end
+    $display("RINGWAIT round %0d: longest %0d cycles from first beat to request, lookup %0d at +%0d, cap %0d",
+             round, longest, longest_index + 1, WAIT_ARRIVALS[longest_index][0], model.lookup_cap);
+  endtask
+
+  task automatic run_ringwait();
+    int        vl_max [DATA_VLS];
+    int        gap;
+    int        idle;
+    longint    first_push;
+    ipp_packet packet;
+    void'(vl_max_all(16, vl_max));
+    load_random_table(40, 24, 40, rng.range(0, 21), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+`ifndef LOOKUP_PROBE
+    fail("ringwait: built without LOOKUP_PROBE, so the lookup_valid cycles cannot be checked");
+`endif
+    wait_class = 2;
+    if ($value$plusargs("wait_class=%d", wait_class)) begin
+      $display("RINGWAIT the lookup at +%0d takes class %0d", WAIT_CYCLE, wait_class);
+    end
+
+    // Requests leave only in every other cycle, so the second round starts
+    // one cycle off the first to meet the other phase of the request slot.
+    first_push = cycle;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1 && (cycle - first_push) % 2 == 0) begin
+        core_cycles(1);
+      end
+      wait_first_beat.delete();
+      wait_request.delete();
+      wait_request_vl.delete();
+      wait_lookup.delete();
+      wait_result.delete();
+      wait_watch = 1'b1;
+
+      // a gap of four takes a 4-beat packet, a longer one idles
+      idle = 0;
+      for (int i = 0; i < WAIT_LOOKUPS; i++) begin
+        gap = (i + 1 < WAIT_LOOKUPS) ? WAIT_ARRIVALS[i+1][0] - WAIT_ARRIVALS[i][0] : 3;
+        packet = class_packet(i % DATA_VLS, (gap == 4) ? 98 : 66, wait_class_of(i), 0);
+        packet.idle_before[0] = idle;
+        send(packet);
+        idle = gap - packet.beats();
+      end
+      drain(5000, "ringwait");
+      wait_watch = 1'b0;
+      check_wait_round(round);
+    end
+
+    check_credits_returned("ringwait");
+    check_counters("ringwait");
+    if (model.excused > 0) begin
+      fail($sformatf("ringwait: %0d requests excused by backpressure, which this run does not apply", model.excused));
+    end
+    $display("FIGURE max_lookup_cycles %0d", model.max_lookup);
+    $display("LOOKUP CAP %s: longest %0d cycles from first beat to request over both request slot phases, cap %0d, %0d errors",
+             (bench_errors + model.errors == 0) ? "PASS" : "FAIL", model.max_lookup, model.lookup_cap,
+             bench_errors + model.errors);
+  endtask
+
   task automatic finish_run();
     int    total;
     string text;
@@ -2286,6 +2476,7 @@ module ipp_port_tb;
       "desccut":  run_desccut();
       "linkcut":  run_linkcut();
       "late":     run_late();
+      "ringwait": run_ringwait();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
