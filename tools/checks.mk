@@ -135,3 +135,16 @@ check-ring-model:
 	@if ls $(RING_MODEL_DIR)/*/failed > /dev/null 2>&1; then \
 	  echo "RING MODEL FAIL: $$(ls $(RING_MODEL_DIR)/*/failed | wc -l) of $(words $(RING_CASES)) cases"; false; \
 	else echo "RING MODEL PASS: $(words $(RING_CASES)) of $(words $(RING_CASES)) cases"; fi
+
+# LOOKUP CAP WITNESS
+# The ring's longest found wait replayed at the partition's pins, in both phases of the
+# request slot. The run is kept out of the sign-off, and the check fails while the partition
+# misses the lookup cap on it.
+LOOKUP_CAP_DIR := $(CHECKS_DIR)/lookup_cap
+LOOKUP_CAP_OPTIONS ?=
+
+.PHONY: check-lookup-cap-witness
+check-lookup-cap-witness:
+	rm -f $(LOOKUP_CAP_DIR)/failed
+	$(call simulate,$(LOOKUP_CAP_DIR),ipp_port_tb,$(RTL_ipp_port) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) tb/ipp_model_pkg.sv tb/ipp_port_tb.sv,+define+LOOKUP_PROBE +test=ringwait $(LOOKUP_CAP_OPTIONS))
+	test ! -e $(LOOKUP_CAP_DIR)/failed
