@@ -30,13 +30,18 @@ Release 1.0).
 
 Two items are still open:
 
-* The lookup unit's latency bound, a worst wait of 14 cycles at the ring's
-  entry under the 41-cycle cap, is reached by search, not yet proved for every
-  reachable state (the plan, section Lookup latency).
+* **The lookup cap is missed.** A sequence of lookups, at least three cycles
+  apart from reset, makes one lookup wait 15 cycles at the ring's entry, one
+  more than the 41-cycle cap allows, and at the partition's pins that packet's
+  request comes 42 cycles after its first beat in one phase of the request
+  slot (the plan, section Lookup latency; record Fourth closure round). The
+  views below are of the RTL that does this. An RTL change is needed, and the
+  views will change with it.
 * In the cluster's run its bench leaves mutants 0, 2, 13 and 19 alive, and 92
   and 93 in control logic. It catches 26 of 30 and 18 of 20, against bars of
   26 and 14. The reasons are in the record Third closure round, section
-  Cluster testbench and mutants.
+  Cluster testbench and mutants. The shortened testbench of the record Fourth
+  closure round also catches 92.
 
 Placement
 ---------

@@ -135,7 +135,25 @@ with the oldest lookup as the model's own beam search does (100,000 and
 300,000 states) or a mix of both, had found 14 cycles and not 15 when they
 were stopped after about four minutes. Runs of 100,000 states over 4,000
 cycles and of 200,000 over 3,000, looking for a wait of 16, had not found one
-when this record was written. CAP_RECORD
+when this record was written.
+
+At the partition's pins, run ``ringwait`` of the partition testbench (``make
+check-lookup-cap-witness``) sends the 180 arrivals as packets of three or four
+beats, with every key routed, grants always free and a probe that checks each
+``lookup_valid`` and ``result_valid`` against the sequence. It plays the
+sequence twice, shifted by one cycle against the request slot. At seeds 1, 2
+and 3::
+
+   ERROR ipp_port: packet 175 VL 7: 42 cycles from first beat to request, cap 41, with a request of its VL free and no backlog
+   RINGWAIT round 0: longest 42 cycles from first beat to request, lookup 176 at +528, cap 41
+   RINGWAIT round 1: longest 41 cycles from first beat to request, lookup 176 at +528, cap 41
+   LOOKUP CAP FAIL: longest 42 cycles from first beat to request over both request slot phases, cap 41, 1 errors
+
+So the cap is missed by one cycle in one phase of the request slot and met
+exactly in the other. With the class of the lookup at +528 changed to 6
+(``LOOKUP_CAP_OPTIONS=+wait_class=6``), where the model's longest wait is 10,
+both rounds stay at 37 cycles and the run passes. The run is not in the
+sign-off's benches.
 
 The bound has three steps: the receive path sends lookups at least three
 cycles apart, the lookup unit chooses as the ring's cycle model does, and the
