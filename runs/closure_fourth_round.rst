@@ -133,9 +133,10 @@ depending on the request slot, against the cap of 41.
 Scratch runs of the same search with other scorings, keeping the states
 with the oldest lookup as the model's own beam search does (100,000 and
 300,000 states) or a mix of both, had found 14 cycles and not 15 when they
-were stopped after about four minutes. Runs of 100,000 states over 4,000
-cycles and of 200,000 over 3,000, looking for a wait of 16, had not found one
-when this record was written.
+were stopped after about four minutes. Scratch runs of the same search looking
+for a wait of 16 found none: 100,000 states over 4,000 cycles (seed 7) ended
+with a worst wait of 15, and 200,000 states over 3,000 cycles (seed 11) with
+14. So 15 is the worst found, not a bound.
 
 At the partition's pins, run ``ringwait`` of the partition testbench (``make
 check-lookup-cap-witness``) sends the 180 arrivals as packets of three or four
@@ -214,6 +215,9 @@ Still open
 * The lookup cap of 41 cycles is missed by one cycle in the case above. The
   RTL needs a change that bounds the ring's wait, and a proof of the new bound;
   the layouts and both whole runs then follow.
+* CI (``.ci/run`` on a clean clone of ``65a779a`` with an empty home folder)
+  passed in 24 minutes 10 seconds, with two single-thread searches running
+  beside it.
 * Neither level's whole run was repeated on the shortened testbench. Its bench,
   coverage and mutant checks passed alone; the layouts and the rest of the
   checks do not read the testbench.
