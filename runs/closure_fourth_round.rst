@@ -215,7 +215,7 @@ Still open
 * The lookup cap of 41 cycles is missed by one cycle in the case above. The
   RTL needs a change that bounds the ring's wait, and a proof of the new bound;
   the layouts and both whole runs then follow.
-* CI (``.ci/run`` on a clean clone of ``65a779a`` with an empty home folder)
+* CI (``.ci/run`` on a clean clone of ``a4cf735`` with an empty home folder)
   passed in 24 minutes 10 seconds, with two single-thread searches running
   beside it.
 * Neither level's whole run was repeated on the shortened testbench. Its bench,
