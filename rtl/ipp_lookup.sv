@@ -24,11 +24,9 @@ module ipp_lookup
   localparam int GAP = BANKS;
 
   // ENTRY WINDOW
-  logic [BANKS-1:0] slot_held;
-  logic             entry_valid;
-  logic [2:0]       entry_class;
-  logic [63:0]      entry_key;
-  logic [3:0]       entry_seq;
+  logic [BANKS-1:0] entry_valid;
+  logic [63:0]      entry_key [BANKS];
+  logic [3:0]       entry_seq [BANKS];
   logic             window_busy;
 
   ipp_lookup_window u_window (
@@ -37,9 +35,7 @@ module ipp_lookup
     .cfg_start_offset (cfg_start_offset),
     .lookup_valid     (lookup_valid),
     .lookup_key       (lookup_key),
-    .slot_held        (slot_held),
     .entry_valid      (entry_valid),
-    .entry_class      (entry_class),
     .entry_key        (entry_key),
     .entry_seq        (entry_seq),
     .busy             (window_busy)
@@ -84,10 +80,9 @@ module ipp_lookup
       .slot_key      (slot_key[bank]),
       .slot_seq      (slot_seq[bank]),
       .slot_entry    (slot_entry[bank]),
-      .entry_valid   (entry_valid),
-      .entry_class   (entry_class),
-      .entry_key     (entry_key),
-      .entry_seq     (entry_seq),
+      .enter         (entry_valid[bank]),
+      .entry_key     (entry_key[bank]),
+      .entry_seq     (entry_seq[bank]),
       .trie_wr_valid (trie_wr_valid),
       .trie_wr_bank  (trie_wr_bank),
       .trie_wr_word  (trie_wr_word),
@@ -134,44 +129,17 @@ module ipp_lookup
     .next_entry  (slot_entry[0])
   );
 
-  // SLOTS TAKEN NEXT CYCLE
-  // A slot frees in the cycle its lookup decodes level 15, at the bank where
-  // it entered, so a new lookup may enter there in that same cycle.
-  always_comb begin
-    slot_held[0] = slot_valid[GAP] & (slot_level[GAP] != 4'd15);
-    for (int bank = 1; bank < BANKS; bank++) begin
-      slot_held[bank] = (entry_valid & (entry_class == 3'(bank - 1)))
-                      | (slot_valid[bank-1] & (slot_level[bank-1] < 4'd14));
-    end
-  end
-
   // RESULTS IN ARRIVAL ORDER
-  logic       ring_exit_valid;
-  logic       ring_exit_hit;
-  logic [7:0] ring_exit_index;
-  logic [3:0] ring_exit_seq;
-  logic       reorder_busy;
-
-  always_comb begin
-    ring_exit_hit   = 1'b0;
-    ring_exit_index = '0;
-    ring_exit_seq   = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      ring_exit_hit   |= exit_valid[bank] & exit_hit[bank];
-      ring_exit_index |= {8{exit_valid[bank]}} & exit_index[bank];
-      ring_exit_seq   |= {4{exit_valid[bank]}} & exit_seq[bank];
-    end
-  end
-
-  assign ring_exit_valid = |exit_valid;
+  // Lookups that entered in the same cycle leave the ring together.
+  logic reorder_busy;
 
   ipp_lookup_reorder u_reorder (
     .clk          (clk),
     .rst          (rst),
-    .exit_valid   (ring_exit_valid),
-    .exit_seq     (ring_exit_seq),
-    .exit_hit     (ring_exit_hit),
-    .exit_index   (ring_exit_index),
+    .exit_valid   (exit_valid),
+    .exit_seq     (exit_seq),
+    .exit_hit     (exit_hit),
+    .exit_index   (exit_index),
     .result_valid (result_valid),
     .result_hit   (result_hit),
     .result_index (result_index),
@@ -183,7 +151,6 @@ module ipp_lookup
   // RING CHECKS
   always @(posedge clk) begin
     if (!rst) begin
-      assert ((exit_valid & (exit_valid - 1'b1)) == '0);
       assert ((write_done & (write_done - 1'b1)) == '0);
     end
   end

@@ -16,8 +16,7 @@ module ipp_lookup_stage #(
   input  logic [15:0]  slot_entry,       // bits 13:8 are not part of the format
   /* verilator lint_on UNUSEDSIGNAL */
 
-  input  logic         entry_valid,
-  input  logic [2:0]   entry_class,
+  input  logic         enter,
   input  logic [63:0]  entry_key,
   input  logic [3:0]   entry_seq,
 
@@ -44,20 +43,17 @@ module ipp_lookup_stage #(
   output logic [3:0]   exit_seq
 );
 
-  localparam logic [2:0] BANK_ID = 3'(BANK);
   localparam logic [1:0] LEAF    = 2'd1;
   localparam logic [1:0] POINTER = 2'd2;
 
   // BANK ACCESS
-  logic       enter;
   logic       last_level;
   logic       reading;
   logic [5:0] addr;
 
-  assign enter      = entry_valid & (entry_class == BANK_ID);
   assign last_level = slot_level == 4'd15;
   assign reading    = slot_valid & ~slot_done & ~last_level;
-  assign write_done = trie_wr_valid & (trie_wr_bank == BANK_ID) & ~enter & ~reading;
+  assign write_done = trie_wr_valid & (trie_wr_bank == 3'(BANK)) & ~enter & ~reading;
 
   assign addr = write_done ? trie_wr_word : ({6{~enter}} & slot_entry[5:0]);
 

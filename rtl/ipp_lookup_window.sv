@@ -1,4 +1,4 @@
-// Lookups waiting for a free slot at their start bank, oldest first.
+// Entry window that books each arriving lookup a ring slot at its start bank.
 module ipp_lookup_window
   import ipp_pkg::*;
 (
@@ -7,28 +7,25 @@ module ipp_lookup_window
   input  logic [5:0]       cfg_start_offset,
   input  logic             lookup_valid,
   input  logic [63:0]      lookup_key,
-  input  logic [BANKS-1:0] slot_held,       // slot passing bank c next cycle stays taken
-  output logic             entry_valid,
-  output logic [2:0]       entry_class,
-  output logic [63:0]      entry_key,
-  output logic [3:0]       entry_seq,
+  output logic [BANKS-1:0] entry_valid,     // lookup enters at this bank now
+  output logic [63:0]      entry_key [BANKS],
+  output logic [3:0]       entry_seq [BANKS],
   output logic             busy
 );
 
-  localparam int DEPTH = 8;
-
-  logic [DEPTH-1:0] wait_valid;
-  logic [2:0]       wait_class [DEPTH];
-  logic [63:0]      wait_key   [DEPTH];
-  logic [3:0]       wait_seq   [DEPTH];
-  logic [3:0]       arrival_seq;
+  // A lookup holds its slot for two turns of the ring and may wait at most
+  // WAIT_LIMIT cycles for a booking, so at most PENDING lookups wait at once
+  // when arrivals come three or more cycles apart.
+  localparam int POSITIONS  = RING_STAGES;
+  localparam int HOLD       = 2 * RING_STAGES;
+  localparam int WAIT_LIMIT = RING_STAGES - 1;
+  localparam int PENDING    = 3;
 
   // ARRIVAL
   logic [2:0] arrival_class;
-  logic       arrival_ready;
+  logic [3:0] arrival_seq;
 
   assign arrival_class = 3'(lookup_key >> cfg_start_offset);
-  assign arrival_ready = lookup_valid & ~slot_held[arrival_class];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -38,115 +35,147 @@ module ipp_lookup_window
     end
   end
 
-  // OLDEST ELIGIBLE
-  logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] pick;
-  logic [DEPTH-1:0] pick_at_or_below;
-  logic             pick_any;
-  logic             take_arrival;
-  logic             store_arrival;
+  // SLOT BOOKINGS
+  // busy_for[p] counts the cycles until the slot now at ring position p may
+  // be entered again; it moves with the slot.
+  logic [4:0] busy_for [POSITIONS];
+
+  // FIRST FREE SLOT AT THE START BANK
+  // A wait of d enters at bank c in the cycle after next d, in the slot now at
+  // position (c - 1 - d) mod 9.
+  logic [WAIT_LIMIT:0] fits [BANKS];
+  logic [WAIT_LIMIT:0] fits_arrival;
+  logic [WAIT_LIMIT:0] chosen_wait;
+  logic [3:0]          wait_cycles;
+  logic                booked;
+  logic [POSITIONS-1:0] book_position;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      eligible[i] = wait_valid[i] & ~slot_held[wait_class[i]];
+    for (int c = 0; c < BANKS; c++) begin
+      for (int d = 0; d <= WAIT_LIMIT; d++) begin
+        fits[c][d] = busy_for[(c + POSITIONS - 1 - d) % POSITIONS] <= 5'(d + 1);
+      end
     end
   end
 
-  assign pick          = eligible & (~eligible + DEPTH'(1));
-  assign pick_any      = |eligible;
-  assign take_arrival  = arrival_ready & ~pick_any;
-  assign store_arrival = lookup_valid & ~take_arrival;
-
-  assign pick_at_or_below = ~(pick - DEPTH'(1));
-
-  // ENTRY BUS
-  logic [2:0]  picked_class;
-  logic [63:0] picked_key;
-  logic [3:0]  picked_seq;
+  assign fits_arrival = fits[arrival_class];
+  assign chosen_wait  = fits_arrival & (~fits_arrival + 1'b1);
+  assign booked       = lookup_valid & (|fits_arrival);
 
   always_comb begin
-    picked_class = '0;
-    picked_key   = '0;
-    picked_seq   = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      picked_class |= {3{pick[i]}} & wait_class[i];
-      picked_key   |= {64{pick[i]}} & wait_key[i];
-      picked_seq   |= {4{pick[i]}} & wait_seq[i];
+    wait_cycles   = '0;
+    book_position = '0;
+    for (int d = 0; d <= WAIT_LIMIT; d++) begin
+      wait_cycles |= {4{chosen_wait[d]}} & 4'(d);
+      for (int c = 0; c < BANKS; c++) begin
+        book_position[(c + POSITIONS - 1 - d) % POSITIONS] |=
+          booked & chosen_wait[d] & (arrival_class == 3'(c));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= 1'b0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        busy_for[p] <= '0;
+      end
     end else begin
-      entry_valid <= pick_any | take_arrival;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    entry_class <= pick_any ? picked_class : arrival_class;
-    entry_key   <= pick_any ? picked_key : lookup_key;
-    entry_seq   <= pick_any ? picked_seq : arrival_seq;
-  end
-
-  // CLOSE THE GAP AND APPEND
-  logic [DEPTH-1:0] kept_valid;
-  logic [2:0]       kept_class [DEPTH];
-  logic [63:0]      kept_key   [DEPTH];
-  logic [3:0]       kept_seq   [DEPTH];
-  logic [DEPTH-1:0] append_here;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pick_at_or_below[i]) begin
-        kept_valid[i] = (i < DEPTH - 1) ? wait_valid[(i+1)%DEPTH] : 1'b0;
-        kept_class[i] = wait_class[(i+1)%DEPTH];
-        kept_key[i]   = wait_key[(i+1)%DEPTH];
-        kept_seq[i]   = wait_seq[(i+1)%DEPTH];
-      end else begin
-        kept_valid[i] = wait_valid[i];
-        kept_class[i] = wait_class[i];
-        kept_key[i]   = wait_key[i];
-        kept_seq[i]   = wait_seq[i];
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (book_position[p]) begin
+          busy_for[(p + 1) % POSITIONS] <= 5'(HOLD) + 5'(wait_cycles);
+        end else begin
+          busy_for[(p + 1) % POSITIONS] <= busy_for[p] - 5'(busy_for[p] != '0);
+        end
       end
     end
   end
 
+  // WAITING LOOKUPS
+  logic [PENDING-1:0] pending_valid;
+  logic [3:0]         pending_wait  [PENDING];
+  logic [2:0]         pending_class [PENDING];
+  logic [BANKS-1:0]   pending_due   [PENDING];   // enters at this bank now
+  logic [63:0]        pending_key   [PENDING];
+  logic [3:0]         pending_seq   [PENDING];
+  logic [PENDING-1:0] pending_free;
+  logic [PENDING-1:0] pending_write;
+
   always_comb begin
-    append_here[0] = store_arrival & ~kept_valid[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      append_here[i] = store_arrival & ~kept_valid[i] & kept_valid[i-1];
+    for (int i = 0; i < PENDING; i++) begin
+      pending_free[i] = ~pending_valid[i] | (|pending_due[i]);
     end
   end
+
+  assign pending_write = {PENDING{booked}} & pending_free & (~pending_free + 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wait_valid <= '0;
+      pending_valid <= '0;
+      for (int i = 0; i < PENDING; i++) begin
+        pending_due[i] <= '0;
+      end
     end else begin
-      wait_valid <= kept_valid | append_here;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (append_here[i]) begin
-        wait_class[i] <= arrival_class;
-        wait_key[i]   <= lookup_key;
-        wait_seq[i]   <= arrival_seq;
-      end else begin
-        wait_class[i] <= kept_class[i];
-        wait_key[i]   <= kept_key[i];
-        wait_seq[i]   <= kept_seq[i];
+      for (int i = 0; i < PENDING; i++) begin
+        if (pending_write[i]) begin
+          pending_valid[i] <= 1'b1;
+          pending_due[i]   <= (wait_cycles == '0) ? BANKS'(1) << arrival_class : '0;
+        end else if (|pending_due[i]) begin
+          pending_valid[i] <= 1'b0;
+          pending_due[i]   <= '0;
+        end else begin
+          pending_due[i]   <= {BANKS{pending_valid[i] && pending_wait[i] == 4'd1}}
+                            & (BANKS'(1) << pending_class[i]);
+        end
       end
     end
   end
 
-  assign busy = |wait_valid | entry_valid;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PENDING; i++) begin
+      if (pending_write[i]) begin
+        pending_wait[i]  <= wait_cycles;
+        pending_class[i] <= arrival_class;
+        pending_key[i]   <= lookup_key;
+        pending_seq[i]   <= arrival_seq;
+      end else begin
+        pending_wait[i]  <= pending_wait[i] - 4'(pending_wait[i] != '0);
+      end
+    end
+  end
+
+  // ENTRY AT EACH BANK
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      entry_valid[bank] = 1'b0;
+      entry_key[bank]   = '0;
+      entry_seq[bank]   = '0;
+      for (int i = 0; i < PENDING; i++) begin
+        entry_valid[bank] |= pending_due[i][bank];
+        entry_key[bank]   |= {64{pending_due[i][bank]}} & pending_key[i];
+        entry_seq[bank]   |= {4{pending_due[i][bank]}} & pending_seq[i];
+      end
+    end
+  end
+
+  assign busy = |pending_valid;
 
   // WINDOW CHECKS
+  logic [BANKS-1:0] due_overlap;
+
+  always_comb begin
+    due_overlap = '0;
+    for (int i = 0; i < PENDING; i++) begin
+      for (int j = i + 1; j < PENDING; j++) begin
+        due_overlap |= pending_due[i] & pending_due[j];
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(store_arrival && (&kept_valid)));
+      assert (!(lookup_valid && !(|fits_arrival)));
+      assert (!(booked && !(|pending_free)));
+      assert (due_overlap == '0);
     end
   end
 
