@@ -169,8 +169,11 @@ handoff: $(if $(filter build,$(BUILD)),build/ipp_port/pnr/done build/ipp_cluster
 	  -o $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 
 # LOOKUP RING BOUND
-# The model's searches over start classes and arrival cycles. They find waits and
-# do not prove a bound beyond the exhaustive depth.
+# The model's searches over start classes and arrival cycles, held to a wait of 8
+# cycles from arrival to entry and to the three waiting places. They find waits
+# and prove no bound beyond the exhaustive depth. The bound of 8 rests on a
+# counting argument: with arrivals three cycles apart, at most 8 older bookings
+# can block the 9 slots that waits of 0 to 8 offer. The beam searches reach 8.
 RING_BOUND_OPTIONS ?=
 
 .PHONY: check-ring-bound
