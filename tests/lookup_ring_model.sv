@@ -1,133 +1,110 @@
-// The ring's cycle model, as the fixpoint search of the lookup ring follows it:
-// the classes chosen in each of the last 17 cycles, where a lookup of class c is
-// blocked when the one chosen j cycles ago has class c - j (mod 9); a window of
-// 8 lookups in arrival order, from which the oldest one not blocked is chosen,
-// the arrival of the cycle last; an arrival that finds the window full is lost,
-// as in the RTL. Each lookup's age, the cycles since its arrival, is kept beside
-// it and decides nothing.
+// Cycle model of the lookup ring's slot booking, kept as a table of bookings.
 module lookup_ring_model #(
-  parameter int TAIL   = 17,
-  parameter int WINDOW = 8
+  parameter int HOLD       = 18,
+  parameter int WAIT_LIMIT = 8,
+  parameter int BOOKINGS   = 18
 ) (
   input  logic       clk,
   input  logic       rst,
   input  logic       lookup_valid,
   input  logic [2:0] arrival_class,
 
-  output logic       entry_valid,        // chosen in the cycle before
-  output logic [2:0] entry_class,
-  output logic [WINDOW-1:0] window_valid,
-  output logic [2:0] window_class [WINDOW],
-  output logic [5:0] window_age   [WINDOW],
-  output logic [3:0] tail_class   [1:TAIL],   // 8: none chosen in that cycle
-  output logic [5:0] tail_age     [1:TAIL],   // age of the lookup chosen then
-  output logic       lost                     // an arrival finds the window full
+  output logic [7:0] entry_valid,         // a lookup enters at this bank now
+  output logic [3:0] entry_seq [8],       // its arrival number, modulo 16
+  output logic [3:0] arrival_wait,        // wait booked for this cycle's arrival
+  output logic       lost                 // no slot within WAIT_LIMIT, or no free booking
 );
 
-  localparam logic [3:0] NONE = 4'd8;
+  localparam int POSITIONS = 9;
 
-  // CHOICE
-  logic [8:0]      blocked;            // by class, and the gap's class 8 that none has
-  logic [WINDOW:0] candidate;          // window entries in order, then the arrival
-  logic [2:0]      candidate_class [WINDOW+1];
-  logic [5:0]      candidate_age   [WINDOW+1];
-  logic [WINDOW:0] free_candidate;
-  logic [WINDOW:0] chosen;
-  logic            any_chosen;
-  logic [2:0]      chosen_class;
-  logic [5:0]      chosen_age;
+  // BOOKINGS
+  // A booking covers the cycles from its entry to HOLD - 1 after it. until counts
+  // the cycles to the entry and goes negative while the lookup holds its slot.
+  logic                booking_valid [BOOKINGS];
+  logic [2:0]          booking_bank  [BOOKINGS];
+  logic signed [6:0]   booking_until [BOOKINGS];
+  logic [3:0]          booking_seq   [BOOKINGS];
+  logic [3:0]          arrival_seq;
+
+  // CANDIDATE WAITS
+  // A wait d enters at the start bank in the cycle after next d. A booking at bank
+  // b blocks it when both use the same slot, so the cycles between the two entries
+  // match the bank distance modulo 9, and their holds overlap.
+  logic [WAIT_LIMIT:0] blocked;
+  logic                fits;
+  int                  free_place;
 
   always_comb begin
     blocked = '0;
-    for (int j = 1; j <= TAIL; j++) begin
-      if (tail_class[j] != NONE) begin
-        blocked[(int'(tail_class[j]) + j) % 9] = 1'b1;
+    for (int d = 0; d <= WAIT_LIMIT; d++) begin
+      for (int i = 0; i < BOOKINGS; i++) begin
+        int apart;
+        apart = 1 + d - int'(booking_until[i]);
+        if (booking_valid[i] && apart > -HOLD && apart < HOLD
+            && (apart - int'(arrival_class) + int'(booking_bank[i]) + 4 * POSITIONS) % POSITIONS == 0) begin
+          blocked[d] = 1'b1;
+        end
+      end
+    end
+
+    fits = 1'b0;
+    arrival_wait = '0;
+    for (int d = WAIT_LIMIT; d >= 0; d--) begin
+      if (!blocked[d]) begin
+        fits = 1'b1;
+        arrival_wait = 4'(d);
+      end
+    end
+
+    free_place = -1;
+    for (int i = BOOKINGS - 1; i >= 0; i--) begin
+      if (!booking_valid[i]) begin
+        free_place = i;
       end
     end
   end
 
+  assign lost = lookup_valid && (!fits || free_place < 0);
+
+  // ENTRIES
   always_comb begin
-    for (int i = 0; i < WINDOW; i++) begin
-      candidate[i] = window_valid[i];
-      candidate_class[i] = window_class[i];
-      candidate_age[i] = window_age[i];
+    entry_valid = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      entry_seq[bank] = '0;
     end
-    candidate[WINDOW] = lookup_valid;
-    candidate_class[WINDOW] = arrival_class;
-    candidate_age[WINDOW] = '0;
-    for (int i = 0; i <= WINDOW; i++) begin
-      free_candidate[i] = candidate[i] & ~blocked[candidate_class[i]];
-    end
-    chosen = free_candidate & (~free_candidate + (WINDOW+1)'(1));
-    any_chosen = |free_candidate;
-    chosen_class = '0;
-    chosen_age = '0;
-    for (int i = 0; i <= WINDOW; i++) begin
-      chosen_class |= {3{chosen[i]}} & candidate_class[i];
-      chosen_age |= {6{chosen[i]}} & candidate_age[i];
+    for (int i = 0; i < BOOKINGS; i++) begin
+      if (booking_valid[i] && booking_until[i] == 0) begin
+        entry_valid[booking_bank[i]] = 1'b1;
+        entry_seq[booking_bank[i]] = booking_seq[i];
+      end
     end
   end
 
   // NEXT STATE
-  // Entries behind the chosen one move down one place, and an arrival that is
-  // not chosen goes behind the last entry kept.
-  logic [WINDOW-1:0] kept_valid;
-  logic [2:0]        kept_class [WINDOW];
-  logic [5:0]        kept_age   [WINDOW];
-  logic [3:0]        kept_count;
-
-  always_comb begin
-    int k;
-    k = 0;
-    kept_valid = '0;
-    for (int i = 0; i < WINDOW; i++) begin
-      kept_class[i] = '0;
-      kept_age[i] = '0;
-    end
-    for (int i = 0; i < WINDOW; i++) begin
-      if (window_valid[i] && !chosen[i]) begin
-        kept_valid[k] = 1'b1;
-        kept_class[k] = window_class[i];
-        kept_age[k] = window_age[i];
-        k++;
-      end
-    end
-    kept_count = 4'(k);
-  end
-
-  assign lost = candidate[WINDOW] && !chosen[WINDOW] && kept_count == 4'(WINDOW);
-
-  function automatic logic [5:0] older(logic [5:0] age);
-    return age == '1 ? age : age + 6'd1;
-  endfunction
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int j = 1; j <= TAIL; j++) begin
-        tail_class[j] <= NONE;
-        tail_age[j] <= '0;
+      arrival_seq <= '0;
+      for (int i = 0; i < BOOKINGS; i++) begin
+        booking_valid[i] <= 1'b0;
       end
-      window_valid <= '0;
-      entry_valid <= 1'b0;
     end else begin
-      tail_class[1] <= any_chosen ? {1'b0, chosen_class} : NONE;
-      tail_age[1] <= any_chosen ? older(chosen_age) : '0;
-      for (int j = 2; j <= TAIL; j++) begin
-        tail_class[j] <= tail_class[j-1];
-        tail_age[j] <= tail_class[j-1] == NONE ? '0 : older(tail_age[j-1]);
+      for (int i = 0; i < BOOKINGS; i++) begin
+        if (booking_valid[i]) begin
+          booking_until[i] <= booking_until[i] - 7'sd1;
+          if (booking_until[i] == 7'(1 - HOLD)) begin
+            booking_valid[i] <= 1'b0;
+          end
+        end
       end
-      window_valid <= kept_valid;
-      for (int i = 0; i < WINDOW; i++) begin
-        window_class[i] <= kept_class[i];
-        window_age[i] <= older(kept_age[i]);
+      if (lookup_valid) begin
+        arrival_seq <= arrival_seq + 4'd1;
       end
-      if (candidate[WINDOW] && !chosen[WINDOW] && kept_count < 4'(WINDOW)) begin
-        window_valid[kept_count[2:0]] <= 1'b1;
-        window_class[kept_count[2:0]] <= arrival_class;
-        window_age[kept_count[2:0]] <= 6'd1;
+      if (lookup_valid && !lost) begin
+        booking_valid[free_place] <= 1'b1;
+        booking_bank[free_place] <= arrival_class;
+        booking_until[free_place] <= 7'(arrival_wait);
+        booking_seq[free_place] <= arrival_seq;
       end
-      entry_valid <= any_chosen;
-      entry_class <= chosen_class;
     end
   end
 
