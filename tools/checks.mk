@@ -109,8 +109,10 @@ check-flat-timing: $(SDC_ipp_cluster) scripts/flat_timing.tcl
 	$(PYTHON) scripts/timing_summary.py $(foreach session,$(FLAT_SESSIONS),$(CHECKS_DIR)/flat_timing/$(subst :,_,$(session)).log)
 
 # LOOKUP RING AGAINST ITS MODEL
-# Each case is first rewritten by the model, so a case that no longer matches the
-# model fails before the simulation does.
+# Each case is first rewritten by the script model, so a case that no longer matches
+# it fails before the simulation does. The testbench then holds every lookup's entry
+# cycle and bank to the case and to the cycle model (tests/lookup_ring_model.sv), and
+# the results to their cycles and arrival order.
 RING_MODEL_RTL ?= rtl/ipp_pkg.sv rtl/ipp_lookup.sv rtl/ipp_lookup_gap.sv rtl/ipp_lookup_reorder.sv \
   rtl/ipp_lookup_stage.sv rtl/ipp_lookup_window.sv rtl/ipp_sram_64x256.sv models/fakeram7_64x256.sv
 RING_CASES ?= tests/cases/ring_witness.txt tests/cases/ring_random.txt tests/cases/ring_full.txt \
@@ -131,7 +133,7 @@ check-ring-model:
 	  $(PYTHON) scripts/lookup_ring_model.py --case $(RING_MODEL_DIR)/$$name.txt --case-kind witness --case-from $$case \
 	    && cmp $(RING_MODEL_DIR)/$$name.txt $$case || { echo "$$case differs from the model"; exit 1; }; \
 	done
-	$(foreach case,$(RING_CASES),$(call simulate,$(RING_MODEL_DIR)/$(basename $(notdir $(case))),lookup_ring_tb,$(RING_MODEL_RTL) tests/lookup_ring_tb.sv,+case=$(case))$(newline))
+	$(foreach case,$(RING_CASES),$(call simulate,$(RING_MODEL_DIR)/$(basename $(notdir $(case))),lookup_ring_tb,$(RING_MODEL_RTL) tests/lookup_ring_model.sv tests/lookup_ring_tb.sv,+case=$(case))$(newline))
 	@if ls $(RING_MODEL_DIR)/*/failed > /dev/null 2>&1; then \
 	  echo "RING MODEL FAIL: $$(ls $(RING_MODEL_DIR)/*/failed | wc -l) of $(words $(RING_CASES)) cases"; false; \
 	else echo "RING MODEL PASS: $(words $(RING_CASES)) of $(words $(RING_CASES)) cases"; fi
