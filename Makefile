@@ -181,6 +181,26 @@ check-ring-bound:
 	mkdir -p $(CHECKS_DIR)/ring_bound
 	$(PYTHON) scripts/lookup_ring_model.py --witness $(CHECKS_DIR)/ring_bound/witness.txt $(RING_BOUND_OPTIONS)
 
+# A case with one entry a cycle late must be found off the model.
+RING_MODEL_FAULT_DIR := $(CHECKS_DIR)/ring_model_fault
+
+.PHONY: check-ring-model-fails
+check-ring-model-fails:
+	mkdir -p $(RING_MODEL_FAULT_DIR)
+	awk '!/^#/ && ++row == 10 { $$3++ } { print }' tests/cases/ring_witness.txt > $(RING_MODEL_FAULT_DIR)/ring_witness.txt
+	! cmp -s tests/cases/ring_witness.txt $(RING_MODEL_FAULT_DIR)/ring_witness.txt
+	! $(MAKE) --no-print-directory check-ring-model RING_CASES=$(RING_MODEL_FAULT_DIR)/ring_witness.txt \
+	  > $(RING_MODEL_FAULT_DIR)/check.log 2>&1
+	grep -x '$(RING_MODEL_FAULT_DIR)/ring_witness.txt differs from the model' $(RING_MODEL_FAULT_DIR)/check.log
+
+# A budget of 7 must be found broken, with the searches' witness of a wait of 8.
+.PHONY: check-ring-bound-fails
+check-ring-bound-fails:
+	mkdir -p $(CHECKS_DIR)/ring_bound
+	! $(PYTHON) scripts/lookup_ring_model.py --budget 7 --witness $(CHECKS_DIR)/ring_bound/late.txt \
+	  > $(CHECKS_DIR)/ring_bound/late.log
+	grep 'RING BOUND FAIL: wait of 8 cycles found against a budget of 7' $(CHECKS_DIR)/ring_bound/late.log
+
 # LOOKUP RING FIXPOINT
 # Every state reachable from reset, searched until no new one appears. The cases
 # are replayed first, so the search runs the rules the RTL is held to, and the
