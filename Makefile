@@ -169,14 +169,37 @@ handoff: $(if $(filter build,$(BUILD)),build/ipp_port/pnr/done build/ipp_cluster
 	  -o $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 
 # LOOKUP RING BOUND
-# The model's searches over start classes and arrival cycles. They find waits and
-# do not prove a bound beyond the exhaustive depth.
+# The model's searches over start classes and arrival cycles, held to a wait of 8
+# cycles from arrival to entry and to the three waiting places. They find waits
+# and prove no bound beyond the exhaustive depth. The bound of 8 rests on a
+# counting argument: with arrivals three cycles apart, at most 8 older bookings
+# can block the 9 slots that waits of 0 to 8 offer. The beam searches reach 8.
 RING_BOUND_OPTIONS ?=
 
 .PHONY: check-ring-bound
 check-ring-bound:
 	mkdir -p $(CHECKS_DIR)/ring_bound
 	$(PYTHON) scripts/lookup_ring_model.py --witness $(CHECKS_DIR)/ring_bound/witness.txt $(RING_BOUND_OPTIONS)
+
+# A case with one entry a cycle late must be found off the model.
+RING_MODEL_FAULT_DIR := $(CHECKS_DIR)/ring_model_fault
+
+.PHONY: check-ring-model-fails
+check-ring-model-fails:
+	mkdir -p $(RING_MODEL_FAULT_DIR)
+	awk '!/^#/ && ++row == 10 { $$3++ } { print }' tests/cases/ring_witness.txt > $(RING_MODEL_FAULT_DIR)/ring_witness.txt
+	! cmp -s tests/cases/ring_witness.txt $(RING_MODEL_FAULT_DIR)/ring_witness.txt
+	! $(MAKE) --no-print-directory check-ring-model RING_CASES=$(RING_MODEL_FAULT_DIR)/ring_witness.txt \
+	  > $(RING_MODEL_FAULT_DIR)/check.log 2>&1
+	grep -x '$(RING_MODEL_FAULT_DIR)/ring_witness.txt differs from the model' $(RING_MODEL_FAULT_DIR)/check.log
+
+# A budget of 7 must be found broken, with the searches' witness of a wait of 8.
+.PHONY: check-ring-bound-fails
+check-ring-bound-fails:
+	mkdir -p $(CHECKS_DIR)/ring_bound
+	! $(PYTHON) scripts/lookup_ring_model.py --budget 7 --witness $(CHECKS_DIR)/ring_bound/late.txt \
+	  > $(CHECKS_DIR)/ring_bound/late.log
+	grep 'RING BOUND FAIL: wait of 8 cycles found against a budget of 7' $(CHECKS_DIR)/ring_bound/late.log
 
 # LOOKUP RING FIXPOINT
 # Every state reachable from reset, searched until no new one appears. The cases
