@@ -30,13 +30,12 @@ Release 1.0).
 
 Two items are still open:
 
-* **The lookup cap is missed.** A sequence of lookups, at least three cycles
-  apart from reset, makes one lookup wait 15 cycles at the ring's entry, one
-  more than the 41-cycle cap allows, and at the partition's pins that packet's
-  request comes 42 cycles after its first beat in one phase of the request
-  slot (the plan, section Lookup latency; record Fourth closure round). The
-  views below are of the RTL that does this. An RTL change is needed, and the
-  views will change with it.
+* **These views are of the old lookup window.** It could make one lookup
+  wait 15 cycles at the ring's entry, so that a request came 42 cycles after
+  its first beat, one over the cap (record Fourth closure round). The RTL now
+  books each lookup's slot on arrival, with a wait of at most 8 cycles (the
+  plan, section Lookup latency), and its layouts are not yet signed off
+  (record Fifth closure round). The views will change with it.
 * In the cluster's run its bench leaves mutants 0, 2, 13 and 19 alive, and 92
   and 93 in control logic. It catches 26 of 30 and 18 of 20, against bars of
   26 and 14. The reasons are in the record Third closure round, section

@@ -232,8 +232,8 @@ Lookup latency
      - 3
    * - entry bus to the start bank
      - 1
-   * - wait for a free slot at the start bank
-     - 0 to 14 planned; 15 reached (below)
+   * - wait for the booked slot at the start bank
+     - 0 to 8
    * - two laps of the ring
      - 18
    * - next-hop read and output register
@@ -243,208 +243,82 @@ Lookup latency
    * - wait for the request slot
      - 0 to 1
    * - total, cap 41
-     - 26 to 41 planned; 42 possible with a wait of 15
+     - 26 to 35
 
-The wait runs from ``lookup_valid`` to the cycle in which the window chooses
-the lookup. Its figure comes from the ring's cycle model
-(``scripts/lookup_ring_model.py``), which follows the RTL in every rule that
-sets the wait:
+The wait runs from ``lookup_valid`` to the cycle before the lookup enters the
+ring. A lookup holds its slot for 18 cycles, two laps, and the slot frees at
+its start bank in time for a new entry there in the same cycle.
 
-* arrivals at least three cycles apart, with any start class, and any cycle
-  may have none (the receive path drops a packet that cuts another after two
-  beats, so this holds, and other drops only remove arrivals);
-* an 8-entry window, from which the oldest lookup whose start bank has a free
-  slot is chosen, the lookup arriving in the cycle included;
-* entry on the cycle after the choice, and a slot held for 18 cycles that
-  frees at its start bank in time for a new entry there in the same cycle;
-* the gap between bank 7 and bank 0, so that class 0 waits on the gap's slot.
+Entry window
+~~~~~~~~~~~~
 
-We hold the RTL to the model with the unit testbench of the lookup ring
-(``make check-ring-model``). On each case the model writes, every lookup enters
-the ring and its result leaves in exactly the model's cycle:
+Each lookup books its slot in the cycle it arrives, in arrival order, so a
+younger lookup can never take a slot that an older one is waiting for. The
+window keeps, for each ring position, the cycles until the slot there may be
+entered again, and this count moves round with the slot. A lookup of class
+``c`` arriving in cycle ``t`` tries the waits 0 to 8 in turn. With wait ``d``
+it would enter at bank ``c`` in cycle ``t + 1 + d``, in the slot that is now
+at position ``(c - 1 - d) mod 9``, and that slot fits if its count is at most
+``d + 1``. The first fit is booked, and its count becomes ``d + 19``. Up to
+three booked lookups wait at once, and lookups booked for the same cycle
+enter at their own banks together. Their results then leave the ring in the
+same cycle, and the reorder stage takes every bank's exit.
 
-.. list-table::
-   :header-rows: 1
+The earlier window chose, in each cycle, the oldest waiting lookup whose start
+bank had a free slot. Younger lookups could then take the slots that passed an
+older lookup's start bank busy, and a sequence of 180 arrivals from reset made
+a lookup wait 15 cycles, for 42 cycles from first beat to request. Booking at
+arrival removes that case.
 
-   * - case
-     - lookups
-     - worst wait
-   * - witness of the beam search below
-     - 43
-     - 14
-   * - random classes, mostly three cycles apart
-     - 600
-     - 6
-   * - random classes, three cycles apart
-     - 2,000
-     - 10
-   * - the S1 class pattern, three cycles apart
-     - 400
-     - 6
-   * - witness of the congestion search below
-     - 180
-     - 15
+Wait bound
+~~~~~~~~~~
 
-A beam search of the model (``make check-ring-bound``) reached a wait of 14
-cycles with lookups three cycles apart, where the lookup of class 3 arriving
-at cycle 114 enters at cycle 129, and the RTL waits the same 14 cycles on that
-sequence. That search keeps the states whose oldest lookup has waited longest.
+With lookups at least three cycles apart, no lookup waits more than 8 cycles.
+We show it by induction over the lookups in arrival order.
 
-**The wait of 14 cycles does not hold.** A second beam search
-(``scripts/lookup_ring_beam.cc``, ``make check-ring-congestion``) keeps the
-most congested states instead: the sum of the waiting lookups' ages, the
-slots taken and the lookups waiting. With 100,000 states over 1,500 cycles it
-finds a wait of 15 cycles in cycle 543: after 180 arrivals from reset, all at
-least three cycles apart, the lookup of class 2 arriving at cycle 528 enters
-the ring at cycle 544, and its result leaves 34 cycles after its
-``lookup_valid``, one more than the 33 that the table above allows. The lookup
-unit's testbench runs that sequence on the RTL (case ``ring_wait15``, written
-by the model from the search's arrivals with ``make ring-wait15-case``), and
-every lookup enters and leaves in the model's cycle, so the RTL waits 15
-cycles too. The fixpoint search's rules give the same cycles. With the other
-steps of the table, the request for that packet comes 41 or 42 cycles after
-its first beat, depending on the request slot, against the cap of 41. This is
-a reason for an RTL change, which is not made yet.
-``make check-ring-congestion`` fails on it and stays out of CI until the RTL
-is mended. The earlier searches had not found it: the exhaustive search from
-reset reached cycle 50 on the real ring, and the first beam search kept
-states by their oldest lookup.
+* The nine waits 0 to 8 of a lookup arriving in cycle ``t`` fall on nine
+  different slots, since a slot passes bank ``c`` once in nine cycles.
+* Only an older booking can block one of them, and only one whose hold runs
+  past cycle ``t``, so it entered the ring in cycle ``t - 16`` or later.
+* Every older lookup waited at most 8 cycles, so it arrived at most 9 cycles
+  before it entered, that is in cycle ``t - 25`` or later, and at the latest
+  in cycle ``t - 3``. At most eight lookups arrive in those 23 cycles.
+* Each of them holds one slot, so at most eight of the nine slots are blocked,
+  and the lookup books one of them with a wait of at most 8 cycles.
 
-What holds is the chain from the RTL to the model. Two proofs carry it, and
-``make check-lookup-proofs`` runs them by exhaustive search over every state
-reachable from reset (``tests/lookup_proofs.sby``):
+A lookup therefore waits in the window for at most 9 cycles, and with
+arrivals three cycles apart at most three wait at once. Lookups leave the
+receive path at least three cycles apart: the receive path drops a packet
+that cuts another after two beats, and other drops only remove arrivals.
 
-* ``spacing``: the receive path's assertions hold for any input from the MAC,
-  among them that lookups leave it at least three cycles apart, which is the
-  model's arrival rule. Property-directed reachability proves it in under a
-  second (``tests/lookup_spacing_proof.sv``).
-* ``match``: for any arrivals, not only three cycles apart, the lookup unit
-  chooses in every cycle the lookup that the model chooses, and its window
-  holds the same lookups in the same order (``tests/lookup_ring_match.sv``
-  against ``tests/lookup_ring_model.sv``, which follows the rules of the
-  fixpoint search below). Induction over 24 cycles proves it in about eight
-  minutes. The trie banks' read data is left free, so it holds for any table
-  contents. The model's rules are therefore the RTL's in every reachable
-  state, and the unit testbench's cases above show the same in simulation.
+Three checks tie the RTL to this bound (``make check-lookup-proofs``,
+``make check-ring-model``, ``make check-ring-fixpoint``). Their results are
+given in the run records.
 
-An induction over 8 to 36 cycles on the model with each lookup's age was
-tried for the third step, that no lookup waits more than 14 cycles. With invariants that every state reachable from
-reset meets (lookups in flight arrived at least three cycles apart, in arrival
-order in the window, and every choice of the last 17 cycles consistent with
-the slots taken before it) the induction over 8 cycles still failed, on a
-state whose history holds a run of lookups that each waited 12 to 14 cycles.
-The congestion search above then found such a run from reset, so the third
-step is false, and the induction was stopped. Its harness is not part of the
-project.
+* The ``spacing`` proof shows that the receive path's lookups are at least
+  three cycles apart, for any input from the MAC, by property-directed
+  reachability (``tests/lookup_spacing_proof.sv``).
+* The ``bound`` proof shows, for any lookups three or more cycles apart, that
+  the window always finds a booking and a waiting place, that no bank gets two
+  entries, that no lookup enters a slot that is still held, and that the
+  reorder stage never overwrites a result.
+* The lookup unit's testbench runs each case of ``tests/cases/ring_*.txt`` on
+  the RTL, and every lookup enters in the cycle and at the bank that the
+  ring's cycle model (``tests/lookup_ring_model.sv``) gives. Case
+  ``ring_wait15`` holds the 180 arrivals that made the earlier window wait 15
+  cycles.
+* The fixpoint search visits every state of the booking counts that arrivals
+  three or more cycles apart reach from reset, and reports the worst wait.
 
-``make check-lookup-proofs-fails`` must see both fail on copies of the
-RTL with a known fault, and they do: ``match`` on a window that lets an arrival
-go in its own cycle before an older lookup it could choose, which loses the
-arrival (its window differs from the model's after four cycles), and
-``spacing`` on a receive path without the drop of a packet that cuts another
-after two beats (two lookups two cycles apart after eight cycles).
-
-The fixpoint search for the model's bound is ``make check-ring-fixpoint``
-(``scripts/lookup_ring_fixpoint.cc``).
-Its state holds the classes chosen in each of the last 17 cycles, which give
-every slot's position and hold count, the window's classes in order and the
-cycles since the last arrival. No choice depends on a lookup's age, so ages
-are left out of the state. Each lookup's age is followed on its own instead,
-from its arrival to its choice, beside the states it waits in, and that gives
-the worst wait exactly. The states are held as a decision diagram over the 17
-cycles. The search fails with the shortest arrival sequence from reset when a
-lookup waits past the budget or an arrival finds the window full, and it also
-fails when it runs out of its memory (6,000 MB) or time. It first replays the
-four cases of the unit testbench and checks that every lookup enters in the
-cycle the case gives, and the model then replays the search's witness of the
-worst wait.
-
-On the real ring the closure does not fit. The search runs out of its memory
-in cycle 37 after 18 minutes, with 1,693 million states found within 36 cycles
-of reset and a worst wait of 9 cycles so far. With an arrival every two
-cycles, where the model's beam search finds waits of 41 cycles and a full
-window, it runs out of memory in cycle 21, before it can show either.
-``--threads N`` runs each cycle's states on N threads, with the same states,
-worst waits and witnesses as one thread on holds of 9 to 12 cycles, and three
-times as fast on 10 threads at the 13-cycle hold. On the real ring with 12
-threads and 36,000 MB (``--no-witness``) it reached cycle 40 after 9 minutes
-with 142 million nodes, and cycle 50 after 34 minutes with 315 million nodes
-and 362 million new states in those ten cycles. Its limit in that memory is
-590 million nodes, which at that growth comes before cycle 60, and the closures
-of the shorter holds took 170 to 220 cycles; it was stopped at cycle 50. It is
-therefore not part of ``make ci``. The same search closes on rings with a
-shorter hold:
-
-.. list-table::
-   :header-rows: 1
-
-   * - hold (cycles)
-     - cycles to the fixpoint
-     - states
-     - worst wait (cycles)
-     - run time
-   * - 9
-     - 70
-     - 102,937
-     - 5
-     - 0.6 s
-   * - 10
-     - 71
-     - 421,305
-     - 6
-     - 1.4 s
-   * - 11
-     - 99
-     - 1,459,289
-     - 6
-     - 4 s
-   * - 12
-     - 157
-     - 7,409,603
-     - 9
-     - 30 s
-   * - 13
-     - 174
-     - 28,198,563
-     - 9
-     - 83 s
-   * - 14
-     - 171
-     - 107,608,753
-     - 11
-     - 5.5 min
-   * - 15
-     - 223
-     - 398,872,340
-     - 11
-     - 17 min
-
-With each cycle of hold the states grow about 3.7 times, the diagram about 3
-times (3.1 million nodes at 14 cycles) and the run time about 3.3 times. At 18
-cycles that comes to about 20 billion states and 250 million nodes, some 16 GB
-at 64 bytes a node, and about 10 hours on one thread. The threaded run above
-held more nodes than that by cycle 50, so the estimate is low, and this
-closure is out of reach on the machine. The worst waits in the table bound the wait only for those holds.
-``make check-ring-fixpoint-fails`` holds the search to a failure it must
-find: with a budget of 8 cycles on the 13-cycle hold it stops at cycle 42 on
-the lookup that arrived at cycle 33, and exits with a failure.
-
-The bound concerns operation from reset, and from an arbitrary state it does
-not hold. From a state with seven slots held and five lookups waiting, for
-example, the model makes a lookup wait 15 cycles. That state has twelve lookups
-in flight, which would all have arrived within the last 30 cycles if no
-earlier wait passed 14 cycles, and arrivals three cycles apart allow ten, so
-no arrival sequence from reset reaches it first. ``rst`` clears the window and
-the valid bit of every slot, so the closure from reset covers every state the
-RTL can reach.
+``rst`` clears every booking count, waiting lookup and slot, so a bound from
+reset covers every state the RTL can reach.
 
 A result that leaves the ring before an older one waits in the reorder stage.
-Where no wait passes 14 cycles it still leaves within 33 cycles of its own
-``lookup_valid`` (14 of wait and 19 in the ring), because the older result is
-due within 33 cycles of an arrival at least three cycles earlier; with the
-wait of 15 cycles above, a result leaves after 34. The reorder stage releases a result in the
-cycle it is due, straight into the next-hop table's address, so it adds no
-cycle.
+It still leaves within 27 cycles of its own ``lookup_valid`` (8 of wait, 1 to
+enter and 18 in the ring), because the older result is due within 27 cycles of
+an arrival at least three cycles earlier, and results that left together are
+released one per cycle. The reorder stage releases a result in the cycle it is
+due, straight into the next-hop table's address, so it adds no cycle.
 
 Top
 ---
@@ -702,3 +576,8 @@ Changes since the freeze:
   no free descriptor after 128 such packets were kept in one block each. The
   change costs 575 cells in synthesis of the partition (48,099 to 48,674, 20
   of them registers).
+* The lookup unit's entry window books each lookup's slot on arrival (section
+  Lookup latency). The partition testbench's run ``ringwait`` showed a request
+  42 cycles after its first beat, over the cap of 41, after the old window made
+  a lookup wait 15 cycles. Partition synthesis went from 48,657 to 48,676
+  cells in the whole runs of the third and fifth closure rounds.
