@@ -179,27 +179,29 @@ check-ring-bound:
 	$(PYTHON) scripts/lookup_ring_model.py --witness $(CHECKS_DIR)/ring_bound/witness.txt $(RING_BOUND_OPTIONS)
 
 # LOOKUP RING FIXPOINT
-# Every state reachable from reset, searched until no new one appears. The cases
-# are replayed first, so the search runs the rules the RTL is held to, and the
-# model replays the worst wait's witness. A search that runs out of its memory or
-# time fails. RING_PARAMETERS takes the model's --hold, --spacing, --window and
-# --budget, as in make check-ring-fixpoint RING_PARAMETERS="--hold 13".
+# Every state of the entry window's slot bookings reachable from reset, for
+# arrivals of any class at least three cycles apart, searched breadth first
+# until no new one appears. It fails with the arrivals from reset as witness
+# at a wait above the budget, an arrival without a slot within eight cycles or
+# without a waiting place, and fails when it runs out of its memory or time.
+# The witness is replayed through a copy of the window built as in the RTL,
+# which must give the same worst wait. RING_PARAMETERS takes --positions,
+# --hold, --spacing, --places and --budget, as in
+# make check-ring-fixpoint RING_PARAMETERS="--positions 7 --budget 6".
 RING_FIXPOINT_DIR := $(CHECKS_DIR)/ring_fixpoint
 RING_FIXPOINT := $(RING_FIXPOINT_DIR)/lookup_ring_fixpoint
 RING_FIXPOINT_OPTIONS ?= --memory-mb 6000 --seconds 3600
-RING_PARAMETERS ?=
+RING_PARAMETERS ?= --budget 8
 
 $(RING_FIXPOINT): scripts/lookup_ring_fixpoint.cc
 	mkdir -p $(@D)
-	$(CXX) -O2 -std=c++17 -pthread -o $@ $<
+	$(CXX) -O2 -std=c++17 -o $@ $<
 
 .PHONY: check-ring-fixpoint check-ring-fixpoint-fails
 check-ring-fixpoint: $(RING_FIXPOINT)
-	$(RING_FIXPOINT) $(addprefix --case ,$(RING_CASES))
 	$(RING_FIXPOINT) $(RING_PARAMETERS) $(RING_FIXPOINT_OPTIONS) --witness $(RING_FIXPOINT_DIR)/witness.txt \
 	  > $(RING_FIXPOINT_DIR)/search.log; status=$$?; cat $(RING_FIXPOINT_DIR)/search.log; exit $$status
-	$(PYTHON) scripts/lookup_ring_model.py $(RING_PARAMETERS) --case $(RING_FIXPOINT_DIR)/witness_case.txt \
-	  --case-kind witness --case-from $(RING_FIXPOINT_DIR)/witness.txt | tee $(RING_FIXPOINT_DIR)/replay.log
+	$(RING_FIXPOINT) $(RING_PARAMETERS) --replay $(RING_FIXPOINT_DIR)/witness.txt | tee $(RING_FIXPOINT_DIR)/replay.log
 	test "$$(sed -n 's/^worst wait from arrival to entry *\([0-9]*\) .*/\1/p' $(RING_FIXPOINT_DIR)/search.log)" = \
 	  "$$(sed -n 's/.* worst wait \([0-9]*\) cycles$$/\1/p' $(RING_FIXPOINT_DIR)/replay.log)"
 
@@ -287,10 +289,14 @@ check-lookup-proofs-fails:
 	  else echo "LOOKUP PROOF DID NOT FAIL: $$task (see $(LOOKUP_PROOF_DIR)/$$task.fault.log)"; status=1; fi; \
 	done; exit $$status
 
-# A budget below a ring's worst wait must be found broken. The 13-cycle hold
-# closes in a minute with a worst wait of 9 cycles, so a budget of 8 must fail
-# with a witness.
+# A budget below a ring's worst wait must be found broken. The test ring of
+# seven positions closes in seconds with a worst wait of 6 cycles, so a budget
+# of 5 must fail with a witness, and the replay of that witness must fail too.
+RING_FAILS_PARAMETERS ?= --positions 7 --budget 5
 check-ring-fixpoint-fails: $(RING_FIXPOINT)
-	! $(RING_FIXPOINT) --hold 13 --budget 8 $(RING_FIXPOINT_OPTIONS) --witness $(RING_FIXPOINT_DIR)/late.txt \
+	! $(RING_FIXPOINT) $(RING_FAILS_PARAMETERS) $(RING_FIXPOINT_OPTIONS) --witness $(RING_FIXPOINT_DIR)/late.txt \
 	  > $(RING_FIXPOINT_DIR)/late.log
 	grep 'RING FIXPOINT FAIL: the lookup arriving' $(RING_FIXPOINT_DIR)/late.log
+	! $(RING_FIXPOINT) $(RING_FAILS_PARAMETERS) --replay $(RING_FIXPOINT_DIR)/late.txt > $(RING_FIXPOINT_DIR)/late_replay.log
+	cat $(RING_FIXPOINT_DIR)/late_replay.log
+	grep 'RING REPLAY FAIL: a wait of' $(RING_FIXPOINT_DIR)/late_replay.log

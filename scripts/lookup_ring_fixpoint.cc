@@ -1,89 +1,146 @@
 #include <algorithm>
-#include <atomic>
 #include <chrono>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
-#include <cstring>
 #include <fstream>
 #include <map>
-#include <memory>
-#include <sstream>
 #include <string>
-#include <thread>
 #include <vector>
 
 namespace {
 
-constexpr int POSITIONS = 9;
-constexpr int CLASSES = 8;
-constexpr int NONE = CLASSES;            // no entry in that cycle
-constexpr int VALUES = CLASSES + 1;
-constexpr int MOST_WINDOW = 12;
-constexpr int UNMARKED = 15;
-constexpr uint32_t EMPTY = 0;
-constexpr uint32_t LEAF = 1;
-
+// RING PARAMETERS
+// Positions 0 to positions - 2 are banks, the last one is the gap.
+int positions = 9;
 int hold = 18;
 int spacing = 3;
-int window = 8;
-int budget = 14;
-int tail_length = 17;
+int places = 3;
+int budget = 8;
+bool progress = false;
 
-// HISTORY DIAGRAM
-// A slot taken by a lookup of class c chosen j cycles ago sits at position
-// c + j - 1 with hold - j + 1 cycles left, so the classes chosen in each of the
-// last hold - 1 cycles give every slot's position and hold count. Level j of the
-// diagram is the class chosen j cycles ago, or NONE. A slot with one cycle left
-// is free for the choice and gone in the next cycle, so it is not kept.
-struct Node {
-  uint32_t child[VALUES];
+int classes() { return positions - 1; }
+int wait_limit() { return positions - 1; }
+
+constexpr int MOST_POSITIONS = 9;
+constexpr int BUSY_BITS = 5;
+
+// STATE
+// busy_for of every ring position and the cycles since the last arrival,
+// saturating at the spacing. A waiting lookup with r cycles left is the slot
+// holding hold + r, so the waiting places need no state of their own.
+struct Ring {
+  int busy[MOST_POSITIONS] = {};
+  int since = 0;
 };
 
-// The nodes and the unique table are shared by the worker threads of a
-// step. A node's number is taken before it is published in the unique table,
-// so a child always has a lower number than its parent. Two threads that make
-// the same node at once publish one of them, and the other stays unused until
-// the next collection.
-struct NodeStore {
-  std::unique_ptr<Node[]> data;
-  std::atomic<size_t> used{0};
-
-  Node& operator[](size_t id) { return data[id]; }
-  size_t size() const { return used.load(std::memory_order_relaxed); }
-  void reserve(size_t capacity) { data.reset(new Node[capacity]); }
-  void resize(size_t size) { used.store(size); }
-  void push_back(const Node& node) { data[used++] = node; }
-};
-
-NodeStore nodes;
-std::atomic<uint32_t>* unique_slots = nullptr;
-size_t unique_size = 0;
-uint64_t unique_mask = 0;
-size_t node_limit = 0;
-std::vector<uint64_t> counts;
-int threads = 1;
-
-struct CacheEntry {
-  uint64_t key;
-  uint32_t value;
-};
-
-// Each worker thread keeps its own operation cache.
-std::vector<std::vector<CacheEntry>> caches;
-uint64_t cache_mask = 0;
-thread_local int worker = 0;
-
-void clear_caches()
+Ring reset_ring()
 {
-  for (auto& cache : caches) {
-    std::fill(cache.begin(), cache.end(), CacheEntry{0, 0});
-  }
+  Ring ring;
+  ring.since = spacing;
+  return ring;
 }
 
-enum Operation : uint64_t { UNITE = 1, DIFFER = 2, FREE = 3, TRUNCATE = 4 };
+int modulo(int value) { return ((value % positions) + positions) % positions; }
 
-struct OutOfMemory {};
+// Smallest wait d whose slot is free when it reaches bank cls, or -1.
+int first_fit(const Ring& ring, int cls)
+{
+  for (int d = 0; d <= wait_limit(); d++) {
+    if (ring.busy[modulo(cls - 1 - d)] <= d + 1) {
+      return d;
+    }
+  }
+  return -1;
+}
+
+int waiting(const Ring& ring)
+{
+  int count = 0;
+  for (int p = 0; p < positions; p++) {
+    count += ring.busy[p] > hold ? 1 : 0;
+  }
+  return count;
+}
+
+struct Step {
+  Ring next;
+  int wait = -1;                 // booked wait of the arrival, -1 without one
+  bool unfit = false;            // no slot within the wait limit
+  bool crowded = false;          // no free waiting place
+};
+
+// One cycle with an arrival of class cls, or none when cls < 0.
+Step step(const Ring& ring, int cls)
+{
+  Step result;
+  int booked = -1;
+  if (cls >= 0) {
+    result.crowded = waiting(ring) >= places;
+    result.wait = first_fit(ring, cls);
+    result.unfit = result.wait < 0;
+    if (result.wait >= 0) {
+      booked = modulo(cls - 1 - result.wait);
+    }
+  }
+  for (int p = 0; p < positions; p++) {
+    int value = p == booked ? hold + result.wait : std::max(ring.busy[p] - 1, 0);
+    result.next.busy[modulo(p + 1)] = value;
+  }
+  result.next.since = cls >= 0 ? 1 : std::min(ring.since + 1, spacing);
+  return result;
+}
+
+// STATE TABLE
+// Only states in which an arrival may come are kept, since the cycles between
+// them have no choice. Each table word holds the
+// ring, the choice that first reached it and its cycle, so the table alone
+// gives a witness back to reset.
+constexpr int RING_BITS = MOST_POSITIONS * BUSY_BITS;
+constexpr int CHOICE_BITS = 4;
+constexpr uint64_t RING_MASK = (uint64_t(1) << RING_BITS) - 1;
+constexpr uint64_t VACANT = ~uint64_t(0);
+constexpr int MOST_CYCLES = (1 << (64 - RING_BITS - CHOICE_BITS)) - 2;
+
+// A count v at position p is tested against waits d in k cycles only where
+// d + k + 1 < v, so when the last such test, d + k = v - 2, falls on the gap
+// it never happens and v - 1 acts the same. Waiting lookups keep their counts,
+// as the waiting places are read from them.
+int effective(int p, int v)
+{
+  while (v >= 2 && v <= hold && modulo(p + v - 1) == positions - 1) {
+    v--;
+  }
+  return v == 1 ? 0 : v;
+}
+
+uint64_t ring_key(const Ring& ring)
+{
+  uint64_t key = 0;
+  for (int p = positions - 1; p >= 0; p--) {
+    key = (key << BUSY_BITS) | static_cast<uint64_t>(effective(p, ring.busy[p]));
+  }
+  return key;
+}
+
+Ring ring_of(uint64_t word)
+{
+  Ring ring;
+  ring.since = spacing;
+  for (int p = 0; p < positions; p++) {
+    ring.busy[p] = static_cast<int>((word >> (p * BUSY_BITS)) & ((1u << BUSY_BITS) - 1));
+  }
+  return ring;
+}
+
+int choice_of(uint64_t word) { return static_cast<int>((word >> RING_BITS) & 15) - 1; }
+int cycle_of(uint64_t word) { return static_cast<int>(word >> (RING_BITS + CHOICE_BITS)); }
+
+uint64_t word_of(uint64_t key, int choice, int cycle)
+{
+  return key | (static_cast<uint64_t>(choice + 1) << RING_BITS) |
+         (static_cast<uint64_t>(cycle) << (RING_BITS + CHOICE_BITS));
+}
 
 uint64_t mix(uint64_t x)
 {
@@ -95,681 +152,90 @@ uint64_t mix(uint64_t x)
   return x;
 }
 
-uint64_t node_hash(const Node& node)
-{
-  uint64_t hash = 0x9e3779b97f4a7c15ULL;
-  for (uint32_t child : node.child) {
-    hash = mix(hash ^ child);
-  }
-  return hash;
-}
+struct Table {
+  std::vector<uint64_t> words;
+  uint64_t mask = 0;
+  size_t used = 0;
 
-// The table has twice as many slots as the node limit, so it is never full.
-void rebuild_unique()
-{
-  for (size_t slot = 0; slot < unique_size; slot++) {
-    unique_slots[slot].store(0, std::memory_order_relaxed);
-  }
-  for (uint32_t id = 2; id < nodes.size(); id++) {
-    uint64_t slot = node_hash(nodes[id]) & unique_mask;
-    while (unique_slots[slot].load(std::memory_order_relaxed)) {
-      slot = (slot + 1) & unique_mask;
+  uint64_t* slot_of(uint64_t key)
+  {
+    uint64_t slot = mix(key) & mask;
+    while (words[slot] != VACANT && (words[slot] & RING_MASK) != key) {
+      slot = (slot + 1) & mask;
     }
-    unique_slots[slot].store(id, std::memory_order_relaxed);
+    return &words[slot];
   }
-}
-
-uint32_t make(const Node& node)
-{
-  bool empty = true;
-  for (uint32_t child : node.child) {
-    empty = empty && child == EMPTY;
-  }
-  if (empty) {
-    return EMPTY;
-  }
-  uint64_t slot = node_hash(node) & unique_mask;
-  uint32_t fresh = 0;
-  while (true) {
-    uint32_t id = unique_slots[slot].load(std::memory_order_acquire);
-    if (id == 0) {
-      if (fresh == 0) {
-        size_t taken = nodes.used.fetch_add(1);
-        if (taken >= node_limit) {
-          throw OutOfMemory();
-        }
-        fresh = static_cast<uint32_t>(taken);
-        nodes[fresh] = node;
-      }
-      uint32_t expected = 0;
-      if (unique_slots[slot].compare_exchange_strong(expected, fresh, std::memory_order_acq_rel)) {
-        return fresh;
-      }
-      id = expected;
-    }
-    if (std::memcmp(&nodes[id], &node, sizeof node) == 0) {
-      return id;
-    }
-    slot = (slot + 1) & unique_mask;
-  }
-}
-
-// Runs body(i) for i from 0 to count - 1 on the worker threads. A worker that
-// runs out of nodes stops the others, and the caller then runs out as well.
-template <typename Body>
-void parallel_for(size_t count, Body body)
-{
-  if (threads <= 1 || count <= 1) {
-    for (size_t i = 0; i < count; i++) {
-      body(i);
-    }
-    return;
-  }
-  std::atomic<size_t> next{0};
-  std::atomic<bool> failed{false};
-  std::vector<std::thread> pool;
-  for (int w = 0; w < threads; w++) {
-    pool.emplace_back([&, w] {
-      worker = w;
-      try {
-        for (size_t i = next++; i < count && !failed; i = next++) {
-          body(i);
-        }
-      } catch (const OutOfMemory&) {
-        failed = true;
-      }
-    });
-  }
-  for (std::thread& thread : pool) {
-    thread.join();
-  }
-  if (failed) {
-    throw OutOfMemory();
-  }
-}
-
-uint64_t cache_key(Operation operation, uint64_t first, uint64_t second)
-{
-  return (static_cast<uint64_t>(operation) << 60) | (first << 30) | second;
-}
-
-bool cached(uint64_t key, uint32_t& value)
-{
-  const CacheEntry& entry = caches[worker][mix(key) & cache_mask];
-  if (entry.key != key) {
-    return false;
-  }
-  value = entry.value;
-  return true;
-}
-
-uint32_t store(uint64_t key, uint32_t value)
-{
-  caches[worker][mix(key) & cache_mask] = {key, value};
-  return value;
-}
-
-using Set = std::map<uint64_t, uint32_t>;
-
-// GARBAGE COLLECTION
-// Nodes are made bottom-up, so a child always has a lower number than its
-// parent and the live nodes can be packed in place in their old order.
-void collect(std::vector<Set*> roots)
-{
-  std::vector<uint32_t> renumber(nodes.size(), 0);
-  std::vector<uint32_t> stack;
-  for (Set* set : roots) {
-    for (const auto& [key, tail] : *set) {
-      stack.push_back(tail);
-    }
-  }
-  while (!stack.empty()) {
-    uint32_t node = stack.back();
-    stack.pop_back();
-    if (node <= LEAF || renumber[node]) {
-      continue;
-    }
-    renumber[node] = 1;
-    for (uint32_t child : nodes[node].child) {
-      stack.push_back(child);
-    }
-  }
-  renumber[LEAF] = LEAF;
-  uint32_t kept = 2;
-  for (uint32_t id = 2; id < nodes.size(); id++) {
-    if (renumber[id]) {
-      Node node = nodes[id];
-      for (uint32_t& child : node.child) {
-        child = renumber[child];
-      }
-      nodes[kept] = node;
-      renumber[id] = kept++;
-    }
-  }
-  nodes.resize(kept);
-  for (Set* set : roots) {
-    for (auto& [key, tail] : *set) {
-      tail = renumber[tail];
-    }
-  }
-  rebuild_unique();
-  clear_caches();
-  counts.clear();
-}
-
-// SET OPERATIONS
-// Both operands of a binary operation lie at the same level.
-uint32_t unite(uint32_t first, uint32_t second)
-{
-  if (first == second || second == EMPTY) {
-    return first;
-  }
-  if (first == EMPTY) {
-    return second;
-  }
-  if (first > second) {
-    std::swap(first, second);
-  }
-  uint64_t key = cache_key(UNITE, first, second);
-  uint32_t value;
-  if (cached(key, value)) {
-    return value;
-  }
-  const Node left = nodes[first];
-  const Node right = nodes[second];
-  Node result;
-  for (int v = 0; v < VALUES; v++) {
-    result.child[v] = unite(left.child[v], right.child[v]);
-  }
-  return store(key, make(result));
-}
-
-uint32_t differ(uint32_t first, uint32_t second)
-{
-  if (first == EMPTY || first == second) {
-    return EMPTY;
-  }
-  if (second == EMPTY) {
-    return first;
-  }
-  uint64_t key = cache_key(DIFFER, first, second);
-  uint32_t value;
-  if (cached(key, value)) {
-    return value;
-  }
-  const Node left = nodes[first];
-  const Node right = nodes[second];
-  Node result;
-  for (int v = 0; v < VALUES; v++) {
-    result.child[v] = differ(left.child[v], right.child[v]);
-  }
-  return store(key, make(result));
-}
-
-// Class cls is blocked by the lookup chosen j cycles ago exactly when that
-// lookup's class was cls - j (mod 9).
-uint32_t free_for(uint32_t node, int cls, int level)
-{
-  if (node == EMPTY || level > tail_length) {
-    return node;
-  }
-  uint64_t key = cache_key(FREE, node, static_cast<uint64_t>(cls * 64 + level));
-  uint32_t value;
-  if (cached(key, value)) {
-    return value;
-  }
-  Node result = nodes[node];
-  int blocking = ((cls - level) % POSITIONS + POSITIONS) % POSITIONS;
-  if (blocking < CLASSES) {
-    result.child[blocking] = EMPTY;
-  }
-  for (int v = 0; v < VALUES; v++) {
-    result.child[v] = free_for(result.child[v], cls, level + 1);
-  }
-  return store(key, make(result));
-}
-
-uint32_t truncate(uint32_t node, int level)
-{
-  if (node == EMPTY) {
-    return EMPTY;
-  }
-  if (level == tail_length) {
-    return LEAF;
-  }
-  uint64_t key = cache_key(TRUNCATE, node, 0);
-  uint32_t value;
-  if (cached(key, value)) {
-    return value;
-  }
-  Node result = nodes[node];
-  for (int v = 0; v < VALUES; v++) {
-    result.child[v] = truncate(result.child[v], level + 1);
-  }
-  return store(key, make(result));
-}
-
-uint32_t prepend(int entered, uint32_t node)
-{
-  if (node == EMPTY) {
-    return EMPTY;
-  }
-  Node result;
-  std::fill(std::begin(result.child), std::end(result.child), EMPTY);
-  result.child[entered] = node;
-  return make(result);
-}
-
-uint64_t count(uint32_t node)
-{
-  if (node <= LEAF) {
-    return node;
-  }
-  if (counts.size() < nodes.size()) {
-    counts.resize(nodes.size(), UINT64_MAX);
-  }
-  if (counts[node] != UINT64_MAX) {
-    return counts[node];
-  }
-  uint64_t total = 0;
-  for (int v = 0; v < VALUES; v++) {
-    total += count(nodes[node].child[v]);
-  }
-  counts[node] = total;
-  return total;
-}
-
-bool member(uint32_t node, const int* tail)
-{
-  for (int level = 1; level <= tail_length; level++) {
-    node = nodes[node].child[tail[level]];
-    if (node == EMPTY) {
-      return false;
-    }
-  }
-  return true;
-}
-
-void pick(uint32_t node, int* tail)
-{
-  for (int level = 1; level <= tail_length; level++) {
-    int v = 0;
-    while (nodes[node].child[v] == EMPTY) {
-      v++;
-    }
-    tail[level] = v;
-    node = nodes[node].child[v];
-  }
-}
-
-// RING AND WINDOW
-// The part of a state kept explicitly: cycles since the last arrival, the window's
-// classes in arrival order and, for a tracked lookup, its place in the window
-// and its age. The age of every other lookup is not kept, as it never decides a
-// choice.
-struct Top {
-  int since = 0;
-  int length = 0;
-  int classes[MOST_WINDOW + 1] = {};
-  int marked = UNMARKED;
-  int age = 0;
 };
 
-uint64_t pack(const Top& top)
-{
-  uint64_t key = 0;
-  for (int i = MOST_WINDOW - 1; i >= 0; i--) {
-    key = key * 8 + (i < top.length ? top.classes[i] : 0);
-  }
-  key = key * 64 + top.age;
-  key = key * 16 + top.marked;
-  key = key * 16 + top.length;
-  return key * 16 + top.since;
-}
-
-Top unpack(uint64_t key)
-{
-  Top top;
-  top.since = key % 16;
-  key /= 16;
-  top.length = key % 16;
-  key /= 16;
-  top.marked = key % 16;
-  key /= 16;
-  top.age = key % 64;
-  key /= 64;
-  for (int i = 0; i < MOST_WINDOW; i++) {
-    top.classes[i] = key % 8;
-    key /= 8;
-  }
-  return top;
-}
-
-// Candidates of a cycle are the window in order and then the arrival.
-int candidates_of(const Top& top, int arrival, int* candidates)
-{
-  int count = top.length;
-  std::copy(top.classes, top.classes + top.length, candidates);
-  if (arrival >= 0) {
-    candidates[count++] = arrival;
-  }
-  return count;
-}
-
-// What follows one choice, where chosen is -1 when no candidate has a free
-// slot. An arrival that waits in an unmarked state starts a tracked copy.
-struct Outcome {
-  Top plain;
-  bool overflow = false;
-  bool spawned = false;
-  Top tracked;
-  int wait = -1;                 // age of the tracked lookup when it is chosen
+// The ready state after one choice, with what the arrival found.
+struct Move {
+  Ring next;
+  Step arrival;
+  int cycles = 1;
+  int most_waiting = 0;
 };
 
-Outcome follow(const Top& top, int arrival, const int* candidates, int count, int chosen)
+Move move(const Ring& ring, int cls)
 {
-  Outcome outcome;
-  Top next;
-  next.since = arrival >= 0 ? 1 : std::min(top.since + 1, spacing);
-  for (int i = 0; i < count; i++) {
-    if (i != chosen) {
-      next.classes[next.length++] = candidates[i];
-    }
+  Move result;
+  result.arrival = step(ring, cls);
+  result.next = result.arrival.next;
+  result.most_waiting = waiting(result.next);
+  while (result.next.since < spacing) {
+    result.next = step(result.next, -1).next;
+    result.cycles++;
   }
-  outcome.overflow = next.length > window;
-  if (top.marked == UNMARKED) {
-    outcome.plain = next;
-    if (arrival >= 0 && chosen == count - 1) {
-      outcome.wait = 0;
-    } else if (arrival >= 0) {
-      outcome.spawned = true;
-      outcome.tracked = next;
-      outcome.tracked.marked = next.length - 1;
-      outcome.tracked.age = 1;
-    }
-  } else if (chosen == top.marked) {
-    outcome.wait = top.age;
-  } else {
-    outcome.spawned = true;
-    outcome.tracked = next;
-    outcome.tracked.marked = top.marked - (chosen >= 0 && chosen < top.marked ? 1 : 0);
-    outcome.tracked.age = top.age + 1;
-  }
-  return outcome;
-}
-
-int last_arrival(const Top& top)
-{
-  return top.since >= spacing ? CLASSES - 1 : -1;
-}
-
-// CONCRETE STATES
-// Used to cross-check the model's cases and to walk a witness back to reset.
-struct Concrete {
-  Top top;
-  int tail[24] = {};
-};
-
-Concrete reset_state()
-{
-  Concrete state;
-  state.top.since = spacing;
-  std::fill(std::begin(state.tail), std::end(state.tail), NONE);
-  return state;
-}
-
-bool blocked(const int* tail, int cls)
-{
-  for (int level = 1; level <= tail_length; level++) {
-    if (tail[level] != NONE && (tail[level] + level) % POSITIONS == cls) {
-      return true;
-    }
-  }
-  return false;
-}
-
-int choose(const int* tail, const int* candidates, int count)
-{
-  for (int i = 0; i < count; i++) {
-    if (!blocked(tail, candidates[i])) {
-      return i;
-    }
-  }
-  return -1;
-}
-
-Concrete advance_tail(const Concrete& state, const Top& top, int entered)
-{
-  Concrete next;
-  next.top = top;
-  std::fill(std::begin(next.tail), std::end(next.tail), NONE);
-  next.tail[1] = entered;
-  for (int level = 2; level <= tail_length; level++) {
-    next.tail[level] = state.tail[level - 1];
-  }
-  return next;
-}
-
-bool same(const Concrete& first, const Concrete& second)
-{
-  if (pack(first.top) != pack(second.top)) {
-    return false;
-  }
-  for (int level = 1; level <= tail_length; level++) {
-    if (first.tail[level] != second.tail[level]) {
-      return false;
-    }
-  }
-  return true;
+  return result;
 }
 
 // SEARCH
 struct Event {
-  int cycle = -1;                // cycle in which it happens
-  Concrete state;                // state at the start of that cycle
-  int arrival = -1;
+  uint64_t word = VACANT;        // state at the start of the arrival's cycle
+  int cls = -1;
   int figure = -1;
 };
 
-Event event_at(int cycle, uint64_t key, uint32_t part, int arrival, int figure)
-{
-  Event event;
-  event.cycle = cycle;
-  event.state.top = unpack(key);
-  pick(part, event.state.tail);
-  event.arrival = arrival;
-  event.figure = figure;
-  return event;
-}
-
 struct Search {
-  std::vector<Set> layers;       // states first reached in each cycle from reset
-  Set reached;
-  Event worst;                   // earliest choice at the worst wait
-  Event late;                    // earliest age above the budget
-  Event overflow;                // earliest arrival that finds the window full
-  int most_window = 0;
-};
-
-void note(Event& event, int cycle, uint64_t key, uint32_t part, int arrival, int figure)
-{
-  if (event.cycle < 0) {
-    event = event_at(cycle, key, part, arrival, figure);
-  }
-}
-
-void add(Set& set, const Top& top, uint32_t tail)
-{
-  uint32_t& slot = set[pack(top)];
-  slot = unite(slot, tail);
-}
-
-// What one state of the layer finds with one arrival. The worker threads take
-// these tasks in any order, and their findings are merged in the order of the
-// tasks, which is the order in which one thread would have found them.
-struct Found {
-  Set next;
+  Table table;
   Event worst;
   Event late;
-  Event overflow;
-  int most_window = 0;
+  Event unfit;
+  Event crowded;
+  int most_waiting = 0;
+  int cycles = 0;
+  bool closed = false;
+  bool stopped = false;
+  double seconds = 0;
 };
 
-void expand(Found& here, uint64_t key, uint32_t tail, int arrival, int cycle)
-{
-  Top top = unpack(key);
-  int candidates[MOST_WINDOW + 2];
-  int count = candidates_of(top, arrival, candidates);
-  // The histories split by the first candidate with a free slot, and what
-  // is left blocks every candidate.
-  uint32_t rest = tail;
-  for (int chosen = 0; chosen <= count && rest != EMPTY; chosen++) {
-    uint32_t part = rest;
-    if (chosen < count) {
-      bool repeated = std::find(candidates, candidates + chosen, candidates[chosen]) != candidates + chosen;
-      part = repeated ? EMPTY : free_for(rest, candidates[chosen], 1);
-      if (part == EMPTY) {
-        continue;
-      }
-      rest = differ(rest, part);
-    }
-    int index = chosen < count ? chosen : -1;
-    Outcome outcome = follow(top, arrival, candidates, count, index);
-    if (outcome.overflow) {
-      if (top.marked == UNMARKED) {
-        note(here.overflow, cycle, key, part, arrival, outcome.plain.length);
-      }
-      continue;
-    }
-    uint32_t following = prepend(index >= 0 ? candidates[index] : NONE, truncate(part, 1));
-    if (top.marked == UNMARKED) {
-      add(here.next, outcome.plain, following);
-      here.most_window = std::max(here.most_window, outcome.plain.length);
-    }
-    if (outcome.wait > here.worst.figure) {
-      here.worst = event_at(cycle, key, part, arrival, outcome.wait);
-    }
-    if (outcome.spawned) {
-      if (outcome.tracked.age > budget) {
-        note(here.late, cycle, key, part, arrival, outcome.tracked.age);
-      } else {
-        add(here.next, outcome.tracked, following);
-      }
-    }
-  }
-}
-
-Set step(Search& search, const Set& layer, int cycle)
-{
-  struct Task {
-    uint64_t key;
-    uint32_t tail;
-    int arrival;
-  };
-  std::vector<Task> tasks;
-  for (const auto& [key, tail] : layer) {
-    for (int arrival = -1; arrival <= last_arrival(unpack(key)); arrival++) {
-      tasks.push_back({key, tail, arrival});
-    }
-  }
-  std::vector<Found> found(tasks.size());
-  parallel_for(tasks.size(), [&](size_t t) {
-    expand(found[t], tasks[t].key, tasks[t].tail, tasks[t].arrival, cycle);
-  });
-
-  std::map<uint64_t, std::vector<uint32_t>> parts;
-  for (Found& here : found) {
-    if (search.overflow.cycle < 0 && here.overflow.cycle >= 0) {
-      search.overflow = here.overflow;
-    }
-    if (search.late.cycle < 0 && here.late.cycle >= 0) {
-      search.late = here.late;
-    }
-    if (here.worst.figure > search.worst.figure) {
-      search.worst = here.worst;
-    }
-    search.most_window = std::max(search.most_window, here.most_window);
-    for (const auto& [key, tail] : here.next) {
-      parts[key].push_back(tail);
-    }
-  }
-  Set next;
-  std::vector<std::pair<uint32_t*, const std::vector<uint32_t>*>> unions;
-  for (const auto& [key, list] : parts) {
-    unions.push_back({&next[key], &list});
-  }
-  parallel_for(unions.size(), [&](size_t u) {
-    uint32_t all = EMPTY;
-    for (uint32_t tail : *unions[u].second) {
-      all = unite(all, tail);
-    }
-    *unions[u].first = all;
-  });
-  return next;
-}
-
-// One state and arrival of the cycle before, found by trying every class that
-// left the history and every arrival.
-bool predecessor(const Search& search, int cycle, const Concrete& state, Concrete& before, int& arrival)
-{
-  for (const auto& [key, tail] : search.layers[cycle]) {
-    Top top = unpack(key);
-    bool plain_before = state.top.marked == UNMARKED || state.top.age == 1;
-    if ((top.marked == UNMARKED) != plain_before || (!plain_before && top.age + 1 != state.top.age)) {
-      continue;
-    }
-    Concrete candidate;
-    candidate.top = top;
-    for (int level = 1; level < tail_length; level++) {
-      candidate.tail[level] = state.tail[level + 1];
-    }
-    for (int oldest = 0; oldest < VALUES; oldest++) {
-      candidate.tail[tail_length] = oldest;
-      if (!member(tail, candidate.tail)) {
-        continue;
-      }
-      for (int tried = -1; tried <= last_arrival(top); tried++) {
-        int candidates[MOST_WINDOW + 2];
-        int count = candidates_of(top, tried, candidates);
-        int chosen = choose(candidate.tail, candidates, count);
-        Outcome outcome = follow(top, tried, candidates, count, chosen);
-        int entered = chosen >= 0 ? candidates[chosen] : NONE;
-        bool found = false;
-        if (!outcome.overflow && state.top.marked == UNMARKED) {
-          found = same(advance_tail(candidate, outcome.plain, entered), state);
-        } else if (!outcome.overflow && outcome.spawned) {
-          found = same(advance_tail(candidate, outcome.tracked, entered), state);
-        }
-        if (found) {
-          before = candidate;
-          arrival = tried;
-          return true;
-        }
-      }
-    }
-  }
-  return false;
-}
-
-// Arrivals (cycle, class) from reset up to and including the event's cycle.
-std::vector<std::pair<int, int>> witness(const Search& search, const Event& event)
+// Arrivals (cycle, class) from reset up to and including the event's own. Each
+// state's predecessor is found among the states first reached in the cycle its
+// choice came from.
+std::vector<std::pair<int, int>> witness(Search& search, const Event& event)
 {
   std::vector<std::pair<int, int>> arrivals;
-  if (event.arrival >= 0) {
-    arrivals.push_back({event.cycle, event.arrival});
-  }
-  Concrete state = event.state;
-  for (int cycle = event.cycle - 1; cycle >= 0; cycle--) {
-    Concrete before;
-    int arrival = -1;
-    if (!predecessor(search, cycle, state, before, arrival)) {
-      std::fprintf(stderr, "no predecessor found at cycle %d\n", cycle);
+  arrivals.push_back({cycle_of(event.word), event.cls});
+  uint64_t word = event.word;
+  while (cycle_of(word) > 0) {
+    int choice = choice_of(word);
+    int length = choice < 0 ? 1 : spacing;
+    int cycle = cycle_of(word) - length;
+    uint64_t before = VACANT;
+    for (uint64_t candidate : search.table.words) {
+      if (candidate != VACANT && cycle_of(candidate) == cycle &&
+          ring_key(move(ring_of(candidate), choice).next) == (word & RING_MASK)) {
+        before = candidate;
+        break;
+      }
+    }
+    if (before == VACANT) {
+      std::fprintf(stderr, "no predecessor found in cycle %d\n", cycle);
       std::exit(3);
     }
-    if (arrival >= 0) {
-      arrivals.push_back({cycle, arrival});
+    if (choice >= 0) {
+      arrivals.push_back({cycle, choice});
     }
-    state = before;
+    word = before;
   }
   std::reverse(arrivals.begin(), arrivals.end());
   return arrivals;
@@ -785,188 +251,245 @@ void write_witness(const std::string& path, const std::vector<std::pair<int, int
 
 std::string describe(const std::vector<std::pair<int, int>>& arrivals)
 {
-  std::ostringstream text;
-  for (size_t i = 0; i < arrivals.size(); i++) {
-    text << (i ? " " : "") << arrivals[i].first << ':' << arrivals[i].second;
+  std::string text;
+  for (const auto& [cycle, cls] : arrivals) {
+    text += (text.empty() ? "" : " ") + std::to_string(cycle) + ':' + std::to_string(cls);
   }
-  return text.str();
+  return text;
 }
 
-struct Totals {
-  uint64_t states = 0;
-  uint64_t tracked = 0;
-  size_t keys = 0;
+// Breadth first from reset by cycle: an idle cycle leads to the next cycle's
+// states, an arrival to those spacing cycles on. The search ends when no
+// cycle ahead holds a state, or at the first cycle with a wait above the
+// budget, an arrival without a fitting slot or one without a waiting place.
+void search_from_reset(Search& search, size_t table_slots, size_t most_frontier, double most_seconds)
+{
+  auto start = std::chrono::steady_clock::now();
+  Table& table = search.table;
+  table.words.assign(table_slots, VACANT);
+  table.mask = table_slots - 1;
+  size_t most_states = table_slots / 4 * 3;
+
+  std::vector<std::vector<uint64_t>> ahead(spacing + 1);
+  uint64_t reset = ring_key(reset_ring());
+  *table.slot_of(reset) = word_of(reset, -1, 0);
+  table.used = 1;
+  ahead[0].push_back(reset);
+  size_t frontier = 1;
+
+  for (int cycle = 0;; cycle++) {
+    std::vector<uint64_t> layer = std::move(ahead[cycle % (spacing + 1)]);
+    ahead[cycle % (spacing + 1)].clear();
+    frontier -= layer.size();
+    for (uint64_t key : layer) {
+      uint64_t word = *table.slot_of(key);
+      if (cycle_of(word) != cycle) {
+        continue;
+      }
+      Ring ring = ring_of(key);
+      for (int cls = -1; cls < classes(); cls++) {
+        Move next = move(ring, cls);
+        search.most_waiting = std::max(search.most_waiting, next.most_waiting);
+        Event here{word, cls, next.arrival.wait};
+        if (cls >= 0) {
+          if (next.arrival.unfit && search.unfit.cls < 0) {
+            search.unfit = here;
+          }
+          if (next.arrival.crowded && search.crowded.cls < 0) {
+            search.crowded = here;
+          }
+          if (next.arrival.wait > search.worst.figure) {
+            search.worst = here;
+          }
+          if (next.arrival.wait > budget && search.late.cls < 0) {
+            search.late = here;
+          }
+        }
+        uint64_t next_key = ring_key(next.next);
+        int next_cycle = cycle + next.cycles;
+        uint64_t* slot = table.slot_of(next_key);
+        if (*slot != VACANT && cycle_of(*slot) <= next_cycle) {
+          continue;
+        }
+        if (*slot == VACANT) {
+          table.used++;
+        }
+        *slot = word_of(next_key, cls, next_cycle);
+        ahead[next_cycle % (spacing + 1)].push_back(next_key);
+        frontier++;
+        if (table.used >= most_states || frontier >= most_frontier || next_cycle > MOST_CYCLES) {
+          search.stopped = true;
+          search.cycles = cycle;
+          search.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+          std::printf("RING FIXPOINT FAIL: out of memory in cycle %d with %zu states and %zu to expand\n", cycle,
+                      table.used, frontier);
+          return;
+        }
+      }
+    }
+    search.cycles = cycle;
+    search.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    if (progress && cycle % 10 == 0) {
+      std::printf("cycle %d: %zu states, %zu to expand, %.0f s\n", cycle, table.used, frontier, search.seconds);
+      std::fflush(stdout);
+    }
+    if (search.late.cls >= 0 || search.unfit.cls >= 0 || search.crowded.cls >= 0) {
+      return;
+    }
+    if (frontier == 0) {
+      search.closed = true;
+      return;
+    }
+    if (search.seconds > most_seconds) {
+      search.stopped = true;
+      std::printf("RING FIXPOINT FAIL: no fixpoint within %.0f s, stopped at cycle %d with %zu states\n",
+                  most_seconds, cycle, table.used);
+      return;
+    }
+  }
+}
+
+// REPLAY
+// Runs arrivals through the entry window as the RTL builds it, with its
+// waiting places, so it checks the search's shortcut of reading the waiting
+// lookups from busy_for. Entry cycles are those in which a bank's enter is high.
+struct Place {
+  bool valid = false;
+  int wait = 0;
+  int cls = 0;
+  bool due = false;
+  int arrived = 0;
 };
 
-Totals totals(const Set& set)
+struct Replay {
+  std::map<int, int> entries;    // arrival cycle to entry cycle
+  int worst = -1;
+  int worst_arrival = -1;
+  std::string error;
+};
+
+Replay replay(const std::map<int, int>& arrivals)
 {
-  Totals result;
-  for (const auto& [key, tail] : set) {
-    uint64_t paths = count(tail);
-    if (unpack(key).marked == UNMARKED) {
-      result.states += paths;
-      result.keys++;
-    } else {
-      result.tracked += paths;
+  Replay result;
+  std::vector<int> busy(positions, 0);
+  std::vector<Place> slots(places);
+  int last = arrivals.empty() ? 0 : arrivals.rbegin()->first + wait_limit() + 2;
+  int previous = -spacing;
+  for (int cycle = 0; cycle <= last; cycle++) {
+    std::vector<int> entering(classes(), 0);
+    for (Place& place : slots) {
+      if (place.due) {
+        if (++entering[place.cls] > 1) {
+          result.error = "two entries at bank " + std::to_string(place.cls) + " in cycle " + std::to_string(cycle);
+          return result;
+        }
+        result.entries[place.arrived] = cycle;
+      }
     }
+
+    auto found = arrivals.find(cycle);
+    int cls = found == arrivals.end() ? -1 : found->second;
+    int booked = -1;
+    int wait = -1;
+    if (cls >= 0) {
+      if (cycle - previous < spacing) {
+        result.error = "arrival in cycle " + std::to_string(cycle) + " closer than " + std::to_string(spacing) +
+                       " cycles to the one before";
+        return result;
+      }
+      previous = cycle;
+      for (int d = 0; d <= wait_limit() && wait < 0; d++) {
+        if (busy[modulo(cls - 1 - d)] <= d + 1) {
+          wait = d;
+        }
+      }
+      if (wait < 0) {
+        result.error = "no fitting slot for the arrival in cycle " + std::to_string(cycle);
+        return result;
+      }
+      booked = modulo(cls - 1 - wait);
+      if (wait > result.worst) {
+        result.worst = wait;
+        result.worst_arrival = cycle;
+      }
+    }
+
+    int written = -1;
+    for (int i = 0; i < places && cls >= 0 && written < 0; i++) {
+      if (!slots[i].valid || slots[i].due) {
+        written = i;
+      }
+    }
+    if (cls >= 0 && written < 0) {
+      result.error = "no free waiting place for the arrival in cycle " + std::to_string(cycle);
+      return result;
+    }
+    for (int i = 0; i < places; i++) {
+      Place& place = slots[i];
+      if (i == written) {
+        place = Place{true, wait, cls, wait == 0, cycle};
+      } else if (place.due) {
+        place.valid = false;
+        place.due = false;
+      } else {
+        place.due = place.valid && place.wait == 1;
+        place.wait = std::max(place.wait - 1, 0);
+      }
+    }
+    std::vector<int> next(positions, 0);
+    for (int p = 0; p < positions; p++) {
+      next[modulo(p + 1)] = p == booked ? hold + wait : std::max(busy[p] - 1, 0);
+    }
+    busy = next;
+  }
+  if (result.entries.size() != arrivals.size()) {
+    result.error = "a lookup never entered";
   }
   return result;
 }
 
-// What a search that stops early has covered, which bounds nothing.
-void report_partial(const Search& search, int cycle, double seconds)
-{
-  Totals all = totals(search.reached);
-  std::printf("searched %d cycles from reset: %llu states, %llu tracked lookup ages, %zu nodes, %.0f s\n", cycle,
-              static_cast<unsigned long long>(all.states), static_cast<unsigned long long>(all.tracked),
-              nodes.size(), seconds);
-  std::printf("worst wait so far                     %d cycles\n", search.worst.figure);
-}
-
-// MODEL CASES
-// Every lookup of a case must enter in the cycle the case gives.
-bool check_case(const std::string& path)
+bool read_arrivals(const std::string& path, std::map<int, int>& arrivals, std::map<int, int>* expected)
 {
   std::ifstream in(path);
   if (!in) {
     std::printf("cannot read %s\n", path.c_str());
     return false;
   }
-  std::map<int, int> arrivals;
-  std::vector<std::pair<int, int>> expected;
-  int arrived, cls, entry, result;
-  while (in >> arrived >> cls >> entry >> result) {
-    arrivals[arrived] = cls;
-    expected.push_back({arrived, entry});
+  std::string line;
+  while (std::getline(in, line)) {
+    int numbers[4];
+    int count = std::sscanf(line.c_str(), "%d %d %d %d", &numbers[0], &numbers[1], &numbers[2], &numbers[3]);
+    if (count < 2 || numbers[1] < 0 || numbers[1] >= classes()) {
+      continue;
+    }
+    arrivals[numbers[0]] = numbers[1];
+    if (expected != nullptr && count >= 3) {
+      (*expected)[numbers[0]] = numbers[2];
+    }
   }
-  std::map<int, int> entries;
-  std::vector<int> waiting;
-  Concrete state = reset_state();
-  int last = expected.empty() ? 0 : expected.back().first + 64 * static_cast<int>(expected.size() + 1);
-  for (int cycle = 0; cycle <= last && entries.size() < expected.size(); cycle++) {
-    auto found = arrivals.find(cycle);
-    int arrival = found == arrivals.end() ? -1 : found->second;
-    if (arrival >= 0 && state.top.since < spacing) {
-      std::printf("%s: arrival at cycle %d closer than %d cycles to the one before\n", path.c_str(), cycle, spacing);
-      return false;
-    }
-    if (arrival >= 0) {
-      waiting.push_back(cycle);
-    }
-    int candidates[MOST_WINDOW + 2];
-    int count = candidates_of(state.top, arrival, candidates);
-    int chosen = choose(state.tail, candidates, count);
-    Outcome outcome = follow(state.top, arrival, candidates, count, chosen);
-    if (outcome.overflow) {
-      std::printf("%s: window overflow at cycle %d\n", path.c_str(), cycle);
-      return false;
-    }
-    if (chosen >= 0) {
-      entries[waiting[chosen]] = cycle + 1;
-      waiting.erase(waiting.begin() + chosen);
-    }
-    state = advance_tail(state, outcome.plain, chosen >= 0 ? candidates[chosen] : NONE);
+  return true;
+}
+
+// A case must give every lookup's entry cycle as the new rule makes it.
+bool check_case(const std::string& path)
+{
+  std::map<int, int> arrivals;
+  std::map<int, int> expected;
+  if (!read_arrivals(path, arrivals, &expected)) {
+    return false;
+  }
+  Replay run = replay(arrivals);
+  if (!run.error.empty()) {
+    std::printf("case %s: %s\n", path.c_str(), run.error.c_str());
+    return false;
   }
   int wrong = 0;
-  for (const auto& [cycle, entry_cycle] : expected) {
-    if (entries.count(cycle) == 0 || entries[cycle] != entry_cycle) {
-      wrong++;
-    }
+  for (const auto& [cycle, entry] : expected) {
+    wrong += run.entries[cycle] != entry ? 1 : 0;
   }
   std::printf("case %s: %zu lookups, %d enter in another cycle than the case gives\n", path.c_str(),
               expected.size(), wrong);
   return wrong == 0;
-}
-
-struct Run {
-  int cycle = 0;
-  bool closed = false;
-  bool stopped = false;          // out of memory or time
-  double seconds = 0;
-};
-
-// Breadth first from reset until a cycle adds no state, a violation appears or
-// the cycle limit is reached.
-Run search_from_reset(Search& search, int depth, bool keep_layers, int memory_mb, int most_seconds)
-{
-  nodes.resize(2);
-  rebuild_unique();
-  clear_caches();
-  counts.clear();
-
-  Run run;
-  auto start = std::chrono::steady_clock::now();
-  Concrete reset = reset_state();
-  uint32_t empty_ring = LEAF;
-  for (int level = tail_length; level >= 1; level--) {
-    empty_ring = prepend(NONE, empty_ring);
-  }
-  search.layers.push_back({{pack(reset.top), empty_ring}});
-  search.reached = search.layers.back();
-  size_t kept_nodes = 0;
-  try {
-    while (depth < 0 || run.cycle < depth) {
-      Set following = step(search, search.layers.back(), run.cycle);
-      run.cycle++;
-      Set fresh;
-      std::vector<std::pair<uint64_t, uint32_t>> reached_now(following.begin(), following.end());
-      std::vector<uint32_t*> known(reached_now.size());
-      for (size_t i = 0; i < reached_now.size(); i++) {
-        known[i] = &search.reached[reached_now[i].first];
-      }
-      std::vector<uint32_t> added(reached_now.size(), EMPTY);
-      parallel_for(reached_now.size(), [&](size_t i) {
-        added[i] = differ(reached_now[i].second, *known[i]);
-        if (added[i] != EMPTY) {
-          *known[i] = unite(*known[i], added[i]);
-        }
-      });
-      for (size_t i = 0; i < reached_now.size(); i++) {
-        if (added[i] != EMPTY) {
-          fresh[reached_now[i].first] = added[i];
-        }
-      }
-      run.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
-      if (search.late.cycle >= 0 || search.overflow.cycle >= 0) {
-        break;
-      }
-      if (fresh.empty()) {
-        run.closed = true;
-        break;
-      }
-      if (!keep_layers && run.cycle % 10 == 0) {
-        Totals now = totals(fresh);
-        std::printf("cycle %d: %llu new states, %zu nodes, %.0f s\n", run.cycle,
-                    static_cast<unsigned long long>(now.states), nodes.size(), run.seconds);
-        std::fflush(stdout);
-      }
-      if (run.seconds > most_seconds) {
-        report_partial(search, run.cycle, run.seconds);
-        std::printf("RING FIXPOINT FAIL: no fixpoint within %d s, stopped at cycle %d\n", most_seconds, run.cycle);
-        run.stopped = true;
-        return run;
-      }
-      if (!keep_layers) {
-        search.layers.clear();
-      }
-      search.layers.push_back(std::move(fresh));
-      if (nodes.size() > 2 * kept_nodes + (size_t(4) << 20)) {
-        std::vector<Set*> roots = {&search.reached};
-        for (Set& layer : search.layers) {
-          roots.push_back(&layer);
-        }
-        collect(roots);
-        kept_nodes = nodes.size();
-      }
-    }
-  } catch (const OutOfMemory&) {
-    run.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
-    report_partial(search, run.cycle - 1, run.seconds);
-    std::printf("RING FIXPOINT FAIL: out of its %d MB in cycle %d with %zu nodes%s\n", memory_mb, run.cycle,
-                nodes.size(), keep_layers ? " while repeating the search for a witness" : "");
-    run.stopped = true;
-  }
-  return run;
 }
 
 int option(int argc, char** argv, int& i)
@@ -982,177 +505,145 @@ int option(int argc, char** argv, int& i)
 
 int main(int argc, char** argv)
 {
-  int depth = -1;
   int memory_mb = 6000;
   int most_seconds = 1800;
+  bool hold_given = false;
   std::string witness_path;
-  bool with_witness = true;
+  std::string replay_path;
   std::vector<std::string> cases;
   for (int i = 1; i < argc; i++) {
     std::string name = argv[i];
-    if (name == "--hold") {
+    if (name == "--positions") {
+      positions = option(argc, argv, i);
+    } else if (name == "--hold") {
       hold = option(argc, argv, i);
+      hold_given = true;
     } else if (name == "--spacing") {
       spacing = option(argc, argv, i);
-    } else if (name == "--window") {
-      window = option(argc, argv, i);
+    } else if (name == "--places") {
+      places = option(argc, argv, i);
     } else if (name == "--budget") {
       budget = option(argc, argv, i);
-    } else if (name == "--depth") {
-      depth = option(argc, argv, i);
     } else if (name == "--memory-mb") {
       memory_mb = option(argc, argv, i);
     } else if (name == "--seconds") {
       most_seconds = option(argc, argv, i);
-    } else if (name == "--threads") {
-      threads = option(argc, argv, i);
-    } else if (name == "--no-witness") {
-      with_witness = false;
+    } else if (name == "--progress") {
+      progress = true;
     } else if (name == "--witness" && i + 1 < argc) {
       witness_path = argv[++i];
+    } else if (name == "--replay" && i + 1 < argc) {
+      replay_path = argv[++i];
     } else if (name == "--case" && i + 1 < argc) {
       cases.push_back(argv[++i]);
     } else {
-      std::fprintf(stderr, "usage: %s [--hold N] [--spacing N] [--window N] [--budget N] [--depth N] "
-                   "[--memory-mb N] [--seconds N] [--threads N] [--witness FILE] [--no-witness] [--case FILE]...\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--positions N] [--hold N] [--spacing N] [--places N] [--budget N] "
+                   "[--memory-mb N] [--seconds N] [--progress] [--witness FILE] [--replay FILE] [--case FILE]...\n", argv[0]);
       return 2;
     }
   }
-  if (threads < 1 || threads > 64) {
-    std::fprintf(stderr, "threads 1 to 64 only\n");
+  if (!hold_given) {
+    hold = 2 * positions;
+  }
+  if (positions < 3 || positions > MOST_POSITIONS || hold < 2 || hold + wait_limit() >= (1 << BUSY_BITS)
+      || spacing < 1 || spacing > 7 || places < 1 || budget < 0) {
+    std::fprintf(stderr, "positions 3 to %d, hold plus %d below %d, spacing 1 to %d, places and budget positive only\n",
+                 MOST_POSITIONS, wait_limit(), 1 << BUSY_BITS, 7);
     return 2;
   }
-  if (hold < 3 || hold > 23 || spacing < 1 || spacing > 15 || window < 1 || window > MOST_WINDOW - 1
-      || budget < 0 || budget > 62) {
-    std::fprintf(stderr, "hold 3 to 23, spacing 1 to 15, window 1 to %d and budget 0 to 62 only\n", MOST_WINDOW - 1);
-    return 2;
-  }
-  tail_length = hold - 1;
 
-  // MEMORY
-  // Each node costs its children, two unique-table slots and a count.
-  // Each worker thread has a cache of its own.
-  size_t cache_entries = size_t(1) << (threads > 1 ? 22 : 23);
-  caches.assign(threads, std::vector<CacheEntry>(cache_entries, CacheEntry{0, 0}));
-  cache_mask = cache_entries - 1;
-  size_t budget_bytes = size_t(memory_mb) << 20;
-  size_t fixed_bytes = threads * cache_entries * sizeof(CacheEntry);
-  node_limit = budget_bytes > fixed_bytes ? (budget_bytes - fixed_bytes) / (sizeof(Node) + 28) : 0;
-  node_limit = std::min<size_t>(node_limit, size_t(1) << 30);
-  nodes.reserve(node_limit);
-  nodes.push_back(Node{});
-  nodes.push_back(Node{});
-  unique_size = size_t(1) << 20;
-  while (unique_size < 2 * node_limit) {
-    unique_size *= 2;
-  }
-  unique_mask = unique_size - 1;
-  unique_slots = static_cast<std::atomic<uint32_t>*>(std::calloc(unique_size, sizeof(std::atomic<uint32_t>)));
-  if (unique_slots == nullptr) {
-    std::fprintf(stderr, "cannot allocate the unique table\n");
-    return 2;
-  }
-  rebuild_unique();
-
-  size_t cases_passed = 0;
-  for (const std::string& path : cases) {
-    cases_passed += check_case(path) ? 1 : 0;
-  }
   if (!cases.empty()) {
-    bool passed = cases_passed == cases.size();
-    std::printf("RING FIXPOINT CASES %s: %zu of %zu cases match\n", passed ? "PASS" : "FAIL", cases_passed, cases.size());
-    return passed ? 0 : 1;
+    size_t passed = 0;
+    for (const std::string& path : cases) {
+      passed += check_case(path) ? 1 : 0;
+    }
+    bool all = passed == cases.size();
+    std::printf("RING FIXPOINT CASES %s: %zu of %zu cases match\n", all ? "PASS" : "FAIL", passed, cases.size());
+    return all ? 0 : 1;
+  }
+
+  if (!replay_path.empty()) {
+    std::map<int, int> arrivals;
+    if (!read_arrivals(replay_path, arrivals, nullptr)) {
+      return 1;
+    }
+    Replay run = replay(arrivals);
+    if (!run.error.empty()) {
+      std::printf("RING REPLAY FAIL: %s\n", run.error.c_str());
+      return 1;
+    }
+    std::printf("replay of %zu arrivals: the lookup arriving in cycle %d has the worst wait %d cycles\n",
+                arrivals.size(), run.worst_arrival, run.worst);
+    if (run.worst > budget) {
+      std::printf("RING REPLAY FAIL: a wait of %d cycles against a budget of %d\n", run.worst, budget);
+      return 1;
+    }
+    return 0;
   }
 
   // FIXPOINT FROM RESET
-  // The first pass keeps only the states reached and the newest layer. A
-  // witness needs every layer, so a second pass repeats the search up to the
-  // witness's cycle and keeps them.
+  // Three quarters of the memory go to the table, the rest to the states
+  // still to be expanded.
+  size_t memory = size_t(memory_mb) << 20;
+  size_t table_slots = size_t(1) << 20;
+  while (table_slots * 2 * sizeof(uint64_t) <= memory / 4 * 3) {
+    table_slots *= 2;
+  }
+  size_t most_frontier = (memory - table_slots * sizeof(uint64_t)) / (2 * sizeof(uint64_t));
   Search search;
-  Run run = search_from_reset(search, depth, false, memory_mb, most_seconds);
-  if (run.stopped) {
+  search_from_reset(search, table_slots, most_frontier, most_seconds);
+  if (search.stopped) {
+    std::printf("searched %d cycles from reset: %zu states, worst wait so far %d cycles, %.1f s\n", search.cycles,
+                search.table.used, search.worst.figure, search.seconds);
     return 1;
   }
-  int cycle = run.cycle;
-  bool closed = run.closed;
-  double seconds = run.seconds;
-  auto witness_of = [&](Event Search::*kind) {
-    Search again;
-    Run repeat = search_from_reset(again, (search.*kind).cycle + 1, true, memory_mb, most_seconds);
-    if (repeat.stopped || (again.*kind).cycle != (search.*kind).cycle) {
-      std::printf("RING FIXPOINT FAIL: no witness, the repeated search did not reach the same event\n");
-      std::exit(1);
-    }
-    return witness(again, again.*kind);
-  };
 
-  // REPORT
-  search.layers.clear();
-  collect({&search.reached});
-  Totals all = totals(search.reached);
-  std::printf("%s %d cycles from reset: %llu states of ring, window and last arrival "
-              "(%zu of window and last arrival), %llu tracked lookup ages, %zu nodes, %.0f s\n",
-              closed ? "fixpoint after" : "searched", closed ? cycle - 1 : cycle,
-              static_cast<unsigned long long>(all.states), all.keys,
-              static_cast<unsigned long long>(all.tracked), nodes.size(), seconds);
-  std::printf("hold %d, spacing %d, window %d, budget %d\n", hold, spacing, window, budget);
+  std::printf("%s %d cycles from reset: %zu states of ring bookings with an arrival allowed, %.1f s\n",
+              search.closed ? "fixpoint after" : "searched", search.cycles, search.table.used, search.seconds);
+  std::printf("positions %d, hold %d, spacing %d, waiting places %d, budget %d\n", positions, hold, spacing, places,
+              budget);
 
   bool failed = false;
-  if (search.overflow.cycle >= 0) {
-    auto arrivals = witness_of(&Search::overflow);
-    std::printf("RING FIXPOINT FAIL: the arrival in cycle %d finds %d lookups waiting in a window of %d; "
-                "arrivals (cycle:class) %s\n", search.overflow.cycle, search.overflow.figure - 1, window,
-                describe(arrivals).c_str());
-    if (!witness_path.empty()) {
+  auto fail = [&](const Event& event, const std::string& what) {
+    auto arrivals = witness(search, event);
+    std::printf("RING FIXPOINT FAIL: %s; arrivals (cycle:class) %s\n", what.c_str(), describe(arrivals).c_str());
+    if (!failed && !witness_path.empty()) {
       write_witness(witness_path, arrivals);
     }
     failed = true;
+  };
+  if (search.unfit.cls >= 0) {
+    fail(search.unfit, "the lookup arriving in cycle " + std::to_string(cycle_of(search.unfit.word)) +
+                       " finds no slot within " + std::to_string(wait_limit()) + " cycles");
   }
-  if (search.late.cycle >= 0) {
-    auto arrivals = witness_of(&Search::late);
-    int arrived = search.late.cycle + 1 - search.late.figure;
-    std::printf("RING FIXPOINT FAIL: the lookup arriving in cycle %d still waits at the start of cycle %d, %d cycles "
-                "against a budget of %d; arrivals (cycle:class) %s\n", arrived, search.late.cycle + 1,
-                search.late.figure, budget, describe(arrivals).c_str());
-    if (!witness_path.empty() && search.overflow.cycle < 0) {
-      write_witness(witness_path, arrivals);
-    }
-    failed = true;
+  if (search.crowded.cls >= 0) {
+    fail(search.crowded, "the lookup arriving in cycle " + std::to_string(cycle_of(search.crowded.word)) +
+                         " finds all " + std::to_string(places) + " waiting places taken");
+  }
+  if (search.late.cls >= 0) {
+    fail(search.late, "the lookup arriving in cycle " + std::to_string(cycle_of(search.late.word)) + " waits " +
+                      std::to_string(search.late.figure) + " cycles against a budget of " + std::to_string(budget));
   }
   if (failed) {
     return 1;
   }
 
-  // The worst wait's witness repeats the search up to its cycle, which on the
-  // real ring takes about as long again: --no-witness leaves it out.
-  std::vector<std::pair<int, int>> arrivals;
-  if (with_witness) {
-    arrivals = witness_of(&Search::worst);
-  }
-  int arrived = search.worst.cycle - search.worst.figure;
+  auto arrivals = witness(search, search.worst);
   int latency = 1 + hold + search.worst.figure;
-  std::printf("worst wait from arrival to entry      %d cycles (lookup arriving in cycle %d, chosen in cycle %d)\n",
-              search.worst.figure, arrived, search.worst.cycle);
-  std::printf("worst lookup_valid to result_valid    %d cycles\n", latency);
-  std::printf("worst window occupancy                %d of %d\n", search.most_window, window);
+  std::printf("worst wait from arrival to entry      %d cycles (lookup arriving in cycle %d)\n", search.worst.figure,
+              cycle_of(search.worst.word));
+  std::printf("worst lookup_valid to ring exit       %d cycles\n", latency);
+  std::printf("lookups waiting at once at most       %d of %d places\n", search.most_waiting, places);
   std::printf("lookups outstanding at most           %d (sequence numbers 16)\n", (latency + spacing - 1) / spacing);
-  if (with_witness) {
-    std::printf("shortest witness of the worst wait    %s\n", describe(arrivals).c_str());
-  } else {
-    std::printf("shortest witness of the worst wait    not searched (--no-witness)\n");
-  }
-  if (with_witness && !witness_path.empty()) {
+  std::printf("shortest witness of the worst wait    %s\n", describe(arrivals).c_str());
+  if (!witness_path.empty()) {
     write_witness(witness_path, arrivals);
-  }
-  if (!closed) {
-    std::printf("RING FIXPOINT FAIL: stopped at cycle %d before the fixpoint\n", cycle);
-    return 1;
   }
   if ((latency + spacing - 1) / spacing > 16) {
     std::printf("RING FIXPOINT FAIL: more lookups outstanding than 16 sequence numbers\n");
     return 1;
   }
-  std::printf("RING FIXPOINT PASS: no reachable wait above %d cycles (worst %d), no window overflow\n",
-              budget, search.worst.figure);
+  std::printf("RING FIXPOINT PASS: no reachable wait above %d cycles (worst %d), every arrival finds a slot "
+              "and a waiting place\n", budget, search.worst.figure);
   return 0;
 }
