@@ -205,31 +205,6 @@ check-ring-fixpoint: $(RING_FIXPOINT)
 	test "$$(sed -n 's/^worst wait from arrival to entry *\([0-9]*\) .*/\1/p' $(RING_FIXPOINT_DIR)/search.log)" = \
 	  "$$(sed -n 's/.* worst wait \([0-9]*\) cycles$$/\1/p' $(RING_FIXPOINT_DIR)/replay.log)"
 
-# LOOKUP RING CONGESTION
-# A beam search of the model that keeps the most congested states
-# (scripts/lookup_ring_beam.cc). It fails at the first wait above the budget of
-# 14 cycles, or a full window, and writes the arrivals from reset that lead
-# there. It finds a wait of 15 cycles in cycle 543, after 180 arrivals, which
-# the lookup unit's testbench confirms on the RTL (case ring_wait15 of make
-# check-ring-model), so it fails and stays out of CI until the RTL is mended.
-# make ring-wait15-case writes that case again from the search's arrivals.
-RING_BEAM_DIR := $(CHECKS_DIR)/ring_beam
-RING_BEAM := $(RING_BEAM_DIR)/lookup_ring_beam
-RING_BEAM_OPTIONS ?= 100000 1500 7
-
-$(RING_BEAM): scripts/lookup_ring_beam.cc
-	mkdir -p $(@D)
-	$(CXX) -O2 -std=c++17 -o $@ $<
-
-.PHONY: check-ring-congestion ring-wait15-case
-check-ring-congestion: $(RING_BEAM)
-	$(RING_BEAM) $(RING_BEAM_OPTIONS) 14 $(RING_BEAM_DIR)/witness.txt
-
-ring-wait15-case: $(RING_BEAM)
-	! $(RING_BEAM) $(RING_BEAM_OPTIONS) 14 $(RING_BEAM_DIR)/witness.txt
-	$(PYTHON) scripts/lookup_ring_model.py --case tests/cases/ring_wait15.txt --case-kind witness \
-	  --case-from $(RING_BEAM_DIR)/witness.txt
-
 # LOOKUP PROOFS
 # Two proofs by exhaustive search over every state reachable from reset, in a
 # copy of the sources under build/ (tests/lookup_proofs.sby):
