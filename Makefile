@@ -267,7 +267,10 @@ check-lookup-proofs-fails:
 # A budget below a ring's worst wait must be found broken. The test ring of
 # seven positions closes in seconds with a worst wait of 6 cycles, so a budget
 # of 5 must fail with a witness, and the replay of that witness must fail too.
+# The real ring's fixpoint does not fit in memory, so a beam search of it must
+# find a wait of 8 cycles against a budget of 7, confirmed by the replay.
 RING_FAILS_PARAMETERS ?= --positions 7 --budget 5
+RING_BEAM_OPTIONS ?= --beam 100000 --steps 200 --budget 7
 check-ring-fixpoint-fails: $(RING_FIXPOINT)
 	! $(RING_FIXPOINT) $(RING_FAILS_PARAMETERS) $(RING_FIXPOINT_OPTIONS) --witness $(RING_FIXPOINT_DIR)/late.txt \
 	  > $(RING_FIXPOINT_DIR)/late.log
@@ -275,3 +278,8 @@ check-ring-fixpoint-fails: $(RING_FIXPOINT)
 	! $(RING_FIXPOINT) $(RING_FAILS_PARAMETERS) --replay $(RING_FIXPOINT_DIR)/late.txt > $(RING_FIXPOINT_DIR)/late_replay.log
 	cat $(RING_FIXPOINT_DIR)/late_replay.log
 	grep 'RING REPLAY FAIL: a wait of' $(RING_FIXPOINT_DIR)/late_replay.log
+	! $(RING_FIXPOINT) $(RING_BEAM_OPTIONS) --witness $(RING_FIXPOINT_DIR)/beam.txt > $(RING_FIXPOINT_DIR)/beam.log
+	grep 'RING BEAM FAIL: the lookup arriving .* waits 8 cycles' $(RING_FIXPOINT_DIR)/beam.log
+	! $(RING_FIXPOINT) --budget 7 --replay $(RING_FIXPOINT_DIR)/beam.txt > $(RING_FIXPOINT_DIR)/beam_replay.log
+	cat $(RING_FIXPOINT_DIR)/beam_replay.log
+	grep 'RING REPLAY FAIL: a wait of 8 cycles' $(RING_FIXPOINT_DIR)/beam_replay.log

@@ -349,6 +349,78 @@ void search_from_reset(Search& search, size_t table_slots, size_t most_frontier,
   }
 }
 
+// BEAM SEARCH
+// For rings whose fixpoint does not fit: arrivals every spacing cycles, and in
+// each step only the width states with the most booked cycles are kept. It
+// finds waits, it bounds none.
+struct Beamed {
+  uint64_t key;
+  uint32_t parent;
+  int8_t cls;
+  int score;
+};
+
+int beam_search(int width, int steps, const std::string& witness_path)
+{
+  std::vector<std::vector<Beamed>> layers;
+  layers.push_back({Beamed{ring_key(reset_ring()), 0, -1, 0}});
+  int worst = -1;
+  size_t worst_layer = 0;
+  uint32_t worst_state = 0;
+  int worst_class = -1;
+  for (int step_number = 0; step_number < steps && worst <= budget; step_number++) {
+    const std::vector<Beamed>& layer = layers.back();
+    std::vector<Beamed> next;
+    next.reserve(layer.size() * classes());
+    for (uint32_t i = 0; i < layer.size(); i++) {
+      Ring ring = ring_of(layer[i].key);
+      for (int cls = 0; cls < classes(); cls++) {
+        Move moved = move(ring, cls);
+        if (moved.arrival.wait < 0 || moved.arrival.crowded || moved.arrival.wait > worst) {
+          worst = moved.arrival.wait < 0 || moved.arrival.crowded ? budget + 1 : moved.arrival.wait;
+          worst_layer = layers.size() - 1;
+          worst_state = i;
+          worst_class = cls;
+        }
+        int score = 0;
+        for (int p = 0; p < positions; p++) {
+          score += moved.next.busy[p];
+        }
+        next.push_back(Beamed{ring_key(moved.next), i, static_cast<int8_t>(cls), score});
+      }
+    }
+    std::sort(next.begin(), next.end(), [](const Beamed& a, const Beamed& b) { return a.key < b.key; });
+    next.erase(std::unique(next.begin(), next.end(), [](const Beamed& a, const Beamed& b) { return a.key == b.key; }),
+               next.end());
+    if (next.size() > static_cast<size_t>(width)) {
+      std::nth_element(next.begin(), next.begin() + width, next.end(), [](const Beamed& a, const Beamed& b) {
+        return a.score != b.score ? a.score > b.score : mix(a.key) < mix(b.key);
+      });
+      next.resize(width);
+    }
+    layers.push_back(std::move(next));
+  }
+
+  std::vector<std::pair<int, int>> arrivals;
+  arrivals.push_back({static_cast<int>(worst_layer) * spacing, worst_class});
+  uint32_t state = worst_state;
+  for (size_t layer = worst_layer; layer > 0; layer--) {
+    const Beamed& here = layers[layer][state];
+    arrivals.push_back({static_cast<int>(layer - 1) * spacing, here.cls});
+    state = here.parent;
+  }
+  std::reverse(arrivals.begin(), arrivals.end());
+  if (!witness_path.empty()) {
+    write_witness(witness_path, arrivals);
+  }
+  std::printf("beam of %d states over %zu arrivals: worst wait from arrival to entry %d cycles, found, not bounded\n",
+              width, layers.size() - 1, worst);
+  std::printf("%s: the lookup arriving in cycle %d waits %d cycles against a budget of %d; arrivals (cycle:class) %s\n",
+              worst > budget ? "RING BEAM FAIL" : "RING BEAM", arrivals.back().first, worst, budget,
+              describe(arrivals).c_str());
+  return worst > budget ? 1 : 0;
+}
+
 // REPLAY
 // Runs arrivals through the entry window as the RTL builds it, with its
 // waiting places, so it checks the search's shortcut of reading the waiting
@@ -508,6 +580,8 @@ int main(int argc, char** argv)
   int memory_mb = 6000;
   int most_seconds = 1800;
   bool hold_given = false;
+  int beam_width = 0;
+  int beam_steps = 200;
   std::string witness_path;
   std::string replay_path;
   std::vector<std::string> cases;
@@ -528,6 +602,10 @@ int main(int argc, char** argv)
       memory_mb = option(argc, argv, i);
     } else if (name == "--seconds") {
       most_seconds = option(argc, argv, i);
+    } else if (name == "--beam") {
+      beam_width = option(argc, argv, i);
+    } else if (name == "--steps") {
+      beam_steps = option(argc, argv, i);
     } else if (name == "--progress") {
       progress = true;
     } else if (name == "--witness" && i + 1 < argc) {
@@ -538,7 +616,7 @@ int main(int argc, char** argv)
       cases.push_back(argv[++i]);
     } else {
       std::fprintf(stderr, "usage: %s [--positions N] [--hold N] [--spacing N] [--places N] [--budget N] "
-                   "[--memory-mb N] [--seconds N] [--progress] [--witness FILE] [--replay FILE] [--case FILE]...\n", argv[0]);
+                   "[--memory-mb N] [--seconds N] [--progress] [--beam WIDTH] [--steps N] [--witness FILE] [--replay FILE] [--case FILE]...\n", argv[0]);
       return 2;
     }
   }
@@ -560,6 +638,10 @@ int main(int argc, char** argv)
     bool all = passed == cases.size();
     std::printf("RING FIXPOINT CASES %s: %zu of %zu cases match\n", all ? "PASS" : "FAIL", passed, cases.size());
     return all ? 0 : 1;
+  }
+
+  if (beam_width > 0) {
+    return beam_search(beam_width, beam_steps, witness_path);
   }
 
   if (!replay_path.empty()) {
