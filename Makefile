@@ -188,6 +188,9 @@ check-ring-bound:
 # which must give the same worst wait. RING_PARAMETERS takes --positions,
 # --hold, --spacing, --places and --budget, as in
 # make check-ring-fixpoint RING_PARAMETERS="--positions 7 --budget 6".
+# The real ring does not close in this memory: a run with 6000 MB stopped at
+# its 1500 s limit in cycle 37 with 380 million states and a worst wait of 7
+# so far, so this target fails there. Rings of up to seven positions close.
 RING_FIXPOINT_DIR := $(CHECKS_DIR)/ring_fixpoint
 RING_FIXPOINT := $(RING_FIXPOINT_DIR)/lookup_ring_fixpoint
 RING_FIXPOINT_OPTIONS ?= --memory-mb 6000 --seconds 3600
