@@ -138,8 +138,9 @@ check-ring-model:
 
 # LOOKUP CAP WITNESS
 # The ring's longest found wait replayed at the partition's pins, in both phases of the
-# request slot. The run is kept out of the sign-off, and the check fails while the partition
-# misses the lookup cap on it.
+# request slot. This check adds the probe on the lookup_valid cycles, and fails while the
+# partition misses the lookup cap on it. The sign-off runs it without the probe, for coverage
+# and mutants only.
 LOOKUP_CAP_DIR := $(CHECKS_DIR)/lookup_cap
 LOOKUP_CAP_OPTIONS ?=
 
