@@ -2206,11 +2206,11 @@ module ipp_port_tb;
   endtask
 
   // 17. LONGEST RING WAIT
-  // The arrival sequence that a beam search of the ring's cycle model for
-  // the longest wait found, as each lookup_valid cycle after the first with
-  // its start class. In the model the lookup at cycle 528 waits 15 cycles
-  // for a slot at its start bank and leaves the lookup unit 34 cycles after
-  // its lookup_valid. The lookup_valid cycles are checked on the probe that
+  // The arrival sequence that made the earlier greedy entry window wait
+  // longest, as each lookup_valid cycle after the first with its start class.
+  // There the lookup at cycle 528 waited 15 cycles for a slot at its start
+  // bank. With booking on arrival no lookup waits more than 8 cycles, and
+  // this sequence still congests the ring. The lookup_valid cycles are checked on the probe that
   // LOOKUP_PROBE builds in, which a netlist does not have. Without it the run
   // still checks every result and its latency at the pins, and it counts for
   // coverage and mutants. +wait_class gives the lookup at 528 another class.
