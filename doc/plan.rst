@@ -291,24 +291,30 @@ arrivals three cycles apart at most three wait at once. Lookups leave the
 receive path at least three cycles apart: the receive path drops a packet
 that cuts another after two beats, and other drops only remove arrivals.
 
-Three checks tie the RTL to this bound (``make check-lookup-proofs``,
+These checks tie the RTL to this bound (``make check-lookup-proofs``,
 ``make check-ring-model``, ``make check-ring-fixpoint``). Their results are
 given in the run records.
 
 * The ``spacing`` proof shows that the receive path's lookups are at least
   three cycles apart, for any input from the MAC, by property-directed
   reachability (``tests/lookup_spacing_proof.sv``).
-* The ``bound`` proof shows, for any lookups three or more cycles apart, that
-  the window always finds a booking and a waiting place, that no bank gets two
-  entries, that no lookup enters a slot that is still held, and that the
-  reorder stage never overwrites a result.
+* The ``bound`` task is to show, for any lookups three or more cycles apart,
+  that the window always finds a booking and a waiting place, that no bank
+  gets two entries, that no lookup enters a slot that is still held, and that
+  the reorder stage never overwrites a result (``tests/lookup_bound_proof.sv``
+  on the lookup unit's RTL). Property-directed reachability has not decided
+  it within its time-out, so it counts as failed. The ``reach`` task checks
+  the same assertions over the first 24 cycles from reset, and it finds the
+  fault of a fit test one cycle too loose.
 * The lookup unit's testbench runs each case of ``tests/cases/ring_*.txt`` on
   the RTL, and every lookup enters in the cycle and at the bank that the
   ring's cycle model (``tests/lookup_ring_model.sv``) gives. Case
   ``ring_wait15`` holds the 180 arrivals that made the earlier window wait 15
   cycles.
 * The fixpoint search visits every state of the booking counts that arrivals
-  three or more cycles apart reach from reset, and reports the worst wait.
+  three or more cycles apart reach from reset, and reports the worst wait. It
+  closes on rings of 5 to 7 positions, at the rule's limit each time, but not
+  yet on the real ring of 9, where its beam search reaches a wait of 8.
 
 ``rst`` clears every booking count, waiting lookup and slot, so a bound from
 reset covers every state the RTL can reach.
