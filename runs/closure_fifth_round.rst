@@ -113,7 +113,8 @@ model's cycle and bank on the RTL:
   after 30 minutes, so it counts as a failure, and ``make
   check-lookup-proofs`` fails. Task ``reach`` runs the same harness by bounded
   search over 24 cycles from reset. The fault check now breaks the fit test
-  (``busy_for <= d + 2``) and sees ``bound`` fail.
+  (``busy_for <= d + 2``), which task ``reach`` finds, and the receive
+  path's fault is found by ``spacing`` as before. Both run in 28 s.
 
 Whole run
 ---------
