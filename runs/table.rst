@@ -358,3 +358,23 @@ placement until a run is routed.
      - 0 judged (893 of 4,462 windows)
      - 85.9% with the partitions (sign-off report)
      - 6,780 (cell area)
+   * - :doc:`closure_fifth_round` (partition)
+     - ipp_port
+     - GDS and whole sign-off in ``make signoff``, SIGNOFF FAIL (hold, routing)
+     - +53.8 at sign-off
+     - 0
+     - -10.4 at FF (2 endpoints)
+     - 1 cut-spacing marker on V5 after detailed routing
+     - 0 judged (97 of 483 windows)
+     - 55.1% (sign-off report)
+     - 9,361 (cell area)
+   * - :doc:`closure_fifth_round` (cluster)
+     - ipp_cluster
+     - GDS and whole sign-off in ``make signoff``, SIGNOFF FAIL (hold, levels)
+     - +32.4 at sign-off
+     - 0
+     - -0.7 at FF (1 endpoint)
+     - 0 after detailed routing
+     - 0 judged (893 of 4,462 windows)
+     - 85.9% with the partitions (sign-off report)
+     - 6,758 (cell area)
