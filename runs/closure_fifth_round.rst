@@ -200,3 +200,6 @@ Open
   did not fit in this round. The design is not signed off on the new RTL.
 * The integration notes give the third closure round's build, whose RTL had
   the old window. Its views do not match the new RTL.
+* The pictures ``runs/ipp_port_placed.png`` and ``runs/ipp_cluster_routed.png``
+  are of this round's build, made with ``make image-ipp_port image-ipp_cluster``
+  on it. ``runs/ipp_port_routed.png`` is still of an earlier build.
