@@ -192,6 +192,12 @@ The own checks after the sign-off ran:
 
  The command ended with status 2, because both sign-offs failed.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``630bc9c`` with an empty home folder, alone
+on the machine, passed in 891 s (14 min 51 s).
+
 Open
 ----
 
