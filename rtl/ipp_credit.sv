@@ -16,10 +16,13 @@ module ipp_credit
   input  logic                  drop_free,
   input  logic [2:0]            drop_free_vl,
   input  logic [BLOCK_BITS:0]   free_blocks,
+  input  logic                  open_tail,
+  input  logic [2:0]            open_tail_vl,
 
   output logic                  mac_cred_valid,
   output logic [2:0]            mac_cred_vl,
-  output logic [CREDIT_BITS-1:0] mac_cred_limit
+  output logic [CREDIT_BITS-1:0] mac_cred_limit,
+  output logic [DATA_VLS*8-1:0] unused_flat
 );
 
   // The limit of VL v is kept as abr[v] + unused[v]. The unused count stops at
@@ -27,6 +30,7 @@ module ipp_credit
   logic [CREDIT_BITS-1:0] abr [DATA_VLS];
   logic [7:0]             unused [DATA_VLS];
   logic [7:0]             held [DATA_VLS];
+  logic [DATA_VLS-1:0]    open_hold;           // VL of a kept packet still open
   logic [DATA_VLS-1:0]    first;               // first limit after enable still owed
   logic signed [8:0]      slack;               // free blocks minus every unused credit
   logic [2:0]             enable_q;            // cfg_enable one to three cycles ago
@@ -65,6 +69,14 @@ module ipp_credit
   end
 
   always_ff @(posedge clk) begin
+    if (rst || !open_tail) begin
+      open_hold <= '0;
+    end else begin
+      open_hold <= DATA_VLS'(1) << open_tail_vl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     alloc_vl_q <= alloc_vl;
     egress_free_vl_q <= egress_free_vl;
     drop_free_vl_q <= drop_free_vl;
@@ -99,6 +111,11 @@ module ipp_credit
   // the raise. The snapshot is three cycles old at the raise. Events on the VL
   // in that time only add room, because a credited block moves held and unused
   // in the same cycle, and the VL's own last raise reached unused before it.
+  // The newest block of a packet still open is not counted in held, because
+  // only the link's next sop can end the packet and free it, and that sop may
+  // need the credit. Maxima up to 127 blocks leave the buffer that block. When
+  // the packet ends inside the snapshot's age, the VL can be one block over
+  // its maximum until egress frees that block.
   logic [2:0]        turn;
   logic [2:0]        snap_vl;
   logic signed [9:0] snap_headroom;
@@ -119,7 +136,8 @@ module ipp_credit
 
   always_ff @(posedge clk) begin
     snap_vl <= turn;
-    snap_headroom <= $signed({2'b00, cfg_vl_max[8*turn +: 8]}) - $signed({2'b00, held[turn]});
+    snap_headroom <= $signed({2'b00, cfg_vl_max[8*turn +: 8]}) - $signed({2'b00, held[turn]})
+                     + $signed({9'd0, open_hold[turn]});
     snap_unused <= unused[turn];
     room_vl <= snap_vl;
     room <= snap_headroom - $signed({2'b00, snap_unused});
@@ -228,6 +246,12 @@ module ipp_credit
                     - 8'(egress_free_q && egress_free_vl_q == 3'(vl))
                     - 8'(drop_free_q && drop_free_vl_q == 3'(vl));
       end
+    end
+  end
+
+  always_comb begin
+    for (int vl = 0; vl < DATA_VLS; vl++) begin
+      unused_flat[8*vl +: 8] = unused[vl];
     end
   end
 

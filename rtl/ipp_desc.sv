@@ -130,6 +130,8 @@ module ipp_desc
   logic [DESC_BITS-1:0]  gnt_q_tag;
   logic                  gnt_match;
   logic                  grant_shared;
+  logic [DATA_VLS-1:0]   issue_q;                  // VL issued in the last cycle
+  logic [DATA_VLS-1:0]   vl_old;                   // a request that reached the pin before the grant
 
   // JOB QUEUE
   logic [DESC_BITS-1:0]  job_head;
@@ -317,7 +319,11 @@ module ipp_desc
   end
 
   // GRANT MATCH
-  assign gnt_match    = gnt_q_valid && vl_out[gnt_q_vl] != '0 && vl_head[gnt_q_vl] == gnt_q_tag;
+  // A grant is taken one cycle after its pin, and the requests of the two
+  // cycles before were not yet at the pin when it came, so it may only meet
+  // an older one. vl_old is registered ahead for timing, as the outstanding
+  // count less the grant and the issues of the last two cycles.
+  assign gnt_match    = gnt_q_valid && vl_old[gnt_q_vl] && vl_head[gnt_q_vl] == gnt_q_tag;
   assign grant_shared = vl_out[gnt_q_vl] > 3'd1;
   assign gnt_select   = DATA_VLS'(1) << gnt_q_vl;
 
@@ -375,6 +381,8 @@ module ipp_desc
     if (rst) begin
       for (int vl = 0; vl < DATA_VLS; vl++) begin
         vl_out[vl]     <= '0;
+        vl_old[vl]     <= 1'b0;
+        issue_q[vl]    <= 1'b0;
         vl_unreq[vl]   <= '0;
         pend_valid[vl] <= 1'b0;
       end
@@ -390,6 +398,8 @@ module ipp_desc
         load   = load_pending && load_vl == 3'(vl);
 
         vl_out[vl]   <= vl_out[vl] + 3'(issue) - 3'(grant);
+        vl_old[vl]   <= vl_out[vl] - 3'(grant) - 3'(issue_q[vl]) != '0;
+        issue_q[vl]  <= issue;
         vl_unreq[vl] <= vl_unreq[vl] + COUNT_BITS'(append) - COUNT_BITS'(issue);
 
         if (issue) begin
@@ -561,6 +571,9 @@ module ipp_desc
       assert (!(hop_valid && record_count == '0));
       assert (!(packet_valid && !hop_valid && record_count == (RECORD_BITS+1)'(RECORDS)));
       assert (!(cut_two_q && (record_count == '0 || (hop_valid && record_count == (RECORD_BITS+1)'(1)))));
+      for (int vl = 0; vl < DATA_VLS; vl++) begin
+        assert (!(vl_old[vl] && vl_out[vl] == '0));
+      end
     end
   end
 

@@ -150,6 +150,9 @@ module ipp_port
   // CREDIT EVENTS
   logic                  rx_block;
   logic [2:0]            rx_block_vl;
+  logic                  open_tail;
+  logic [2:0]            open_tail_vl;
+  logic [DATA_VLS*8-1:0] credit_unused;
 
   // LOOKUP AND PACKET ORDER
   logic                  lookup_valid;
@@ -231,6 +234,8 @@ module ipp_port
     .status_empty       (status_empty),
     .rx_block           (rx_block),
     .rx_block_vl        (rx_block_vl),
+    .open_tail          (open_tail),
+    .open_tail_vl       (open_tail_vl),
     .lookup_valid       (lookup_valid),
     .lookup_key         (lookup_key),
     .packet_valid       (packet_valid),
@@ -304,9 +309,12 @@ module ipp_port
     .drop_free         (drop_free),
     .drop_free_vl      (drop_free_vl),
     .free_blocks       (free_blocks),
+    .open_tail         (open_tail),
+    .open_tail_vl      (open_tail_vl),
     .mac_cred_valid    (mac_cred_valid),
     .mac_cred_vl       (mac_cred_vl),
-    .mac_cred_limit    (mac_cred_limit)
+    .mac_cred_limit    (mac_cred_limit),
+    .unused_flat       (credit_unused)
   );
 
   // LOOKUP RING
@@ -483,6 +491,7 @@ module ipp_port
     .cfg_start_offset   (cfg_start_offset),
     .cfg_mtu            (cfg_mtu),
     .cfg_vl_max         (cfg_vl_max),
+    .credit_unused      (credit_unused),
     .ev_rx_packet       (ev_rx_packet),
     .ev_tx_packet       (ev_tx_packet),
     .ev_drop_short      (ev_drop_short),

@@ -19,6 +19,7 @@ module ipp_ring_node
   output logic [5:0]            cfg_start_offset,
   output logic [2:0]            cfg_mtu,
   output logic [DATA_VLS*8-1:0] cfg_vl_max,
+  input  logic [DATA_VLS*8-1:0] credit_unused,
 
   input  logic                  ev_rx_packet,
   input  logic                  ev_tx_packet,
@@ -78,6 +79,9 @@ module ipp_ring_node
   logic [COUNTERS-1:0]   events;
   logic [15:0]           count    [COUNTERS];
   logic [15:0]           snapshot [COUNTERS];
+  logic                  snap_valid;        // snapshot taken since the core reset
+  logic                  snap_valid_ring;
+  logic                  snap_readable;
 
   // FRAMES
   logic                  word0;
@@ -116,8 +120,13 @@ module ipp_ring_node
   assign write_now = word1 & pend_serve & pend_write;
 
   // READ MUX
-  // Snapshot registers belong to clk and are held by the snapshot handshake,
-  // so software reads them only while snapshot busy is clear.
+  // The snapshot registers belong to clk. They change only at the core's take,
+  // which falls while snapshot busy is set here, and a core reset leaves them
+  // alone and clears snap_valid instead. They are passed on only while busy is
+  // clear and the synchronized snap_valid is set, so a read is never taken
+  // from a register that is changing, and reads 0 after a core reset.
+  assign snap_readable = snap_valid_ring & ~snap_busy;
+
   always_comb begin
     read_data = '0;
     if (pend_addr == ADDR_CTRL) begin
@@ -138,7 +147,7 @@ module ipp_ring_node
       end
     end
     for (int c = 0; c < COUNTERS; c++) begin
-      if (pend_addr == ADDR_COUNTER + 8'(c)) begin
+      if (pend_addr == ADDR_COUNTER + 8'(c) && snap_readable) begin
         read_data = snapshot[c];
       end
     end
@@ -217,7 +226,7 @@ module ipp_ring_node
       shadow_enable       <= ring_in_data[0];
       shadow_start_offset <= reg_start_offset;
       shadow_mtu          <= reg_mtu;
-      shadow_over         <= maxima_sum > 11'd128;
+      shadow_over         <= maxima_sum > 11'd127;
       for (int v = 0; v < DATA_VLS; v++) begin
         shadow_vl_max[8*v +: 8] <= reg_vl_max[v];
       end
@@ -227,6 +236,7 @@ module ipp_ring_node
   // MAXIMA AGAINST THE BUFFER
   // Credits once advertised cannot be taken back, so maxima that add up to more
   // than the 128 blocks could leave two VLs each short of a whole packet for good.
+  // One block stays free for the newest block of a packet still open.
   always_comb begin
     maxima_sum = '0;
     for (int v = 0; v < DATA_VLS; v++) begin
@@ -295,10 +305,22 @@ module ipp_ring_node
   logic apply_full;
   logic apply_changes;
   logic apply_allowed;
+  logic credit_over;
+
+  // Unused credit above a VL's new maximum would hold the other VLs below
+  // theirs for good, since it cannot be taken back.
+  always_comb begin
+    credit_over = 1'b0;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (credit_unused[8*v +: 8] > shadow_vl_max[8*v +: 8]) begin
+        credit_over = 1'b1;
+      end
+    end
+  end
 
   assign apply_take    = apply_req_core & ~apply_ack;
   assign apply_full    = ~cfg_enable & drained;
-  assign apply_allowed = ~(apply_full & shadow_over);
+  assign apply_allowed = ~(apply_full & (shadow_over | credit_over));
   assign apply_changes = (shadow_start_offset != cfg_start_offset)
                        | (shadow_mtu != cfg_mtu)
                        | (shadow_vl_max != cfg_vl_max);
@@ -382,12 +404,25 @@ module ipp_ring_node
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < COUNTERS; c++) begin
-      if (rst) begin
-        snapshot[c] <= '0;
-      end else if (snap_take) begin
+      if (snap_take) begin
         snapshot[c] <= count[c];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_valid <= 1'b0;
+    end else if (snap_take) begin
+      snap_valid <= 1'b1;
+    end
+  end
+
+  ipp_sync u_snap_valid_sync (
+    .clk (ring_clk),
+    .rst (ring_rst),
+    .d   (snap_valid),
+    .q   (snap_valid_ring)
+  );
 
 endmodule

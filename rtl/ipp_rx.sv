@@ -35,6 +35,8 @@ module ipp_rx
 
   output logic                  rx_block,
   output logic [2:0]            rx_block_vl,
+  output logic                  open_tail,          // a kept packet is still open
+  output logic [2:0]            open_tail_vl,
 
   output logic                  lookup_valid,
   output logic [63:0]           lookup_key,
@@ -150,7 +152,8 @@ module ipp_rx
   end
 
   // PACKET REGISTERS
-  // ceil((4*PktLen+2)/32) is PktLen/8+1, so the last beat index is PktLen[10:3].
+  // ceil((4*PktLen+2)/32) is PktLen/8+1, so the last beat index is PktLen[10:3],
+  // and the eop beat holds 2*PktLen[2:0]+1 units of 16 bits.
   // A packet that cuts another after exactly two beats is dropped as short.
   // The cut packet was decided at its second beat, so a lookup decided at the
   // second beat of this one would follow it by only two cycles.
@@ -159,6 +162,7 @@ module ipp_rx
   logic       pkt_hop_bad;
   logic       pkt_after_two;    // this packet cut another after two beats
   logic [7:0] pkt_last;
+  logic [3:0] pkt_empty;        // empty units of the eop beat from PktLen
   logic       bad_acc;          // parity error in an earlier beat
   logic       kept;
 
@@ -169,6 +173,7 @@ module ipp_rx
       pkt_hop_bad <= in_hop_limit <= 8'd1;
       pkt_after_two <= open && count == 9'd2;
       pkt_last <= in_pkt_len[10:3];
+      pkt_empty <= 4'd15 - {in_pkt_len[2:0], 1'b0};
     end
   end
 
@@ -234,7 +239,7 @@ module ipp_rx
       d_err <= in_err;
       d_empty <= in_empty;
       d_par_bad <= |lane_bad;
-      d_len_ok <= in_index == {1'b0, pkt_last};
+      d_len_ok <= in_index == {1'b0, pkt_last} && in_empty == pkt_empty;
       d_crc <= in_crc;
       d_data <= in_data;
     end
@@ -327,6 +332,22 @@ module ipp_rx
   always_ff @(posedge clk) begin
     rx_block_vl <= pkt_vl[2:0];
   end
+
+  // OPEN PACKET
+  // The block that holds the newest beat of a kept packet can only be freed
+  // once the packet ends, which may need the link's next sop, so the credit
+  // rule under the maximum leaves it out.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_tail <= 1'b0;
+    end else if (interrupt || (write_go && d_eop)) begin
+      open_tail <= 1'b0;
+    end else if (keep) begin
+      open_tail <= 1'b1;
+    end
+  end
+
+  assign open_tail_vl = pkt_vl[2:0];
 
   // BUFFER WRITE
   // The beat is written straight from the hold stage, and the even beat of a
@@ -459,7 +480,7 @@ module ipp_rx
     end
   end
 
-  assign busy = in_valid || open || d_valid || pend_valid || status_valid || lookup_valid;
+  assign busy = accept || open || d_valid || pend_valid || status_valid || lookup_valid;
 
   // CHECKS
   // Lookups keep three cycles apart. The history register serves this check
