@@ -970,7 +970,7 @@ module ipp_cluster_tb;
   task automatic setup(int vl_each);
     int vl_max [DATA_VLS];
     foreach (vl_max[v]) begin
-      vl_max[v] = vl_each;
+      vl_max[v] = (v == DATA_VLS - 1 && DATA_VLS * vl_each > 127) ? vl_each - (DATA_VLS * vl_each - 127) : vl_each;
     end
     settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b0);
@@ -1147,7 +1147,7 @@ module ipp_cluster_tb;
     setup(16);
     scheduler_delay = 3;
     foreach (vl_max[v]) begin
-      vl_max[v] = 16;
+      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
     end
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 150; i++) begin
@@ -1184,7 +1184,7 @@ module ipp_cluster_tb;
     int vl_max [DATA_VLS];
     int value;
     foreach (vl_max[v]) begin
-      vl_max[v] = 16;
+      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
     end
     settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b1);
@@ -1262,7 +1262,7 @@ module ipp_cluster_tb;
     setup(16);
     scheduler_delay = 1;
     foreach (vl_max[v]) begin
-      vl_max[v] = 16;
+      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
     end
 
     // core reset, then a beat and a grant on the first edge after the
@@ -1365,7 +1365,7 @@ module ipp_cluster_tb;
     longint    earlier_cuts [PORTS];
     ipp_packet packet;
     foreach (vl_max[v]) begin
-      vl_max[v] = 16;
+      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
     end
     settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b0);
@@ -1506,7 +1506,7 @@ module ipp_cluster_tb;
     bit [63:0] key;
     ipp_packet packet;
     foreach (vl_max[v]) begin
-      vl_max[v] = 16;
+      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
     end
     settings_with_tables(table_offset, 1, vl_max);
     // no key goes under the valid /32 route in this run
@@ -1627,7 +1627,7 @@ module ipp_cluster_tb;
   endfunction
 
   task automatic run_linkcut();
-    int        vl_max [DATA_VLS] = '{66, 16, 12, 10, 8, 8, 4, 4};
+    int        vl_max [DATA_VLS] = '{66, 16, 12, 10, 8, 8, 4, 3};
     int        vl;
     longint    earlier [PORTS];
     longint    kept [PORTS];

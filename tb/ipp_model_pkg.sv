@@ -695,6 +695,7 @@ package ipp_model_pkg;
     int     unused;
     longint held_in;
     longint held_in_vl;
+    bit     open_tail;
   } raise_t;
 
   typedef struct packed {
@@ -787,6 +788,7 @@ package ipp_model_pkg;
     longint       updates [DATA_VLS];
     longint       held_in;
     longint       held_in_vl [DATA_VLS];
+    longint       open_end_cycle [DATA_VLS];   // a kept packet of the VL last ended
     longint       freed;
     longint       freed_vl [DATA_VLS];
     raise_t       raises[$];
@@ -843,6 +845,7 @@ package ipp_model_pkg;
         limit[v] = 0;
         limit_seen[v] = 1'b0;
         held_in_vl[v] = 0;
+        open_end_cycle[v] = -1000;
         freed_vl[v] = 0;
       end
       held_in = 0;
@@ -990,6 +993,7 @@ package ipp_model_pkg;
       if (!current_kept) begin
         return;
       end
+      open_end_cycle[current_vl] = cycle;
       if (by_sop && current_beats == 2) begin
         drop_cut_at_two(cycle);
         return;
@@ -997,7 +1001,7 @@ package ipp_model_pkg;
       length = by_sop ? 32 * current_beats : 32 * current_beats - 2 * empty;
       current.length = length;
       current.truncated = by_sop;
-      current.length_bad = (current_beats != current.req_beats);
+      current.length_bad = current_beats != current.req_beats || (!by_sop && empty != 15 - 2 * (current.pkt_len % 8));
       current.bad = err || current_parity_bad || current.length_bad || by_sop;
       if (!by_sop) begin
         crc = vcrc_of(current_bytes, length - 2);
@@ -1431,6 +1435,7 @@ package ipp_model_pkg;
         raise.unused = unused(vl);
         raise.held_in = held_in;
         raise.held_in_vl = held_in_vl[vl];
+        raise.open_tail = (open && current_kept && current_vl == vl) || cycle - open_end_cycle[vl] <= 2 * credit_lag;
         raises.push_back(raise);
       end
     endfunction
@@ -1538,7 +1543,8 @@ package ipp_model_pkg;
           error($sformatf("raise on VL %0d at cycle %0d: unused credits %0d over %0d free blocks",
                           raise.vl, raise.cycle, raise.sum_unused, BLOCKS - held));
         end
-        if (held_vl + raise.unused > vl_max[raise.vl]) begin
+        // The newest block of a packet still open is not counted.
+        if (held_vl + raise.unused > vl_max[raise.vl] + int'(raise.open_tail)) begin
           error($sformatf("raise on VL %0d at cycle %0d: %0d held and %0d unused over its maximum %0d",
                           raise.vl, raise.cycle, held_vl, raise.unused, vl_max[raise.vl]));
         end

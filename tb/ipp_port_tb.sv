@@ -761,9 +761,13 @@ module ipp_port_tb;
     core_cycles(40);
   endtask
 
+  // The maxima may add up to 127 blocks at most, so the last VL gives way.
   function automatic int vl_max_all(int value, ref int vl_max[DATA_VLS]);
     foreach (vl_max[v]) begin
       vl_max[v] = value;
+    end
+    if (DATA_VLS * value > 127) begin
+      vl_max[DATA_VLS-1] = value - (DATA_VLS * value - 127);
     end
     return value;
   endfunction
@@ -865,10 +869,10 @@ module ipp_port_tb;
   endtask
 
   // 1. WORKLOAD
-  // The maxima add up to the buffer, so no VL waits on credits that
+  // The maxima add up to 127 blocks, the most an apply takes, so no VL waits on credits that
   // another VL holds unused. VL0 carries packets up to the 4 KB MTU.
   task automatic run_workload();
-    int        vl_max [DATA_VLS] = '{66, 10, 10, 10, 8, 8, 8, 8};
+    int        vl_max [DATA_VLS] = '{66, 10, 10, 10, 8, 8, 8, 7};
     longint    input_beats;
     longint    input_busy;
     longint    hold_end;
@@ -929,7 +933,7 @@ module ipp_port_tb;
   task automatic run_one_vl();
     int vl_max [DATA_VLS];
     void'(vl_max_all(0, vl_max));
-    vl_max[0] = 128;
+    vl_max[0] = 127;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
 
@@ -963,7 +967,7 @@ module ipp_port_tb;
     int freeing [57] = '{3, 6, 0, 3, 7, 0, 3, 3, 5, 0, 3, 6, 7, 0, 3, 5, 7, 2, 4, 5, 7, 0, 3, 4, 6, 0, 3, 3, 6,
                          0, 1, 3, 5, 7, 0, 3, 4, 6, 0, 5, 4, 4, 6, 2, 2, 4, 5, 7, 1, 3, 2, 2, 2, 7, 7, 1, 2};
     void'(vl_max_all(0, vl_max));
-    vl_max[0] = 128;
+    vl_max[0] = 127;
     load_random_table(40, 24, 40, rng.range(0, 21), 0);
     enable_port(table_offset, 5, vl_max);
     scheduler.grant_delay = 1;
@@ -1268,7 +1272,7 @@ module ipp_port_tb;
     int     status;
     int     others;
     int     others_sent;
-    vl_max = '{26, 26, 26, 26, 24, 0, 0, 0};
+    vl_max = '{26, 26, 26, 24, 24, 0, 0, 0};
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
     source.reorder = 1'b1;
@@ -1276,7 +1280,7 @@ module ipp_port_tb;
       scheduler.hold[v] = 1'b1;
     end
 
-    // five VLs fill the buffer with every grant held
+    // five VLs fill their maxima with every grant held
     for (int v = 0; v < 5; v++) begin
       left[v] = 18;
     end
@@ -1332,8 +1336,8 @@ module ipp_port_tb;
       end
     end
 
-    // VL0 at 66 carries 4 KB packets while the other VLs share 62
-    vl_max = '{66, 16, 12, 10, 8, 8, 4, 4};
+    // VL0 at 66 carries 4 KB packets while the other VLs share 61
+    vl_max = '{66, 16, 12, 10, 8, 8, 4, 3};
     change_maxima(vl_max);
     for (int v = 0; v < DATA_VLS; v++) begin
       earlier[v] = model.delivered_vl[v];
@@ -1372,17 +1376,13 @@ module ipp_port_tb;
     check_counters("credits");
   endtask
 
-  // Credits left on a VL whose maximum went down are spent first, with a
-  // short packet for an odd block, as no limit can be taken back.
+  // Credits left on a VL above its new maximum are spent while the port is
+  // disabled, with a short packet for an odd block, because no limit can be
+  // taken back and an apply that would leave them is refused.
   task automatic change_maxima(int vl_max[DATA_VLS]);
     if (model.enabled) begin
       apply(1'b0, 1'b0);
       wait_drained("credits");
-    end
-    configure(table_offset, 5, vl_max);
-    reenable();
-    for (int v = 0; v < DATA_VLS; v++) begin
-      reg_expect(REG_VL_MAX + v, vl_max[v]);
     end
     source.reorder = 1'b1;
     for (int v = 0; v < DATA_VLS; v++) begin
@@ -1396,6 +1396,12 @@ module ipp_port_tb;
       end
     end
     drain(5000, "credits spent");
+    wait_drained("credits spent");
+    configure(table_offset, 5, vl_max);
+    reenable();
+    for (int v = 0; v < DATA_VLS; v++) begin
+      reg_expect(REG_VL_MAX + v, vl_max[v]);
+    end
   endtask
 
   // 8. BLOCKED VL
@@ -1618,7 +1624,7 @@ module ipp_port_tb;
     int        beats;
     void'(vl_max_all(0, vl_max));
     vl_max[0] = 64;
-    vl_max[1] = 64;
+    vl_max[1] = 63;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
     scheduler.book = 1'b0;
@@ -1789,7 +1795,7 @@ module ipp_port_tb;
     int vl;
     void'(vl_max_all(0, vl_max));
     vl_max[0] = 64;
-    vl_max[1] = 64;
+    vl_max[1] = 63;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
     scheduler.grant_delay = 1;
@@ -1817,7 +1823,7 @@ module ipp_port_tb;
     // three blocks between them, so that the rests of cut packets start on
     // every block in turn. A rest freed on the wrong VL leaves its own VL
     // short of credit at rest.
-    vl_max = '{8, 24, 24, 16, 16, 16, 12, 12};
+    vl_max = '{8, 24, 24, 16, 16, 16, 12, 11};
     change_maxima(vl_max);
     for (int i = 0; i < 600; i++) begin
       vl = rng.range(1, 7);
@@ -1836,8 +1842,9 @@ module ipp_port_tb;
 
   // 13. DESCRIPTOR STORE FULL
   // With every grant held, 3-beat packets of two blocks each come back to
-  // back until the credits stop the sender, which fills all 128 blocks and
-  // all 64 descriptors while the last packets are still in lookup.
+  // back until the credits stop the sender, which fills 126 blocks and 63 of
+  // the 64 descriptors, the most that maxima of 127 blocks admit, while the
+  // last packets are still in lookup.
   task automatic check_delivered_once(string where, longint kept, longint earlier);
     if (model.delivered - earlier != kept) begin
       fail($sformatf("%s: %0d packets delivered, %0d kept", where, model.delivered - earlier, kept));
@@ -1875,6 +1882,18 @@ module ipp_port_tb;
     end
   endtask
 
+  // Two-block packets that the maxima admit, on VLs 0, 3 and 6 or on all.
+  function automatic int pairs_held(int vl_max[DATA_VLS], bit three);
+    int pairs;
+    pairs = 0;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (!three || v % 3 == 0) begin
+        pairs += vl_max[v] / 2;
+      end
+    end
+    return pairs;
+  endfunction
+
   task automatic run_descfull();
     int     vl_max [DATA_VLS];
     int     vls;
@@ -1896,7 +1915,7 @@ module ipp_port_tb;
         send(packet_of((round == 1) ? 3 * (i % 3) : i % DATA_VLS, 66, random_key(0)));
       end
       core_cycles(1500);
-      check_held($sformatf("DESCFULL round %0d", round), 16 * vls, 8 * vls);
+      check_held($sformatf("DESCFULL round %0d", round), 2 * pairs_held(vl_max, round == 1), pairs_held(vl_max, round == 1));
       release_grants();
       drain(20000, "descfull");
       scheduler.book = 1'b1;
@@ -1910,9 +1929,9 @@ module ipp_port_tb;
   // A packet cut by a sop after exactly two beats is dropped as short once
   // it has taken its lookup, and its lookup result returns its credit
   // without a descriptor. With every grant held, more such packets than
-  // descriptors come between 3-beat packets that fill all 128 blocks and
-  // all 64 descriptors, so a cut packet that takes or frees a descriptor
-  // loses or repeats a kept one. Each cut comes from a single beat on
+  // descriptors come between 3-beat packets that fill 126 blocks and 63
+  // descriptors, so a cut packet that takes or frees a descriptor loses or
+  // repeats a kept one. Each cut comes from a single beat on
   // VL15, which is dropped as short and needs no credit, and some of the
   // cut packets are unroutable.
   task automatic cut_at_two(int vl, bit routed);
@@ -1982,7 +2001,7 @@ module ipp_port_tb;
       end
 
       core_cycles(3000);
-      check_held($sformatf("DESCCUT round %0d", round), BLOCKS, 64);
+      check_held($sformatf("DESCCUT round %0d", round), 2 * pairs_held(vl_max, 1'b0), pairs_held(vl_max, 1'b0));
       release_grants();
       drain(20000, "desccut");
       scheduler.book = 1'b1;
@@ -2020,7 +2039,7 @@ module ipp_port_tb;
   endfunction
 
   task automatic run_linkcut();
-    int        vl_max [DATA_VLS] = '{66, 16, 12, 10, 8, 8, 4, 4};
+    int        vl_max [DATA_VLS] = '{66, 16, 12, 10, 8, 8, 4, 3};
     int        vl;
     int        other;
     longint    earlier;
