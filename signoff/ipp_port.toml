@@ -115,8 +115,9 @@ reason = "outside pins, each released by the ipp_reset_sync of its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.apply_req", "u_ring.snap_req", "u_ring.apply_ack", "u_ring.snap_ack", "u_ring.drained_core", "u_ring.cfg_enable"]
-reason = "handshake requests and acknowledges, the drained status and the core's enable, each through an ipp_sync"
+from = ["u_ring.apply_req", "u_ring.snap_req", "u_ring.apply_ack", "u_ring.snap_ack", "u_ring.drained_core", "u_ring.cfg_enable",
+        "u_ring.snap_valid"]
+reason = "handshake requests and acknowledges, the drained status, the core's enable and the snapshot-valid flag, each through an ipp_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -124,9 +125,9 @@ from = ["u_ring.shadow_*", "u_ring.apply_reject"]
 reason = "held in their own domain while the request or acknowledge that the other side takes through an ipp_sync is high"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_ring.snapshot*"]
-reason = "counter snapshots change only during the snapshot handshake, and software reads them once snapshot busy is clear"
+reason = "counter snapshots change only at the core's take, while snapshot busy is set in the ring domain, and a core reset leaves them alone; the read multiplexer passes them only while busy is clear and the synchronized snapshot-valid flag is set"
 
 # SCAN
 [[inserted]]
