@@ -592,7 +592,7 @@ outcome in its section Resets:
 
 The interface specification defines each reset alone and both together, so
 the releases need no order between them. No run has released them in each
-order on the cluster, though. After any reset no partition
+order on the cluster, though. After a core reset no partition
 sends a credit until software applies an enable, so we release both resets and
 then, over the ring:
 
@@ -618,8 +618,8 @@ overflowing, so each MAC must keep to them:
   packet past its VL's limit. VL 8 to 15 are not flow controlled.
 * The MAC turns these limits into the link's flow control and applies the
   FCTBS correction given in the interface specification, section Credits.
-* No limit comes before software enables the port after a reset, so the MAC
-  gives its link partner no credit for a VL until that VL's first update
+* No limit comes before software enables the port after a core reset, so the
+  MAC gives its link partner no credit for a VL until that VL's first update
   arrives.
 * ``mac_rx_err`` flags a link error on the ``eop`` beat, and ``mac_rx_empty``
   gives the unused 16-bit units of that beat.

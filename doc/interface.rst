@@ -27,6 +27,11 @@ Conventions
   first byte of the LRH, and beat ``n`` holds bytes ``32*n`` to ``32*n+31``.
 * At ``ipp_cluster`` a per-port bus is one packed vector, port ``p`` in
   slice ``p`` (for example ``mac_rx_data[256*p +: 256]``).
+* Bits that no table names are ignored: the LRH reserved bits, trie entry
+  bits other than the kind and the index or address, ``tw_data`` above a
+  next-hop or SLID entry, ``tw_addr`` above its field, ``tw_part`` of a
+  next-hop or SLID beat, and ring word 0 bits 9:8. Inputs in a cycle without a
+  transfer are ignored too.
 
 Partition ports (``ipp_port``)
 ------------------------------
@@ -146,7 +151,8 @@ Partition ports (``ipp_port``)
    * - ``tw_part``
      - in
      - 2
-     - trie: which 64-bit quarter of the 256-bit word, 3 being the last
+     - trie: part ``p`` carries bits ``64*p+63`` to ``64*p`` of the word, so
+       ``tw_data[16*i+15:16*i]`` is entry ``4*p+i``, and part 3 is the last
    * - ``tw_data``
      - in
      - 64
@@ -313,13 +319,16 @@ still forwarded and carries ``xbar_tx_bad`` on its last beat.
 
 A ``sop`` while a packet is open ends the open packet as if ``eop`` had come
 with ``err`` set, and starts a new one. A packet cut after one beat is dropped
-as short. A packet cut after exactly two beats is dropped as short too,
+as short. A kept packet cut after exactly two beats is dropped as short too,
 although its drop decision was already taken at its second beat and it has
 been written and has taken its lookup. It takes no descriptor: its lookup
 result frees its block and releases its credit, and it counts in
 ``drop_short``. No routed packet is that short (LRH, GRH, BTH, ICRC and VCRC
 alone take 66 bytes), and a kept packet of a single block would let the
-credits bring in more packets than the descriptor store holds. A packet cut
+credits bring in more packets than the descriptor store holds. A packet
+already dropped at its second beat for another reason (disabled, VL, header or
+hop limit) and then cut there by a ``sop`` counts in that reason's counter, not
+in ``drop_short``. A packet cut
 after three beats or more is kept and marked bad. The packet whose ``sop``
 cuts another after exactly two beats is dropped as short, so that lookups stay
 at least three cycles apart. A beat without ``sop`` while no packet is open is
@@ -415,8 +424,9 @@ limit only while both of these hold after the raise:
 
 It takes the VLs in turn, one a cycle, and raises a VL's limit by as much as
 both rules allow. At most one update is sent a cycle. When the port is enabled,
-every VL's first limit is sent, even when it equals ``abr[v]``. While the port
-is disabled no limit is raised.
+every VL's first limit is sent, even when it equals ``abr[v]``, the last at most
+17 cycles after the ``ring_clk`` edge that takes the apply and before
+``STATUS`` bit 1 clears. While the port is disabled no limit is raised.
 
 The maxima of all data VLs must add up to at most 128 blocks. An apply whose
 maxima add up to more is rejected while the port is disabled (nothing is taken,
@@ -448,7 +458,8 @@ Scheduler interface
 -------------------
 
 Each kept packet is held in a shared store of 64 descriptors, one linked list a
-VL. The partition requests the packets of each VL in arrival order. Its tag is
+VL. The partition requests the packets of each VL in arrival order, and
+requests of different VLs may leave in any order. Its tag is
 the packet's descriptor index. At most twelve requests are outstanding. Each
 VL has one request of its own and four more are shared, so one VL can have
 five in flight and no VL can take another's own request.
@@ -461,10 +472,13 @@ The first beat of a granted packet leaves on ``xbar_tx_`` five cycles after
 the grant at the partition pins, or, when the previous packet is still being
 sent, in the cycle after its last beat. Beats then follow one a cycle, with
 ``valid`` at 0 in any cycle whose beat is not yet written and known
-(cut-through underrun). A packet that is longer than its PktLen is cut at the
-requested length and marked bad, and the next packet still starts on time,
-because the rest of the cut packet is freed in the background. A shorter one
-ends at its real length.
+(cut-through underrun). A beat held back this way leaves at most 6 cycles after
+the next beat or ``sop`` is at ``mac_rx_``, and an ``eop`` beat at most 7
+cycles after it is there itself. A packet that is longer than its PktLen is cut
+at the requested length and marked bad, and the next packet still starts on
+time, because the rest of the cut packet is freed in the background. Its last
+beat is sent whole as received, with ``empty`` at 0 and no new VCRC. A shorter
+one ends at its real length.
 An unroutable packet is never requested, and its blocks are freed.
 
 Egress rewrite
@@ -505,7 +519,9 @@ is node 8, and partition ``p`` is node ``p``. The ring enters at the cluster's
      - write data, or read data once done; ``last`` is 1 on this word
 
 A node serves a frame addressed to it whose done bit is clear. A read of an
-unused address returns 0. A frame cut by a ring reset is lost.
+unused address returns 0. A frame cut by a ring reset is lost. A word 1 whose
+word 0 was lost to the reset is passed on unchanged by every node and leaves
+``ring_out_`` alone.
 
 Partitions are addressed by their place on the ring, since the eight copies
 are identical. A partition serves a frame whose node field is 0, and passes
@@ -532,7 +548,8 @@ Partition registers
      - ``STATUS``
      - r
      - bit 0 drained, bit 1 apply busy, bit 2 snapshot busy, bit 3 enabled
-       (core copy), bit 4 last apply rejected
+       (core copy), bit 4 last apply rejected (cleared by a ring reset, kept
+       through a core reset)
    * - 0x02
      - ``START_OFFSET``
      - rw
@@ -540,7 +557,8 @@ Partition registers
    * - 0x03
      - ``MTU``
      - rw
-     - bits 2:0: 1 to 5 for 256 to 4096 bytes, 0 read as 1, 6 and 7 as 5
+     - bits 2:0, 1 to 5 for 256 to 4096 bytes. A read returns the code
+       written, and the receive checks take 0 as 1 and both 6 and 7 as 5
    * - 0x08 to 0x0F
      - ``VL_MAX[v]``
      - rw
@@ -625,13 +643,15 @@ Resets
        their contents. The ring keeps running, and its registers keep their
        values. An apply or snapshot in progress completes after the reset.
    * - ``ring_rst_n`` alone
-     - Ring registers return to 0 and frames on the ring are lost. The core
-       copies keep their values and traffic goes on. A handshake in progress
-       is abandoned, and the core side returns to idle.
+     - Ring registers return to 0 and frames on the ring are lost. The
+       counter snapshot registers belong to the core domain and keep their
+       values. The core copies keep their values and traffic goes on. A
+       handshake in progress is abandoned, and the core side returns to idle.
    * - both
      - Both of the above.
 
-After any reset the partition sends no credit until software applies an enable.
+After a core reset the partition sends no credit until software applies an
+enable.
 
 Collisions
 ----------
