@@ -599,7 +599,8 @@ then, over the ring:
 #. write the tables through the head. After a core reset they are written
    again, since a beat that reached a partition in reset is lost (interface
    specification, section Head registers);
-#. write each partition's ``START_OFFSET``, ``MTU`` and ``VL_MAX``;
+#. write each partition's ``START_OFFSET``, ``MTU`` and ``VL_MAX``, with the
+   maxima adding up to at most 127 blocks;
 #. write ``CTRL`` with enable and apply, and wait for ``STATUS`` to show the
    apply done and not rejected.
 

@@ -314,7 +314,8 @@ packet on a data VL releases its credits at its tail, counted from its beats,
 never from PktLen. A packet that is kept is written into the buffer as it
 arrives and takes one lookup. It is marked bad at its tail when its VCRC is
 wrong, when ``mac_rx_err`` is set on its ``eop`` beat, when any beat's parity
-is wrong, or when its length in beats differs from PktLen's. A bad packet is
+is wrong, or when its length in bytes, from its beats and the ``empty`` of its
+``eop`` beat, differs from ``4*PktLen+2``. A bad packet is
 still forwarded and carries ``xbar_tx_bad`` on its last beat.
 
 A ``sop`` while a packet is open ends the open packet as if ``eop`` had come
@@ -422,21 +423,33 @@ limit only while both of these hold after the raise:
 * the sum of ``unused`` over all data VLs is at most ``free``;
 * ``held[v] + unused[v]`` is at most the VL's maximum ``VL_MAX[v]``.
 
+While a kept packet is still open, the block that holds its newest beat is not
+counted in ``held[v]`` for the second rule. Only the link's next ``sop`` can end
+such a packet and free that block, and that packet may need the credit. When
+the open packet ends in the few cycles in which a raise of its VL is being
+worked out, that VL can be left one block over its maximum until egress frees
+the block.
+
 It takes the VLs in turn, one a cycle, and raises a VL's limit by as much as
 both rules allow. At most one update is sent a cycle. When the port is enabled,
 every VL's first limit is sent, even when it equals ``abr[v]``, the last at most
 17 cycles after the ``ring_clk`` edge that takes the apply and before
 ``STATUS`` bit 1 clears. While the port is disabled no limit is raised.
 
-The maxima of all data VLs must add up to at most 128 blocks. An apply whose
-maxima add up to more is rejected while the port is disabled (nothing is taken,
-the port stays disabled and ``STATUS`` bit 4 is set), because credit once
-advertised cannot be taken back: with 66 blocks for each of two VLs, both could
-be left with 64 unused credits, neither enough for a 4 KB packet, for good.
-Within that sum every VL can always be raised to its maximum, whatever the
-other VLs hold, so no VL ever waits for another. A VL's maximum must cover one
-packet of the MTU for the VL to carry such packets, so at most one VL can carry
-4 KB packets (66 blocks) while the others share the remaining 62.
+The maxima of all data VLs must add up to at most 127 blocks, which leaves one
+of the 128 blocks for the open packet's newest block. An apply whose maxima add
+up to more is rejected while the port is disabled (nothing is taken, the port
+stays disabled and ``STATUS`` bit 4 is set), because credit once advertised
+cannot be taken back: with 66 blocks for each of two VLs, both could be left
+with 64 unused credits, neither enough for a 4 KB packet, for good. For the
+same reason an apply is rejected in the same way when any VL's unused credit is
+above its new maximum. Such credit is spent by the link partner's packets
+while the port is disabled (they are dropped) or cleared by a core reset.
+Within these rules every VL can always be raised to its maximum, whatever the
+other VLs hold, so no VL ever waits for another, and a packet left open does
+not stop its VL. A VL's maximum must cover one packet of the MTU for the VL to
+carry such packets, so at most one VL can carry 4 KB packets (66 blocks) while
+the others share the remaining 61.
 
 ``abr[v]`` and ``limit[v]`` count only blocks that reach ``mac_rx_``. The link
 partner counts FCTBS, the blocks it has sent on the VL, and blocks lost on the
@@ -467,6 +480,9 @@ five in flight and no VL can take another's own request.
 A grant names the VL and tag of an outstanding request. Grants of one VL come
 in the order of its requests, and grants of different VLs in any order. A grant
 that matches no outstanding request is ignored and counted in ``bad_grant``.
+A grant applies only to a request that was at the ``sched_req_`` pins before
+the cycle in which the grant is at the ``sched_gnt_`` pins, so a request that
+leaves in the grant's own cycle or later is never taken by it.
 
 The first beat of a granted packet leaves on ``xbar_tx_`` five cycles after
 the grant at the partition pins, or, when the previous packet is still being
@@ -576,16 +592,18 @@ Writing ``CTRL`` with apply set starts a copy of ``CTRL.enable``,
 ``START_OFFSET``, ``MTU`` and ``VL_MAX`` into the core domain by handshake. The
 ring node takes a copy of these registers at the apply, so they may be
 rewritten while apply is busy. When the core copy is disabled and the port is
-drained, every value is taken, unless the maxima add up to more than 128
-blocks, in which case nothing is taken and ``STATUS`` bit 4 is set. Otherwise
+drained, every value is taken, unless the maxima add up to more than 127
+blocks or a VL's unused credit is above its new maximum (section Credits), in
+which case nothing is taken and ``STATUS`` bit 4 is set. Otherwise
 only the enable bit is taken, and ``STATUS`` bit 4 is set when any other value
 differs from the core copy, which keeps its old values. Disabling a port while changing its maxima therefore
 needs a second apply once the port is drained.
 
 Writing ``CTRL`` with snapshot set copies the counters into the snapshot
-registers. Software waits for the busy bit to clear before reading them. A core
-reset clears the counters and the snapshot registers. Drained means no packet
-is arriving, none is in the buffer, no lookup is in flight and no request is
+registers. Software waits for the busy bit to clear before reading them, since
+they read 0 while it is set. A core reset clears the counters, and the snapshot
+registers read 0 from then until the next snapshot. Drained means no packet
+is arriving (an ignored beat does not count), none is in the buffer, no lookup is in flight and no request is
 outstanding. A packet that arrives while the port is disabled is dropped, but
 the port is not drained until its last beat has come.
 
