@@ -655,8 +655,9 @@ Resets
      - outcome
    * - ``rst_n`` alone
      - The core domain restarts empty: buffer, lookups, descriptors, requests,
-       credits and counters are cleared, and the core copies return to
-       disabled with zero maxima. A packet that was being received or sent is
+       credits and counters are cleared, the snapshot registers read 0 until
+       the next snapshot, and the core copies return to disabled with zero
+       maxima. A packet that was being received or sent is
        cut (the open ``xbar_tx_`` packet ends without ``eop``). Tables keep
        their contents. The ring keeps running, and its registers keep their
        values. An apply or snapshot in progress completes after the reset.
