@@ -144,7 +144,10 @@ top = "ipp_port_tb"
 files = ["tb/ipp_model_pkg.sv", "tb/ipp_port_tb.sv"]
 plusargs = ["+test=descfull +verilator+quiet", "+test=linkcut +verilator+quiet", "+test=desccut +verilator+quiet",
             "+test=late +seed=1 +verilator+quiet", "+test=late +seed=2 +verilator+quiet",
-            "+test=late +seed=3 +verilator+quiet", "+test=ringwait +verilator+quiet"]
+            "+test=late +seed=3 +verilator+quiet", "+test=ringwait +verilator+quiet",
+            "+test=applycredit +verilator+quiet", "+test=openhold +verilator+quiet",
+            "+test=grantlate +verilator+quiet", "+test=idlebeats +verilator+quiet",
+            "+test=bytelen +verilator+quiet"]
 
 # COVERAGE
 [[coverage.exclude]]

@@ -672,6 +672,7 @@ package ipp_model_pkg;
     int           length;
     bit           bad;
     bit           length_bad;
+    bit           size_bad;          // byte count other than 4*PktLen+2
     bit           truncated;
     int           tag;
     bit           requested;
@@ -695,6 +696,7 @@ package ipp_model_pkg;
     int     unused;
     longint held_in;
     longint held_in_vl;
+    int     open_blocks;
   } raise_t;
 
   typedef struct packed {
@@ -791,6 +793,7 @@ package ipp_model_pkg;
     longint       freed_vl [DATA_VLS];
     raise_t       raises[$];
     int           max_sum_unused;
+    longint       open_block_cycle [DATA_VLS];
 
     function new(string label, ipp_tables shared_tables);
       name = label;
@@ -844,6 +847,7 @@ package ipp_model_pkg;
         limit_seen[v] = 1'b0;
         held_in_vl[v] = 0;
         freed_vl[v] = 0;
+        open_block_cycle[v] = -100;
       end
       held_in = 0;
       freed = 0;
@@ -998,7 +1002,8 @@ package ipp_model_pkg;
       current.length = length;
       current.truncated = by_sop;
       current.length_bad = (current_beats != current.req_beats);
-      current.bad = err || current_parity_bad || current.length_bad || by_sop;
+      current.size_bad = !by_sop && length != 4 * current.pkt_len + 2;
+      current.bad = err || current_parity_bad || current.length_bad || current.size_bad || by_sop;
       if (!by_sop) begin
         crc = vcrc_of(current_bytes, length - 2);
         if (crc != {current_bytes[length-2], current_bytes[length-1]}) begin
@@ -1229,13 +1234,16 @@ package ipp_model_pkg;
       end
     endfunction
 
-    // Returns 0 for a grant that matches no outstanding request.
+    // Returns 0 for a grant that matches no outstanding request. A request
+    // counts only once it has left the partition before the grant reaches
+    // it, so one that leaves in the grant's own cycle is not yet outstanding.
     function bit on_grant(longint cycle, int vl, int tag);
       event_t grant;
       grant.cycle = cycle;
       grant.vl = vl;
       foreach (outstanding[i]) begin
-        if (outstanding[i].vl == vl && outstanding[i].tag == tag) begin
+        if (outstanding[i].vl == vl && outstanding[i].tag == tag
+            && outstanding[i].req_cycle < cycle + 2 * bus_cycles) begin
           recent_grants.push_back(grant);
           outstanding[i].due_cycle = cycle + grant_to_sop;
           granted.push_back(outstanding[i]);
@@ -1296,8 +1304,12 @@ package ipp_model_pkg;
         // compare the bytes that are defined for this packet
         if (!sending.rx_done) begin
           compare = 4 * sending.pkt_len;
-        end else if (sending.length_bad || sending.truncated) begin
-          compare = ((sending.length < 32 * sending.req_beats) ? sending.length : 32 * sending.req_beats) - 2;
+        end else if (sending.length_bad || sending.truncated || sending.size_bad) begin
+          compare = (sending.length < 32 * sending.req_beats) ? sending.length : 32 * sending.req_beats;
+          if (sending.size_bad && 4 * sending.pkt_len + 2 < compare) begin
+            compare = 4 * sending.pkt_len + 2;
+          end
+          compare -= 2;
         end else begin
           compare = sending.length;
         end
@@ -1307,7 +1319,8 @@ package ipp_model_pkg;
             break;
           end
           expected = rewritten(position);
-          if (sending.rx_done && position >= sending.length - 2 && !(sending.length_bad || sending.truncated)) begin
+          if (sending.rx_done && position >= sending.length - 2
+              && !(sending.length_bad || sending.truncated || sending.size_bad)) begin
             crc = output_vcrc();
             expected = (position == sending.length - 2) ? crc[15:8] : crc[7:0];
           end
@@ -1431,6 +1444,7 @@ package ipp_model_pkg;
         raise.unused = unused(vl);
         raise.held_in = held_in;
         raise.held_in_vl = held_in_vl[vl];
+        raise.open_blocks = (cycle - open_block_cycle[vl] <= credit_lag) ? 1 : 0;
         raises.push_back(raise);
       end
     endfunction
@@ -1516,18 +1530,23 @@ package ipp_model_pkg;
     endfunction
 
     // Raises are judged a few cycles late, once the blocks freed before
-    // the raise have left at the pins.
+    // the raise have left at the pins. The block holding the newest beat of
+    // a packet still open is not held for the VL's maximum, and it is left
+    // out for credit_lag cycles after, as the raise was decided earlier.
     function void tick(longint cycle);
       raise_t raise;
       longint held;
       longint held_vl;
+      if (open && current != null && current_kept && current.routed && current.blocks_held > current.blocks_freed) begin
+        open_block_cycle[current.vl] = cycle;
+      end
       mark_held_back(cycle);
       mark_backlog(cycle);
       while (raises.size() > 0 && raises[0].cycle + credit_lag <= cycle) begin
         raise = raises[0];
         raises.delete(0);
         held = raise.held_in - freed;
-        held_vl = raise.held_in_vl - freed_vl[raise.vl];
+        held_vl = raise.held_in_vl - freed_vl[raise.vl] - raise.open_blocks;
         if (held < 0) begin
           held = 0;
         end

@@ -145,6 +145,12 @@ module ipp_port_tb;
   longint            tw_credit_pulses;
   longint            tw_sent;
 
+  // outputs and grants as seen at the pins
+  longint            request_cycles[$];
+  int                request_tags[$];
+  longint            grant_cycles[$];
+  longint            sop_cycles[$];
+
   // raw stimulus that ignores reset and credits
   beat_t             raw_mac[$];
   int                raw_grant_vl[$];
@@ -232,6 +238,8 @@ module ipp_port_tb;
         source.on_credit(int'(mac_cred_vl), int'(mac_cred_limit));
       end
       if (sched_req_valid) begin
+        request_cycles.push_back(cycle);
+        request_tags.push_back(int'(sched_req_tag));
         model.on_request(cycle, int'(sched_req_vl), int'(sched_req_oport), int'(sched_req_sl),
                          int'(sched_req_beats), int'(sched_req_tag), slot_seen[(cycle - 2) % 4]);
         scheduler.on_request(cycle, int'(sched_req_vl), int'(sched_req_tag), int'(sched_req_beats),
@@ -245,6 +253,9 @@ module ipp_port_tb;
         tx_beat.err = xbar_tx_bad;
         tx_beat.empty = xbar_tx_empty;
         tx_beat.par = xbar_tx_par;
+        if (xbar_tx_sop) begin
+          sop_cycles.push_back(cycle);
+        end
         model.on_tx(cycle, tx_beat);
         window.on_beat(cycle);
         tx_beats_total++;
@@ -271,6 +282,7 @@ module ipp_port_tb;
         model.on_rx(cycle, rx_beat);
       end
       if (sched_gnt_valid) begin
+        grant_cycles.push_back(cycle);
         void'(model.on_grant(cycle, int'(sched_gnt_vl), int'(sched_gnt_tag)));
       end
     end
@@ -528,20 +540,15 @@ module ipp_port_tb;
   // SOFTWARE
   int ctrl_enable;
 
-  // A disabled port takes every value, or nothing at all when the maxima
-  // add up to more than the buffer. An enabled one takes only the enable.
+  // A disabled port takes every value, or nothing at all when the caller
+  // expects the apply refused. An enabled one takes only the enable.
   task automatic apply(bit enable, bit expect_reject);
     int status;
-    int maxima;
     bit taken;
     bit paused;
     paused = source.paused;
     source.paused = 1'b1;
-    maxima = 0;
-    for (int v = 0; v < DATA_VLS; v++) begin
-      maxima += ring_regs[REG_VL_MAX+v];
-    end
-    taken = !model.enabled && maxima <= BLOCKS;
+    taken = !model.enabled && !expect_reject;
     model.settling = (enable != model.enabled) && (model.enabled || taken);
     if (enable && (model.enabled || taken)) begin
       model.ever_enabled = 1'b1;
@@ -2395,6 +2402,458 @@ module ipp_port_tb;
              bench_errors + model.errors);
   endtask
 
+  // 18. APPLY AGAINST CREDIT ALREADY GIVEN
+  // An apply on a disabled, drained port is refused when the maxima add up
+  // to more than 127 blocks, or when a VL holds more unused credit than its
+  // new maximum, since advertised credit cannot be taken back.
+  function automatic bit apply_refused(int vl_max[DATA_VLS]);
+    int sum;
+    sum = 0;
+    for (int v = 0; v < DATA_VLS; v++) begin
+      sum += vl_max[v];
+      if (model.unused(v) > vl_max[v]) begin
+        return 1'b1;
+      end
+    end
+    return sum > BLOCKS - 1;
+  endfunction
+
+  task automatic wait_backlog(int limit);
+    for (int waited = 0; waited < limit && source.backlog() > 0; waited++) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic string unused_text();
+    string text;
+    text = "";
+    for (int v = 0; v < DATA_VLS; v++) begin
+      text = {text, $sformatf(" %0d", model.unused(v))};
+    end
+    return text;
+  endfunction
+
+  task automatic run_applycredit();
+    int        vl_max [DATA_VLS];
+    int        wider [DATA_VLS];
+    int        status;
+    ipp_packet packet;
+    watchdog_cycles = 100000;
+    void'(vl_max_all(0, vl_max));
+    vl_max[0] = 64;
+    vl_max[1] = 63;
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+    check_credits_returned("applycredit first limits");
+    apply(1'b0, 1'b0);
+    wait_drained("applycredit");
+
+    // 66 and 61 while VL 1 still holds 63 unused credits
+    void'(vl_max_all(0, wider));
+    wider[0] = 66;
+    wider[1] = 61;
+    configure(table_offset, 5, wider);
+    if (!apply_refused(wider)) begin
+      fail($sformatf("applycredit: maxima 66 and 61 would be taken with unused credits%s", unused_text()));
+    end
+    apply(1'b0, 1'b1);
+    reg_read(REG_STATUS, status);
+    $display("APPLYCREDIT 66 and 61 against unused%s: STATUS %02h", unused_text(), status);
+
+    // Where they were taken, VL 0 stops short of a 4 KB packet. The packet
+    // is then taken back from the sender, so the rest of the run goes on.
+    if (!status[4]) begin
+      apply(1'b1, 1'b0);
+      packet = packet_of(0, 4162, random_key(0));
+      send(packet);
+      wait_backlog(4000);
+      if (source.backlog() > 0) begin
+        fail($sformatf("applycredit: 4 KB packet on VL 0 never sent under the maxima taken, unused%s",
+                       unused_text()));
+        source.queue.delete();
+      end
+      drain(8000, "applycredit taken");
+      apply(1'b0, 1'b0);
+      wait_drained("applycredit taken");
+    end
+
+    // the old maxima run as before
+    configure(table_offset, 5, vl_max);
+    reenable();
+    for (int i = 0; i < 4; i++) begin
+      send(packet_of(0, 66, random_key(0)));
+      send(packet_of(1, 98, random_key(0)));
+    end
+    drain(4000, "applycredit old maxima");
+
+    // VL 1 spends credit that is not returned before the port is disabled
+    scheduler.hold[1] = 1'b1;
+    send(packet_of(1, 66, random_key(0)));
+    send(packet_of(1, 66, random_key(0)));
+    wait_sent(2000);
+    core_cycles(100);
+    apply(1'b0, 1'b0);
+    scheduler.hold[1] = 1'b0;
+    drain(4000, "applycredit VL 1 spent");
+    wait_drained("applycredit VL 1 spent");
+    if (model.unused(1) > wider[1]) begin
+      fail($sformatf("applycredit: VL 1 holds %0d unused credits after its packets, expected at most %0d",
+                     model.unused(1), wider[1]));
+    end
+
+    // now within reach of every VL
+    configure(table_offset, 5, wider);
+    apply(1'b0, apply_refused(wider));
+    reenable();
+    packet = packet_of(0, 4162, random_key(0));
+    send(packet);
+    wait_backlog(4000);
+    if (source.backlog() > 0) begin
+      fail($sformatf("applycredit: 4 KB packet on VL 0 never sent after 66 and 61 were taken, unused%s",
+                     unused_text()));
+      source.queue.delete();
+    end
+    drain(8000, "applycredit 4 KB");
+    core_cycles(100);
+    check_credits_returned("applycredit 4 KB");
+
+    // 128 blocks in all is one too many
+    apply(1'b0, 1'b0);
+    wait_drained("applycredit 128");
+    wider[1] = 62;
+    configure(table_offset, 5, wider);
+    apply(1'b0, 1'b1);
+    wider[1] = 61;
+    configure(table_offset, 5, wider);
+    reenable();
+    for (int i = 0; i < 4; i++) begin
+      send(packet_of(1, 66, random_key(0)));
+    end
+    drain(4000, "applycredit end");
+    check_counters("applycredit");
+  endtask
+
+  // 19. PACKET LEFT OPEN ON THE LINK
+  // Three beats of a packet arrive without eop and the rest is lost on the
+  // link, which the MAC returns to the sender as FCTBS moves on. The next
+  // packet on the VL needs the whole maximum, so it comes only if the block
+  // with the open packet's newest beat is left out of the VL's held blocks.
+  // Its sop then ends the open packet, which leaves bad.
+  task automatic open_hold(string where, int mtu, int pkt_len, int first_max, bit routed);
+    int        vl_max [DATA_VLS];
+    ipp_packet open_packet;
+    void'(vl_max_all(2, vl_max));
+    vl_max[0] = first_max;
+    if (model.enabled) begin
+      apply(1'b0, 1'b0);
+      wait_drained(where);
+    end
+    configure(table_offset, mtu, vl_max);
+    reenable();
+    open_packet = packet_of(0, length_of(pkt_len), routed ? random_key(0) : unroutable_key());
+    open_packet.link_beats = 3;
+    open_packet.no_eop = 1'b1;
+    send(open_packet);
+    send(packet_of(0, length_of(pkt_len), random_key(0)));
+    wait_backlog(3000);
+    $display("OPENHOLD %s: VL 0 unused %0d of %0d with the packet open, %0d packets still to send",
+             where, model.unused(0), first_max, source.backlog());
+    if (source.backlog() > 0) begin
+      fail($sformatf("openhold %s: next packet on VL 0 never sent, VL 0 unused %0d of its maximum %0d",
+                     where, model.unused(0), first_max));
+      source.queue.delete();
+      send(packet_of(15, 66, random_key(0)));
+    end
+    drain(6000, where);
+    check_credits_returned(where);
+  endtask
+
+  task automatic run_openhold();
+    int vl_max [DATA_VLS];
+    watchdog_cycles = 100000;
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    scheduler.grant_delay = 1;
+    open_hold("routed", 1, 95, 6, 1'b1);
+    open_hold("unroutable", 1, 95, 6, 1'b0);
+    open_hold("4 KB", 5, 1040, 66, 1'b1);
+    check_counters("openhold");
+  endtask
+
+  // 20. GRANT AGAINST A REQUEST STILL LEAVING
+  // Packet A of VL 1 is granted, and packet B of VL 1 then takes A's freed
+  // descriptor, so its request carries A's tag. A repeated grant of that
+  // tag comes one cycle before B's request or in the same cycle, and must
+  // be ignored and counted as bad. Each trial starts at the same phase of
+  // the lookup ring and the request slot, so B's request cycle repeats, and
+  // the repeated grant is moved across it from trial to trial.
+  localparam int GRANT_PHASE = 72;
+
+  task automatic grant_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_cycles(5);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_cycles(30);
+    reenable();
+  endtask
+
+  task automatic run_grantlate();
+    int        vl_max [DATA_VLS];
+    int        steps [10] = '{-3, -2, -1, 0, 1, -1, 0, -2, -1, 0};
+    longint    start;
+    longint    granted_a;
+    longint    repeated;
+    longint    request_b;
+    longint    lead;
+    int        tag_a;
+    int        tag_b;
+    int        seen_before;
+    int        seen_same;
+    string     outcome;
+    ipp_packet packet;
+    watchdog_cycles = 100000;
+    void'(vl_max_all(12, vl_max));
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+    lead = 40;
+    seen_before = 0;
+    seen_same = 0;
+    foreach (steps[trial]) begin
+      while (cycle % GRANT_PHASE != 0) begin
+        @(negedge clk);
+      end
+      start = cycle;
+      request_cycles.delete();
+      request_tags.delete();
+      grant_cycles.delete();
+      sop_cycles.delete();
+
+      // A, granted by the scheduler
+      send(packet_of(1, 66, random_key(0)));
+      for (int waited = 0; waited < 200 && grant_cycles.size() == 0; waited++) begin
+        @(negedge clk);
+      end
+      if (grant_cycles.size() == 0 || request_tags.size() == 0) begin
+        fail($sformatf("grantlate trial %0d: packet A never requested and granted", trial));
+        break;
+      end
+      scheduler.hold[1] = 1'b1;
+      granted_a = grant_cycles[0];
+      tag_a = request_tags[0];
+
+      // B, with the repeated grant placed against its expected request
+      send(packet_of(1, 66, random_key(0)));
+      repeated = granted_a + lead + steps[trial];
+      while (cycle < repeated - 2) begin
+        @(negedge clk);
+      end
+      raw_grant_valid.push_back(1'b1);
+      raw_grant_vl.push_back(1);
+      raw_grant_tag.push_back(tag_a);
+      for (int waited = 0; waited < 200 && (request_cycles.size() < 2 || cycle < repeated + 8); waited++) begin
+        @(negedge clk);
+      end
+      if (request_cycles.size() < 2) begin
+        fail($sformatf("grantlate trial %0d: packet B never requested", trial));
+        break;
+      end
+      request_b = request_cycles[1];
+      tag_b = request_tags[1];
+      lead = request_b - granted_a;
+      if (tag_b != tag_a) begin
+        outcome = $sformatf("B took tag %0d, not A's", tag_b);
+      end else if (request_b == repeated + 1) begin
+        outcome = "request one cycle after the grant";
+        seen_before++;
+      end else if (request_b == repeated) begin
+        outcome = "request in the grant's cycle";
+        seen_same++;
+      end else if (request_b < repeated) begin
+        outcome = "grant after the request";
+      end else begin
+        outcome = "grant well before the request";
+      end
+      $display("GRANTLATE trial %0d at cycle %0d: A tag %0d granted %0d, repeated grant %0d, B tag %0d requested %0d: %s",
+               trial, start, tag_a, granted_a, repeated, tag_b, request_b, outcome);
+
+      // B must not leave on a grant that came before its request had left
+      if (tag_b == tag_a && request_b >= repeated) begin
+        foreach (sop_cycles[i]) begin
+          if (sop_cycles[i] > granted_a + GRANT_TO_SOP) begin
+            fail($sformatf("grantlate: packet B (VL 1 tag %0d, request at cycle %0d) left at cycle %0d on the grant of cycle %0d",
+                           tag_b, request_b, sop_cycles[i], repeated));
+            grant_reset();
+            break;
+          end
+        end
+      end
+      scheduler.hold[1] = 1'b0;
+      drain(4000, "grantlate");
+      if (seen_before >= 2 && seen_same >= 2) begin
+        break;
+      end
+    end
+    $display("GRANTLATE %0d trials with the request one cycle after the grant, %0d with both in one cycle",
+             seen_before, seen_same);
+    if (seen_before == 0 || seen_same == 0) begin
+      fail($sformatf("grantlate: request after the grant reached %0d times, in the grant's cycle %0d times",
+                     seen_before, seen_same));
+    end
+    check_counters("grantlate");
+  endtask
+
+  // 21. BEATS WITHOUT SOP ON AN IDLE PORT
+  // They are ignored, so the disabled port stays drained and each apply
+  // takes every value. The ring and core clocks drift against each other,
+  // so the applies meet the beats at either phase of the two-cycle pattern.
+  // The beat at the head of raw_mac reaches the pins two edges on.
+  task automatic beat_phase(int parity);
+    @(negedge clk);
+    if (raw_mac.size() > 0 && raw_mac[0].valid != ((cycle + 2) % 2 == parity)) begin
+      raw_mac.push_front(idle_beat());
+    end
+  endtask
+
+  task automatic run_idlebeats();
+    int     vl_max [DATA_VLS];
+    int     wider [DATA_VLS] = '{20, 16, 16, 16, 16, 16, 12, 12};
+    int     status;
+    int     reads;
+    int     busy_reads;
+    longint earlier [DATA_VLS];
+    beat_t  beat;
+    watchdog_cycles = 100000;
+    void'(vl_max_all(8, vl_max));
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+    for (int i = 0; i < 20; i++) begin
+      send(packet_of(rng.range(0, 7), 66, random_key(0)));
+    end
+    drain(4000, "idlebeats traffic");
+    apply(1'b0, 1'b0);
+    wait_drained("idlebeats");
+
+    for (int i = 0; i < 6000; i++) begin
+      beat = idle_beat();
+      if (i % 2 == 0) begin
+        beat.valid = 1'b1;
+        beat.data = {rng.next(), rng.next(), rng.next(), rng.next()};
+        beat.par = lane_parity(beat.data);
+      end
+      raw_mac.push_back(beat);
+    end
+    reads = 0;
+    busy_reads = 0;
+    while (raw_mac.size() > 3000) begin
+      reg_read(REG_STATUS, status);
+      reads++;
+      if (!status[0]) begin
+        busy_reads++;
+      end
+    end
+    $display("IDLEBEATS %0d STATUS reads during beats without sop, %0d with drained clear", reads, busy_reads);
+    if (busy_reads > 0) begin
+      fail($sformatf("idlebeats: drained clear in %0d of %0d STATUS reads while only beats without sop arrived",
+                     busy_reads, reads));
+    end
+
+    // Applies that stay disabled, each with other maxima. The beats are put
+    // on even or odd cycles in pairs of applies, so that the applies meet
+    // both phases of the beats whether the clocks drift or not.
+    for (int round = 0; round < 6; round++) begin
+      beat_phase(round / 2 % 2);
+      void'(vl_max_all(4 + round, vl_max));
+      configure(table_offset, 5, vl_max);
+      apply(1'b0, 1'b0);
+    end
+    configure(table_offset, 5, wider);
+    for (int v = 0; v < DATA_VLS; v++) begin
+      earlier[v] = model.updates[v];
+    end
+    beat_phase(1);
+    apply(1'b1, 1'b0);
+    if (raw_mac.size() == 0) begin
+      fail("idlebeats: beats without sop ended before the last apply");
+    end
+    core_cycles(40);
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (model.updates[v] == earlier[v] || model.unused(v) != wider[v]) begin
+        fail($sformatf("idlebeats: VL %0d has %0d unused credits after its first limit, new maximum %0d",
+                       v, model.unused(v), wider[v]));
+      end
+    end
+    while (raw_mac.size() > 0) begin
+      @(negedge clk);
+    end
+    for (int i = 0; i < 40; i++) begin
+      send(packet_of(rng.range(0, 7), 66 + 32 * rng.range(0, 3), random_key(0)));
+    end
+    drain(6000, "idlebeats after");
+    check_credits_returned("idlebeats");
+    check_counters("idlebeats");
+  endtask
+
+  // 22. BYTE LENGTH AGAINST PKTLEN
+  // The same beats as PktLen gives, but another even byte count at eop. The
+  // VCRC is placed where the MAC's length puts it or where PktLen puts it.
+  function automatic ipp_packet sized_packet(int pkt_len, int length, bit crc_at_pkt_len);
+    ipp_packet packet;
+    bit [15:0] crc;
+    packet = build_packet(rng, packet_id, rng.range(0, 7), rng.range(0, 15), 3, rng.range(1, 65535),
+                          rng.range(1, 65535), rng.range(2, 255), random_key(0), pkt_len, length);
+    packet_id++;
+    if (crc_at_pkt_len) begin
+      crc = vcrc_of(packet.bytes, 4 * pkt_len);
+      packet.bytes[4*pkt_len] = crc[15:8];
+      packet.bytes[4*pkt_len+1] = crc[7:0];
+    end
+    return packet;
+  endfunction
+
+  task automatic run_bytelen();
+    int     vl_max [DATA_VLS];
+    int     opening [COUNTERS];
+    int     closing [COUNTERS];
+    int     pkt_len;
+    int     beats;
+    int     length;
+    int     sent;
+    longint earlier;
+    watchdog_cycles = 100000;
+    void'(vl_max_all(15, vl_max));
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    enable_port(table_offset, 5, vl_max);
+    scheduler.grant_delay = 1;
+    read_counters(opening);
+    earlier = model.delivered;
+
+    // PktLen 40 with 164 bytes, the VCRC over 162 at bytes 162 and 163
+    send(sized_packet(40, 164, 1'b0));
+    sent = 1;
+    for (int i = 0; i < 24; i++) begin
+      pkt_len = rng.range(20, 60);
+      beats = declared_beats(pkt_len);
+      do begin
+        length = 32 * (beats - 1) + 2 * rng.range(1, 16);
+      end while (length == length_of(pkt_len));
+      send(sized_packet(pkt_len, length, i % 2 == 1));
+      sent++;
+    end
+    drain(6000, "bytelen");
+    read_counters(closing);
+    check_counter_step("bytelen", opening, closing, CNT_TX_PACKETS, sent);
+    check_counter_step("bytelen", opening, closing, CNT_BAD_PACKETS, sent);
+    if (model.delivered - earlier != sent) begin
+      fail($sformatf("bytelen: %0d packets delivered of %0d", model.delivered - earlier, sent));
+    end
+    check_credits_returned("bytelen");
+    check_counters("bytelen");
+  endtask
+
   task automatic finish_run();
     int    total;
     string text;
@@ -2422,6 +2881,7 @@ module ipp_port_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
+      $error("run %s failed with %0d errors", test_name, bench_errors + model.errors);
     end
   end
 
@@ -2477,6 +2937,11 @@ module ipp_port_tb;
       "linkcut":  run_linkcut();
       "late":     run_late();
       "ringwait": run_ringwait();
+      "applycredit": run_applycredit();
+      "openhold": run_openhold();
+      "grantlate": run_grantlate();
+      "idlebeats": run_idlebeats();
+      "bytelen":  run_bytelen();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
