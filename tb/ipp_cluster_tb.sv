@@ -1383,8 +1383,10 @@ module ipp_cluster_tb;
     end
     drain(20000, "errors first use");
 
-    // Tails with every count of empty units, twice each, so that the new
-    // VCRC and its parity land in every unit of the last beat.
+    // Tails with every count of empty units, twice each. The odd counts are
+    // the lengths that PktLen gives, so the new VCRC and its parity land in
+    // each of their units. The even counts miss PktLen's length in bytes, so
+    // those packets are marked bad.
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 32; i++) begin
         source[p].queue.push_back(packet_of(rng.range(0, 7), 98 + 2 * (i % 16), port_key(p)));

@@ -869,7 +869,10 @@ package ipp_model_pkg;
       foreach (waiting[v]) begin
         pending += waiting[v].size();
       end
-      return !open && pending == 0 && sending == null;
+      if (sending != null) begin
+        return 1'b0;
+      end
+      return !open && pending == 0;
     endfunction
 
     function int pending_packets();

@@ -2780,12 +2780,12 @@ module ipp_port_tb;
                      busy_reads, reads));
     end
 
-    // Applies that stay disabled, each with other maxima. The beats are put
-    // on even or odd cycles in pairs of applies, so that the applies meet
-    // both phases of the beats whether the clocks drift or not.
+    // Applies that stay disabled, each with other maxima no lower than the
+    // unused credit. The beats are put on even or odd cycles in pairs of
+    // applies, so that the applies meet both phases of the beats whether the clocks drift or not.
     for (int round = 0; round < 6; round++) begin
       beat_phase(round / 2 % 2);
-      void'(vl_max_all(4 + round, vl_max));
+      void'(vl_max_all(8 + round, vl_max));
       configure(table_offset, 5, vl_max);
       apply(1'b0, 1'b0);
     end
