@@ -2,7 +2,7 @@
 
 # MODE
 # Sign-off sets SIGNOFF_MODE to func or shift. The layout may set SDC_MODE to layout, which
-# times func and leaves scan_en free, so that shift paths get hold repair too.
+# times func with test_mode held at 0 and scan_en free, so that shift paths get hold repair too.
 if {[info exists SIGNOFF_MODE]} {
   set mode $SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -44,9 +44,10 @@ set_timing_derate -cell_delay -late 1.10 $memories
 
 # TEST CONTROLS
 if {$mode eq "shift"} {
-  # Shift holds scan enable high to load the chains.
-  set_case_analysis 1 [get_ports scan_en]
-  # Test mode passes the reset pins straight to every register.
+  # Test mode passes the reset pins straight to every register. Scan enable stays free in
+  # shift and is timed as data from its input delay, so that its tree to every scan flop and
+  # clock gate is checked at the shift period. The functional paths are then timed at that
+  # period too.
   set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "func"} {
   # Functional mode runs with scan enable low.
@@ -57,9 +58,13 @@ if {$mode eq "shift"} {
   # The layout holds test mode low as well, since it only picks the reset source and would
   # otherwise be timed into ring_clk as a crossing at the core period.
   set_case_analysis 0 [get_ports test_mode]
-  # Shift mode judges setup from scan_en at its own period. The layout repairs only hold on
-  # these paths, for the same reason as above.
-  set_false_path -setup -from [get_ports scan_en]
+  # Shift mode times setup from scan_en against the 10 ns shift period. The enable tree cannot
+  # meet the core period that the layout times, so the layout repairs only hold from scan_en.
+  # The timing views keep that setup. With the exception in place the view writer left out
+  # every arc of scan_en, and the level above needs them to time scan_en in shift.
+  if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # PORT ELECTRICAL
@@ -104,6 +109,14 @@ set_input_delay {*}$ring_at -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_at -min 0 $ring_inputs
 set_output_delay {*}$ring_at -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_at -min 0 $ring_outputs
+
+# The ring chain's scan flops take scan_en as well. In shift it gets a second delay on
+# ring_clk, so that their SE pins have setup and hold in their own clock, where the delay on
+# clk meets only the crossing bound and no hold check.
+if {$mode eq "shift"} {
+  set_input_delay {*}$ring_at -max $ring_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_at -min 0 -add_delay [get_ports scan_en]
+}
 
 # RESETS
 if {$mode eq "shift"} {

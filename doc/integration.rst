@@ -540,7 +540,10 @@ a 10 fF load. Setup uncertainty is 28 ps on ``clk`` and 120 ps on ``ring_clk``
 
 Every minimum input and output delay is 0. In ``func`` the chains' setup is not
 timed, because ``scan_en`` is low and the partitions' chains run up to about
-700 um from their pins to the west edge.
+700 um from their pins to the west edge. In ``shift`` only ``test_mode`` is
+held, at 1. ``scan_en`` is timed as data from its 6.0 ns budget, on ``clk`` and
+for the ring chains on ``ring_clk`` too, to the scan enable of every scan flop
+and the test enable of every clock gate of both levels.
 
 At the cluster's own sign-off (its whole run in the third closure round) setup
 closes with +2.0 ps at SS, on the input path from ``sched_gnt_tag[14]`` into
@@ -757,11 +760,53 @@ runs (record Third closure round, section Whole run).
 * ``test_mode`` at 1 passes ``rst_n`` and ``ring_rst_n`` straight to every
   register, around the synchronizers, so the tester controls reset. In
   function it is 0.
-* Shift is timed as its own mode, ``shift``, with both clocks at 10 ns, both
-  pins at 1, and 6.0 ns budgets at every pin.
+* Shift is timed as its own mode, ``shift``, with both clocks at 10 ns,
+  ``test_mode`` at 1, ``scan_en`` free and timed as data, and 6.0 ns budgets
+  at every pin.
 
-Only ``func`` and ``shift`` are constrained. Capture with ``test_mode`` at 1
-and ``scan_en`` at 0 is not a timed mode, and no pattern set has been made.
+Only ``func`` and ``shift`` are constrained. With ``scan_en`` free, ``shift``
+also times the functional paths with ``test_mode`` at 1, which covers a capture
+cycle at 10 ns but not one at speed. No pattern set has been made.
+
+In ``shift`` the enable meets setup and hold at every corner, worst at SS for
+setup and at FF for hold. These figures come from the sign-off's slack check of
+both levels (``signoff run ... --only slack,electrical``) on the layouts of the
+build of ``f5bb50e``, with these constraints and with the partition's views
+written again from them, and from ``make check-flat-timing`` in ``shift`` on the
+netlists and SPEF of those two runs.
+
+.. list-table:: ``scan_en`` slack in ``shift`` (ps)
+   :header-rows: 1
+
+   * - level
+     - endpoints
+     - setup at SS
+     - hold at FF
+   * - ``ipp_port``
+     - scan flops and clock gates on ``clk``
+     - +2,395.0 (``clockgate$_353``)
+     - +48.9
+   * - ``ipp_port``
+     - the ring chain's flops on ``ring_clk``
+     - +2,510.6
+     - +107.5
+   * - ``ipp_cluster``
+     - the top's scan flops
+     - +299.0, the crossing bound from ``ring_clk``
+     - +16.7
+   * - ``ipp_cluster``
+     - partition pins, by the partition's views
+     - +639.4 (``u_port3``)
+     - +123.8 (``u_port0``)
+   * - flat
+     - partition pins
+     - +514.5 (``u_port3``)
+     - +122.2 (``u_port0``)
+
+The cluster's own part of the enable takes 3.0 ns at SS from the pin to the
+farthest top flops, through a chain of 34 cells (the input buffer, the
+repair's slew and timing buffers and hold cells) rather than a tree, so the
+top's setup margin is the smallest.
 
 Power
 -----
