@@ -126,10 +126,10 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC for each mode of both
-# levels, with a manifest of sizes, hashes and sources. The netlists and SPEF are those of the
-# sign-off runs, which is what the sign-off judged. BUILD may name another build's folder, which
-# is then only read: make handoff BUILD=/path/to/build HANDOFF_DIR=build/handoff.
+# GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC for each mode and
+# corner of both levels, with a manifest of sizes, hashes and sources. The netlists, SPEF and
+# SDC are those of the sign-off runs, which is what the sign-off judged. BUILD may name another
+# build's folder, which is then only read: make handoff BUILD=/path/to/build HANDOFF_DIR=build/handoff.
 BUILD ?= build
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LIB_CORNERS := slow typical fast
@@ -137,8 +137,11 @@ HANDOFF_RC_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_RUN_ipp_port ?= $(BUILD)/signoff/ipp_port
 HANDOFF_RUN_ipp_cluster ?= $(BUILD)/signoff/ipp_cluster
+HANDOFF_LOG_DIR ?= $(HANDOFF_DIR).logs
 KLAYOUT ?= klayout
+STA ?= sta
 handoff_layout = $(BUILD)/$(1)/pnr/results/asap7/$(1)/base
+lib_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 # Each view as DESTINATION=SOURCE, the destination under HANDOFF_DIR.
 define handoff_views
@@ -149,24 +152,92 @@ $(1)/$(1).v=$(HANDOFF_RUN_$(1))/layout/final.v
 $(foreach corner,$(HANDOFF_RC_CORNERS),$(1)/$(1)_$(corner).spef=$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef)
 endef
 HANDOFF_COPIES := $(strip $(foreach level,$(LEVELS),$(call handoff_views,$(level))))
-HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc=$(SDC_$(level))))
+HANDOFF_SESSIONS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_RC_CORNERS),$(level):$(mode):$(corner))))
+session_part = $(word $(2),$(subst :, ,$(1)))
+handoff_sdc_view = $(call session_part,$(1),1)/$(subst :,_,$(1)).sdc
+handoff_sdc_source = $(HANDOFF_RUN_$(call session_part,$(1),1))/timing/$(call session_part,$(1),2)/$(call session_part,$(1),3)/effective.sdc
+HANDOFF_SDCS := $(foreach session,$(HANDOFF_SESSIONS),$(call handoff_sdc_view,$(session))=$(call handoff_sdc_source,$(session)))
 HANDOFF_REPORTS := $(wildcard $(foreach level,$(LEVELS),$(HANDOFF_RUN_$(level))/report.json))
 
-# The layouts are built first only when the views come from this build. Each mode's SDC is the
-# level's constraints with the mode fixed, and still sources the sign-off's sdc.tcl for the mean
-# clock arrival that the port budgets count from.
+# The cluster's netlist holds the partitions, which its sign-off timed by their Liberty views.
+handoff_partition_views = $(if $(filter ipp_cluster,$(1)),$(2)/ipp_port_$(call lib_corner,$(3)).lib)
+
+# Each mode's SDC at each corner is rewritten from the constraints that sign-off held in that
+# session, with its port budgets against the reference pins that it chose there. The pin
+# nearest the mean arrival differs between corners, so every corner has its own view.
+define handoff_sdc
+HANDOFF_TOP=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_RUN=$(HANDOFF_RUN_$(1)) \
+  HANDOFF_NETLIST=$(HANDOFF_RUN_$(1))/layout/final.v \
+  HANDOFF_VIEWS="$(call handoff_partition_views,$(1),$(BUILD)/ipp_port/abstract,$(3))" \
+  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
+  $(STA) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOG_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+  || { rm -f $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc; tail -n 5 $(HANDOFF_LOG_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+# The layouts are built first only when the views come from this build.
 handoff: $(if $(filter build,$(BUILD)),build/ipp_port/pnr/done build/ipp_cluster/pnr/done)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(addprefix $(HANDOFF_DIR)/,$(LEVELS))
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,$(LEVELS)) $(HANDOFF_LOG_DIR)
 	$(KLAYOUT) -b -r scripts/gds_partitions.py -rd top_gds=$(call handoff_layout,ipp_cluster)/6_final.gds \
 	  -rd partition_gds=$(call handoff_layout,ipp_port)/6_final.gds
 	for view in $(HANDOFF_COPIES); do cp $${view#*=} $(HANDOFF_DIR)/$${view%%=*} || exit 1; done
-	for view in $(HANDOFF_SDCS); do \
-	  mode=$${view%.sdc=*}; mode=$${mode##*_}; \
-	  { echo "set ::env(SIGNOFF_MODE) $$mode"; cat $${view#*=}; } > $(HANDOFF_DIR)/$${view%%=*} || exit 1; \
-	done
+	$(foreach session,$(HANDOFF_SESSIONS),$(call handoff_sdc,$(call session_part,$(session),1),$(call session_part,$(session),2),$(call session_part,$(session),3))$(newline))
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --build $(BUILD) $(addprefix --report ,$(HANDOFF_REPORTS)) \
 	  -o $(HANDOFF_DIR)/manifest.tsv $(HANDOFF_COPIES) $(HANDOFF_SDCS)
+
+# Each SDC view is loaded with the hand-off netlist and SPEF of its corner into a session of
+# the timer that reads only the kit's Liberty and the partition's views. Its worst port path of
+# every bus and check must give sign-off's slack of that session again.
+HANDOFF_CHECK_JOBS ?= 4
+HANDOFF_CHECK_DIR ?= $(CHECKS_DIR)/handoff_sdc
+session_word = $(call session_part,$(HANDOFF_SESSION),$(1))
+
+.PHONY: check-handoff-sdc handoff-sdc-session
+check-handoff-sdc:
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	printf '%s\n' $(HANDOFF_SESSIONS) | xargs -P $(HANDOFF_CHECK_JOBS) -I @ \
+	  $(MAKE) --no-print-directory -s handoff-sdc-session HANDOFF_SESSION=@ || true
+	@failed=0; for session in $(HANDOFF_SESSIONS); do \
+	  log=$(HANDOFF_CHECK_DIR)/$$(echo $$session | tr : _).log; \
+	  if grep -q '^HANDOFF SDC PASS' $$log 2>/dev/null; then grep '^HANDOFF SDC PASS' $$log; \
+	  else failed=$$((failed + 1)); grep '^HANDOFF SDC FAIL' $$log 2>/dev/null || echo "HANDOFF SDC FAIL: $$session gave no verdict"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "HANDOFF SDC CHECK FAIL: $$failed of $(words $(HANDOFF_SESSIONS)) views"; exit 1; fi; \
+	echo "HANDOFF SDC CHECK PASS: $(words $(HANDOFF_SESSIONS)) views"
+
+HANDOFF_SESSION_SDC ?= $(HANDOFF_DIR)/$(call handoff_sdc_view,$(HANDOFF_SESSION))
+HANDOFF_SESSION_LOG ?= $(HANDOFF_CHECK_DIR)/$(subst :,_,$(HANDOFF_SESSION)).log
+
+handoff-sdc-session:
+	CHECK_TOP=$(call session_word,1) CHECK_MODE=$(call session_word,2) CHECK_CORNER=$(call session_word,3) \
+	  CHECK_SDC=$(HANDOFF_SESSION_SDC) \
+	  CHECK_NETLIST=$(HANDOFF_DIR)/$(call session_word,1)/$(call session_word,1).v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(call session_word,1)/$(call session_word,1)_$(call session_word,3).spef \
+	  CHECK_VIEWS="$(call handoff_partition_views,$(call session_word,1),$(HANDOFF_DIR)/ipp_port,$(call session_word,3))" \
+	  CHECK_JUDGED=$(HANDOFF_RUN_$(call session_word,1))/timing/$(call session_word,2)/$(call session_word,3)/sta.tsv \
+	  $(STA) -no_init -no_splash -exit scripts/handoff_sdc_check.tcl > $(HANDOFF_SESSION_LOG) 2>&1
+
+# Two broken copies of the partition's func view at SS must fail: one that still sources the
+# sign-off's helper, and one whose budgets count from the ideal clock edge.
+HANDOFF_FAULT_DIR := $(CHECKS_DIR)/handoff_sdc_fault
+HANDOFF_FAULT_VIEW := $(HANDOFF_DIR)/ipp_port/ipp_port_func_SS.sdc
+
+.PHONY: check-handoff-sdc-fails
+check-handoff-sdc-fails:
+	rm -rf $(HANDOFF_FAULT_DIR)
+	mkdir -p $(HANDOFF_FAULT_DIR)
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_FAULT_VIEW); } > $(HANDOFF_FAULT_DIR)/sourced.sdc
+	! $(MAKE) --no-print-directory -s handoff-sdc-session HANDOFF_SESSION=ipp_port:func:SS \
+	  HANDOFF_SESSION_SDC=$(HANDOFF_FAULT_DIR)/sourced.sdc HANDOFF_SESSION_LOG=$(HANDOFF_FAULT_DIR)/sourced.log
+	grep -x 'handoff_sdc_check: $(HANDOFF_FAULT_DIR)/sourced.sdc line 1: source is not a plain SDC command' \
+	  $(HANDOFF_FAULT_DIR)/sourced.log
+	grep -x 'HANDOFF SDC FAIL: ipp_port func SS, plain SDC faults: 1' $(HANDOFF_FAULT_DIR)/sourced.log
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_FAULT_VIEW) > $(HANDOFF_FAULT_DIR)/ideal.sdc
+	! cmp -s $(HANDOFF_FAULT_VIEW) $(HANDOFF_FAULT_DIR)/ideal.sdc
+	! $(MAKE) --no-print-directory -s handoff-sdc-session HANDOFF_SESSION=ipp_port:func:SS \
+	  HANDOFF_SESSION_SDC=$(HANDOFF_FAULT_DIR)/ideal.sdc HANDOFF_SESSION_LOG=$(HANDOFF_FAULT_DIR)/ideal.log
+	grep '^HANDOFF SDC FAIL: ipp_port func SS, [0-9]* of [0-9]* port paths differ' $(HANDOFF_FAULT_DIR)/ideal.log
 
 # LOOKUP RING BOUND
 # The model's searches over start classes and arrival cycles, held to a wait of 8

@@ -919,8 +919,9 @@ when one differs, so the views handed off are those that were judged.
      - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
      - the sign-off run's parasitics
    * - SDC
-     - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - the level's constraints with the mode fixed
+     - ``NAME_MODE_CORNER.sdc``, for ``func`` and ``shift`` at ``SS``,
+       ``TT`` and ``FF``
+     - the constraints that the sign-off run held in that mode and corner
 
 On the build of the third closure round, ``make handoff`` passed and wrote
 22 views, 1,081.4 MB, in 39 s (record Third closure round, section Whole run).
@@ -937,8 +938,47 @@ to the inputs of the whole runs. Read these before use:
   The SRAM cells are empty.
 * Each level's three SPEF files are the same file (one extraction, see
   section Estimates).
-* The SDCs still source the sign-off's ``sdc.tcl`` for the mean clock arrival
-  that the budgets count from. A timer without it can take the effective SDC
-  that each sign-off run writes for each mode and corner.
+* That run's SDC views were one a mode and sourced the sign-off's ``sdc.tcl``
+  for the mean clock arrival, so they do not load alone. Take the views of a
+  later ``make handoff`` (section SDC views).
 * The cluster's LEF and Liberty were written from its routed database and are
   no input of any sign-off check, which the manifest states for each of them.
+
+SDC views
+~~~~~~~~~
+
+Each SDC view is plain SDC. It sources no file, calls no procedure and reads no
+variable. It states its units (ps and fF, those of the kit's Liberty) with
+``set_units``, propagates both clocks, and gives every port budget against the
+register clock pin that the sign-off took as reference in that session, the one
+nearest the mean arrival of its clock. Sign-off times each mode in one session a
+corner, and the nearest register differs between corners, so every corner has
+its own view. A timer should read a view with the hand-off netlist, the SPEF of
+the same corner, the kit's Liberty of that corner and, for the cluster, the
+partition's Liberty of that corner. Sign-off also turns on the timer's
+recovery, removal and clock-gating checks, which are settings of the timer and
+not part of any SDC.
+
+``make handoff`` writes each view with ``scripts/handoff_sdc.tcl``, which reads
+the sign-off run's own record of the constraints of that mode and corner
+(``timing/MODE/CORNER/effective.sdc`` in the run's folder, in ns) into ``sta``
+and writes it again in ps. The target stops when a record is missing or cannot
+be read. The manifest names that record as the view's source.
+
+``make check-handoff-sdc`` loads each of the twelve views with the hand-off
+netlist and SPEF into its own ``sta`` session, which reads only the kit's
+Liberty and the partition's views. It refuses a view with any command that is
+not plain SDC, then times again the worst port path of every bus and check in
+the sign-off's table of that session, and fails when a slack differs from the
+sign-off's by more than 0.5 ps. ``make check-handoff-sdc-fails`` shows it
+failing on a view that still sources ``sdc.tcl`` and on one whose budgets count
+from the ideal clock edge.
+
+On the layouts of the build of ``f5bb50e``, with the two slack runs of section
+Scan as the sign-off runs, ``make handoff`` passed and wrote 30 views,
+1,098.5 MB. ``make check-handoff-sdc`` passed all twelve SDC views, each with 74
+to 84 port paths, every one at the sign-off's slack to 0.01 ps. The failing
+check took the sourced copy at its first line, and the ideal-edge copy on 81 of
+83 port paths, whose slacks moved by up to 288.8 ps (``xbar_tx_valid`` from
++202.6 to -86.2 ps). The two paths that stayed are the reset bounds, which
+ignore clock latency.
