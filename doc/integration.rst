@@ -540,7 +540,10 @@ a 10 fF load. Setup uncertainty is 28 ps on ``clk`` and 120 ps on ``ring_clk``
 
 Every minimum input and output delay is 0. In ``func`` the chains' setup is not
 timed, because ``scan_en`` is low and the partitions' chains run up to about
-700 um from their pins to the west edge.
+700 um from their pins to the west edge. In ``shift`` only ``test_mode`` is
+held, at 1. ``scan_en`` is timed as data from its 6.0 ns budget, on ``clk`` and
+for the ring chains on ``ring_clk`` too, to the scan enable of every scan flop
+and the test enable of every clock gate of both levels.
 
 At the cluster's own sign-off (its whole run in the third closure round) setup
 closes with +2.0 ps at SS, on the input path from ``sched_gnt_tag[14]`` into
@@ -758,11 +761,53 @@ runs (record Third closure round, section Whole run).
 * ``test_mode`` at 1 passes ``rst_n`` and ``ring_rst_n`` straight to every
   register, around the synchronizers, so the tester controls reset. In
   function it is 0.
-* Shift is timed as its own mode, ``shift``, with both clocks at 10 ns, both
-  pins at 1, and 6.0 ns budgets at every pin.
+* Shift is timed as its own mode, ``shift``, with both clocks at 10 ns,
+  ``test_mode`` at 1, ``scan_en`` free and timed as data, and 6.0 ns budgets
+  at every pin.
 
-Only ``func`` and ``shift`` are constrained. Capture with ``test_mode`` at 1
-and ``scan_en`` at 0 is not a timed mode, and no pattern set has been made.
+Only ``func`` and ``shift`` are constrained. With ``scan_en`` free, ``shift``
+also times the functional paths with ``test_mode`` at 1, which covers a capture
+cycle at 10 ns but not one at speed. No pattern set has been made.
+
+In ``shift`` the enable meets setup and hold at every corner, worst at SS for
+setup and at FF for hold. These figures come from the sign-off's slack check of
+both levels (``signoff run ... --only slack,electrical``) on the layouts of the
+build of ``f5bb50e``, with these constraints and with the partition's views
+written again from them, and from ``make check-flat-timing`` in ``shift`` on the
+netlists and SPEF of those two runs.
+
+.. list-table:: ``scan_en`` slack in ``shift`` (ps)
+   :header-rows: 1
+
+   * - level
+     - endpoints
+     - setup at SS
+     - hold at FF
+   * - ``ipp_port``
+     - scan flops and clock gates on ``clk``
+     - +2,395.0 (``clockgate$_353``)
+     - +48.9
+   * - ``ipp_port``
+     - the ring chain's flops on ``ring_clk``
+     - +2,510.6
+     - +107.5
+   * - ``ipp_cluster``
+     - the top's scan flops
+     - +299.0, the crossing bound from ``ring_clk``
+     - +16.7
+   * - ``ipp_cluster``
+     - partition pins, by the partition's views
+     - +639.4 (``u_port3``)
+     - +123.8 (``u_port0``)
+   * - flat
+     - partition pins
+     - +514.5 (``u_port3``)
+     - +122.2 (``u_port0``)
+
+The cluster's own part of the enable takes 3.0 ns at SS from the pin to the
+farthest top flops, through a chain of 34 cells (the input buffer, the
+repair's slew and timing buffers and hold cells) rather than a tree, so the
+top's setup margin is the smallest.
 
 Power
 -----
@@ -875,8 +920,9 @@ when one differs, so the views handed off are those that were judged.
      - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
      - the sign-off run's parasitics
    * - SDC
-     - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - the level's constraints with the mode fixed
+     - ``NAME_MODE_CORNER.sdc``, for ``func`` and ``shift`` at ``SS``,
+       ``TT`` and ``FF``
+     - the constraints that the sign-off run held in that mode and corner
 
 On the build of the third closure round, ``make handoff`` passed and wrote
 22 views, 1,081.4 MB, in 39 s (record Third closure round, section Whole run).
@@ -893,8 +939,47 @@ to the inputs of the whole runs. Read these before use:
   The SRAM cells are empty.
 * Each level's three SPEF files are the same file (one extraction, see
   section Estimates).
-* The SDCs still source the sign-off's ``sdc.tcl`` for the mean clock arrival
-  that the budgets count from. A timer without it can take the effective SDC
-  that each sign-off run writes for each mode and corner.
+* That run's SDC views were one a mode and sourced the sign-off's ``sdc.tcl``
+  for the mean clock arrival, so they do not load alone. Take the views of a
+  later ``make handoff`` (section SDC views).
 * The cluster's LEF and Liberty were written from its routed database and are
   no input of any sign-off check, which the manifest states for each of them.
+
+SDC views
+~~~~~~~~~
+
+Each SDC view is plain SDC. It sources no file, calls no procedure and reads no
+variable. It states its units (ps and fF, those of the kit's Liberty) with
+``set_units``, propagates both clocks, and gives every port budget against the
+register clock pin that the sign-off took as reference in that session, the one
+nearest the mean arrival of its clock. Sign-off times each mode in one session a
+corner, and the nearest register differs between corners, so every corner has
+its own view. A timer should read a view with the hand-off netlist, the SPEF of
+the same corner, the kit's Liberty of that corner and, for the cluster, the
+partition's Liberty of that corner. Sign-off also turns on the timer's
+recovery, removal and clock-gating checks, which are settings of the timer and
+not part of any SDC.
+
+``make handoff`` writes each view with ``scripts/handoff_sdc.tcl``, which reads
+the sign-off run's own record of the constraints of that mode and corner
+(``timing/MODE/CORNER/effective.sdc`` in the run's folder, in ns) into ``sta``
+and writes it again in ps. The target stops when a record is missing or cannot
+be read. The manifest names that record as the view's source.
+
+``make check-handoff-sdc`` loads each of the twelve views with the hand-off
+netlist and SPEF into its own ``sta`` session, which reads only the kit's
+Liberty and the partition's views. It refuses a view with any command that is
+not plain SDC, then times again the worst port path of every bus and check in
+the sign-off's table of that session, and fails when a slack differs from the
+sign-off's by more than 0.5 ps. ``make check-handoff-sdc-fails`` shows it
+failing on a view that still sources ``sdc.tcl`` and on one whose budgets count
+from the ideal clock edge.
+
+On the layouts of the build of ``f5bb50e``, with the two slack runs of section
+Scan as the sign-off runs, ``make handoff`` passed and wrote 30 views,
+1,098.5 MB. ``make check-handoff-sdc`` passed all twelve SDC views, each with 74
+to 84 port paths, every one at the sign-off's slack to 0.01 ps. The failing
+check took the sourced copy at its first line, and the ideal-edge copy on 81 of
+83 port paths, whose slacks moved by up to 288.8 ps (``xbar_tx_valid`` from
++202.6 to -86.2 ps). The two paths that stayed are the reset bounds, which
+ignore clock latency.
