@@ -4,6 +4,7 @@ design = "designs/ipp_port.json"
 [vars]
 layout = "build/ipp_port/pnr/results/asap7/ipp_port/base"
 
+# The finish, DEF and GDS are made from the database that the layout's ECO step wrote.
 [files]
 synth = "build/ipp_port/synth/ipp_port.v"
 def = "$layout/6_final.def"
