@@ -78,7 +78,29 @@ route-ipp_port: place-ipp_port
 	$(call layout_defs,$(ipp_port_RESULTS),$(ORFS_STAGES_ROUTE))
 	$(call layout_log_check,$(ipp_port_LOGS),4_1_cts 5_1_grt)
 
-gds-ipp_port: route-ipp_port
+# PARTITION ECO
+# On the routed database, one session a mode as the sign-off times it, the ECO puts delay cells
+# ahead of endpoints under the hold floor at FF and routes the nets of the router's markers
+# again. Each session reads the markers that the last detailed route left. The finish, GDS and
+# views are made from its database, and a session that does not end with its done line stops
+# the build.
+ipp_port_REPORTS = $(ipp_port_WORK)/reports/asap7/ipp_port/base
+ipp_port_ECO_MODES = func shift
+
+.PHONY: eco-ipp_port
+eco-ipp_port: route-ipp_port
+	rm -f $(ipp_port_REPORTS)/5_4_eco_*_drc.rpt
+	markers=$(ipp_port_REPORTS)/5_route_drc.rpt; \
+	for mode in $(ipp_port_ECO_MODES); do \
+	  ECO_MODE=$$mode ECO_DRC_REPORT=$$markers $(ipp_port_ORFS) run \
+	    RUN_SCRIPT=$(LAYOUT_ROOT)/flow/ipp_port/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode > /dev/null; \
+	  grep '^eco: mode' $(ipp_port_LOGS)/5_4_eco_$$mode.log; \
+	  grep -q '^eco: done' $(ipp_port_LOGS)/5_4_eco_$$mode.log || { tail -n 20 $(ipp_port_LOGS)/5_4_eco_$$mode.log; exit 1; }; \
+	  if test -f $(ipp_port_REPORTS)/5_4_eco_$${mode}_drc.rpt; then markers=$(ipp_port_REPORTS)/5_4_eco_$${mode}_drc.rpt; fi; \
+	done
+	$(call layout_defs,$(ipp_port_RESULTS),5_route)
+
+gds-ipp_port: eco-ipp_port
 	$(ipp_port_ORFS) do-finish do-gds
 
 $(ipp_port_ROUTED_DEF): route-ipp_port ;
@@ -112,12 +134,13 @@ $(EQ_PLACED_DIR)/passed: $(ipp_port_PLACED_V)
 equiv-ipp_port-placed: $(EQ_PLACED_DIR)/passed
 
 # PARTITION VIEWS
-# One session a corner, so that each view carries its own corner's delays.
+# One session a corner, so that each view carries its own corner's delays. They are made from
+# the final database, after the ECO.
 .PHONY: abstract-ipp_port
-abstract-ipp_port: route-ipp_port
+abstract-ipp_port: gds-ipp_port
 	mkdir -p $(PORT_ABSTRACT)
 	for corner in slow fast typical; do \
-	  $(PORT_BANDS) ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(ipp_port_RESULTS)/5_route.odb ABSTRACT_SDC=$(abspath $(ipp_port_SDC)) \
+	  $(PORT_BANDS) ABSTRACT_CORNER=$$corner ABSTRACT_DB=$(ipp_port_RESULTS)/6_final.odb ABSTRACT_SDC=$(abspath $(ipp_port_SDC)) \
 	    ABSTRACT_DIR=$(PORT_ABSTRACT) $(LAYPNR) -exit $(LAYOUT_ROOT)/flow/ipp_port/abstract.tcl \
 	    > $(PORT_ABSTRACT)/$$corner.log 2>&1 || { tail -n 20 $(PORT_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
