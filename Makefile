@@ -122,8 +122,25 @@ signoff:
 	  $(SIGNOFF) run signoff/ipp_cluster.toml --out build/signoff/ipp_cluster -j $(SIGNOFF_CORES_ipp_cluster) $(SIGNOFF_FLAGS) \
 	  || status=1; \
 	$(MAKE) --no-print-directory -k check-flat-timing check-m6-bands check-scan-shift check-scan-shift-cluster \
-	  check-bus-latency check-reset-x || status=1; \
+	  check-bus-latency check-reset-x check-vt-final || status=1; \
 	exit $$status
+
+# SLVT SHARE OF THE FINAL NETLISTS
+# Placement, the clock tree and hold repair choose among all three Vt flavours, so the share is
+# counted again on each level's netlist as its sign-off run exported it, and on the whole design
+# with every placed copy of the partition. The limit holds for each of the three.
+VT_LIMIT ?= 35
+VT_RUNS ?= build/signoff
+
+.PHONY: check-vt-final check-vt-final-fails
+check-vt-final:
+	tclsh scripts/vt_share.tcl $(VT_RUNS)/ipp_cluster/layout/final.v $(VT_LIMIT) $(VT_RUNS)/ipp_port/layout/final.v
+
+# A limit of 0.1% must be found broken.
+check-vt-final-fails:
+	mkdir -p $(CHECKS_DIR)
+	! $(MAKE) --no-print-directory check-vt-final VT_LIMIT=0.1 > $(CHECKS_DIR)/vt_final_fails.log 2>&1
+	grep 'SLVT share .* is over 0.1%' $(CHECKS_DIR)/vt_final_fails.log
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC for each mode of both
