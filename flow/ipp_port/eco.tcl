@@ -83,35 +83,36 @@ foreach path $short {
 }
 
 # ROUTING MARKERS
-# Markers between a pin and the edge blockages are the router's view of the blockage only
-# and are left out. A marker whose sources are all nets has those nets routed again.
+# Markers between a net and a routing blockage are where edge pins meet the edge blockages,
+# which the sign-off does not see, and are left out. Every other marker has its nets routed
+# again.
 proc marker_nets {report} {
   set nets {}
-  set edge 0
+  set blockage 0
   set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     set names {}
-    set own 1
+    set others {}
     foreach source $sources {
       if {[regexp {^net:(.+)$} $source -> net_name]} {
         lappend names $net_name
       } else {
-        set own 0
+        lappend others $source
       }
     }
-    if {$own && [llength $names]} {
-      lappend nets {*}$names
+    if {[llength $others] && [lsort -unique $others] eq "obstruction:"} {
+      incr blockage
     } else {
-      incr edge
+      lappend nets {*}$names
     }
   }
   close $channel
-  return [list [lsort -unique $nets] $edge]
+  return [list [lsort -unique $nets] $blockage]
 }
 
-lassign [marker_nets $::env(ECO_DRC_REPORT)] marked edge_markers
-puts "eco: [llength $marked] nets under router markers ([join $marked { }]), $edge_markers markers at blockages left out"
+lassign [marker_nets $::env(ECO_DRC_REPORT)] marked blockage_markers
+puts "eco: [llength $marked] nets under router markers ([join $marked { }]), $blockage_markers markers at blockages left out"
 
 # EDIT AND ROUTE
 set block [ord::get_db_block]
@@ -173,11 +174,11 @@ if {[llength $insertions] || [llength $marked]} {
   # A marker between nets that the route leaves, or a hold or setup miss in this mode, stops
   # the step before the database is written.
   extract_with_cuts
-  lassign [marker_nets $drc_report] left edge_markers
+  lassign [marker_nets $drc_report] left blockage_markers
   if {[llength $left]} {
     error "eco: router markers left on [join $left { }]"
   }
-  puts "eco: no router marker between nets, $edge_markers markers at blockages"
+  puts "eco: no router marker on nets but at blockages, $blockage_markers markers there"
 } else {
   puts "eco: nothing to change in mode $mode"
 }
