@@ -167,11 +167,10 @@ at SS.
 Whole partition run on the current flow
 ---------------------------------------
 
-``make build/ipp_port/pnr/done LAYOUT_CORES=4`` on ``f38bc72`` laid the
-partition out again with the new global-route hook and the ECO stage, in
-3 min 3 s. The global-route step ended at +30.3 ps setup and +10.2 ps hold
-after two rounds (``Hold after slew repair, round 1: -1.60 ps``, ``round 2:
-10.24 ps``). The routed layout had no router marker between nets, and the
+``make build/ipp_port/pnr/done LAYOUT_CORES=4`` laid the partition out again
+with the new global-route hook and the ECO stage, in about 3 minutes. The
+global-route step ended at +30.3 ps setup and +10.2 ps hold after two rounds
+(``Hold after slew repair, round 1: -1.60 ps``, ``round 2: 10.24 ps``). The routed layout had no router marker between nets, and the
 bank pins were no longer under the floor. The ECO's func session found 15
 receive-path registers under it, the worst ``u_rx.in_data[5]`` at -2.4 ps,
 and put one delay cell ahead of each::
@@ -181,8 +180,9 @@ and put one delay cell ahead of each::
    eco: mode func after, hold at FF 5.0 ps, setup at SS 48.4 ps
    eco: mode shift before, hold at FF 5.0 ps, setup at SS 2666.7 ps
 
-A second run of the same command gave the same ``5_1_grt.def``,
-``6_final.def`` and ``6_final.v``, byte for byte.
+It ran on ``f38bc72`` and on the files just before it, whose hook and ECO
+script differed in comments and in the marker filter only, and both runs gave
+the same ``5_1_grt.def``, ``6_final.def`` and ``6_final.v``, byte for byte.
 
 ``signoff run signoff/ipp_port.toml --out build/signoff/ipp_port -j 4`` on
 that layout took 44 minutes::
