@@ -189,6 +189,9 @@ that layout took 44 minutes::
 
    SIGNOFF PASS ipp_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+A second whole run on the same layout, with ``-j 8``, gave the same verdict
+and figures in 28 minutes.
+
 .. list-table::
    :header-rows: 1
 
