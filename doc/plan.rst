@@ -590,3 +590,9 @@ Changes since the freeze:
   42 cycles after its first beat, over the cap of 41, after the old window made
   a lookup wait 15 cycles. Partition synthesis went from 48,657 to 48,676
   cells in the whole runs of the third and fifth closure rounds.
+* Six mends in receive, credits, grants and the ring node (section Credits
+  and the interface specification, sections Receive, Credits, Scheduler
+  interface and Partition registers). The partition testbench's runs
+  ``applycredit``, ``openhold``, ``grantlate``, ``idlebeats`` and
+  ``bytelen`` each failed on the RTL before, and the crossings check failed on
+  the counter snapshots once they were listed as qualified.

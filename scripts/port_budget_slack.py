@@ -27,7 +27,9 @@ GROUPS = [
      "``u_tw_head``, ``u_tw_part``, partition pin"),
     ("scan_in[0:7]", r"scan_in\[[0-7]\]", "clk", rf"scan_in\[({CORE_CHAINS})\]", "0",
      "cluster pin straight to the partition pin"),
-    ("scan_en, test_mode", r"scan_en|test_mode", "clk", r"scan_en|test_mode", "0",
+    ("scan_en", r"scan_en", "clk", r"scan_en", "0",
+     "cluster pin straight to every partition and to the top's scan flops"),
+    ("test_mode", r"test_mode", "clk", r"test_mode", "0",
      "cluster pin straight to every partition and to the top's scan flops"),
     ("mac_cred_", r"mac_cred_\w+", "clk", r"mac_cred_\w+", "2",
      "partition pin, ``u_mac_cred_part``, ``u_mac_cred_pin``, cluster pin"),
@@ -53,9 +55,10 @@ GROUPS = [
      "cluster pin straight to the partition's synchronizer"),
 ]
 INPUT_GROUPS = {"mac_rx_", "sched_gnt_", "sched_gnt_slot", "tw_ beat", "scan_in[0:7]", "scan_in[8]",
-                "scan_en, test_mode", "ring_in_", "rst_n", "ring_rst_n"}
-# Held by case analysis in both sign-off modes, so no path of theirs is timed there.
-CONSTANT_GROUPS = {"scan_en, test_mode"}
+                "scan_en", "test_mode", "ring_in_", "rst_n", "ring_rst_n"}
+# Held by case analysis in a sign-off mode, so no path of theirs is timed there. Shift holds
+# test_mode alone and times scan_en as data.
+CONSTANT_GROUPS = {"func": {"scan_en", "test_mode"}, "shift": {"test_mode"}}
 
 
 def fail(message):
@@ -177,8 +180,8 @@ def worst_over(tables, group, kind, corners):
     return found
 
 
-def shown(found, group=None):
-    if group in CONSTANT_GROUPS:
+def shown(found, group=None, mode=None):
+    if group in CONSTANT_GROUPS.get(mode, ()):
         return "constant"
     if found is None:
         return "none"
@@ -297,7 +300,7 @@ def main():
                 parts.append(f"{mode}: budgets {ps_list(budgets[mode])}")
                 continue
             text = f"{mode}: {period:,.0f} - {uncertainty:,.0f} = {cycle:,} a cycle, partition keeps {cycle - budget:,}"
-            if name in CONSTANT_GROUPS:
+            if name in CONSTANT_GROUPS[mode]:
                 text += ", held by case analysis"
             elif name in ("ring_in_", "ring_out_"):
                 text += f", {cycle - 2 * (cycle - budget):,} left for the wire between two partitions"
@@ -333,16 +336,16 @@ def main():
             for level in ("partition", "cluster"):
                 tables = {corner: worst.get((level, mode, corner)) for corner in CORNERS}
                 tables = {corner: table for corner, table in tables.items() if table is not None}
-                row.append(shown(worst_over(tables, name, "max", CORNERS), name))
-                row.append(shown(worst_over(tables, name, "min", CORNERS), name))
+                row.append(shown(worst_over(tables, name, "max", CORNERS), name, mode))
+                row.append(shown(worst_over(tables, name, "min", CORNERS), name, mode))
             if flat:
                 setup_tables = {corner: flat.get((mode, corner)) for corner in FLAT_SETUP_CORNERS}
                 hold_tables = {corner: flat.get((mode, corner)) for corner in FLAT_HOLD_CORNERS}
                 setup_tables = {corner: table for corner, table in setup_tables.items() if table is not None}
                 hold_tables = {corner: table for corner, table in hold_tables.items() if table is not None}
-                row.append(shown(worst_over(setup_tables, name, "max", FLAT_SETUP_CORNERS), name)
+                row.append(shown(worst_over(setup_tables, name, "max", FLAT_SETUP_CORNERS), name, mode)
                            if setup_tables else "not run")
-                row.append(shown(worst_over(hold_tables, name, "min", FLAT_HOLD_CORNERS), name)
+                row.append(shown(worst_over(hold_tables, name, "min", FLAT_HOLD_CORNERS), name, mode)
                            if hold_tables else "not run")
             else:
                 row += ["to be filled", "to be filled"]
