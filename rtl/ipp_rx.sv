@@ -333,22 +333,6 @@ module ipp_rx
     rx_block_vl <= pkt_vl[2:0];
   end
 
-  // OPEN PACKET
-  // The block that holds the newest beat of a kept packet can only be freed
-  // once the packet ends, which may need the link's next sop, so the credit
-  // rule under the maximum leaves it out.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      open_tail <= 1'b0;
-    end else if (interrupt || (write_go && d_eop)) begin
-      open_tail <= 1'b0;
-    end else if (keep) begin
-      open_tail <= 1'b1;
-    end
-  end
-
-  assign open_tail_vl = pkt_vl[2:0];
-
   // BUFFER WRITE
   // The beat is written straight from the hold stage, and the even beat of a
   // block pops its block from the free list in the same cycle.
@@ -374,6 +358,22 @@ module ipp_rx
       cur_block <= alloc_block;
     end
   end
+
+  // OPEN PACKET
+  // The block that holds the newest beat of a kept packet can only be freed
+  // once the packet ends, which may need the link's next sop, so the credit
+  // rule under the maximum leaves it out.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_tail <= 1'b0;
+    end else if (interrupt || (write_go && d_eop)) begin
+      open_tail <= 1'b0;
+    end else if (keep) begin
+      open_tail <= 1'b1;
+    end
+  end
+
+  assign open_tail_vl = pkt_vl[2:0];
 
   // VCRC CHECK
   // Starting the register at x is the same as a zero register with x added to
