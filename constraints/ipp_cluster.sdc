@@ -156,9 +156,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ring_at -max $ring_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$ring_at -min 0 -add_delay [get_ports scan_en]
   # The delay on ring_clk serves the ring chain's flops alone. The clk registers' enable pins
-  # are timed from the delay on clk, so the crossing bound from the ring_clk delay to them
-  # judges no path of the design.
-  set_false_path -setup -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  # are timed from the delay on clk, and the crossing from the ring_clk delay to them keeps a
+  # bound of two shift periods, since the 6 ns delay and the enable's path across the top do
+  # not fit in one.
+  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks ring_clk] \
+    -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # RESETS
