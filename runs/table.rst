@@ -378,3 +378,23 @@ placement until a run is routed.
      - 0 judged (893 of 4,462 windows)
      - 85.9% with the partitions (sign-off report)
      - 6,758 (cell area)
+   * - :doc:`receive_credit_grant_mends` (partition)
+     - ipp_port
+     - GDS and whole sign-off, SIGNOFF PASS on ``7769e97``
+     - +50.7 at sign-off
+     - 0
+     - +8.4 at FF
+     - 0 after the ECO stage
+     - 0 judged (97 of 483 windows)
+     - 55.3% (sign-off report)
+     - 9,469 (cell area)
+   * - :doc:`receive_credit_grant_mends` (cluster)
+     - ipp_cluster
+     - GDS and whole sign-off, SIGNOFF PASS on ``88996e0``
+     - +5.7 at sign-off
+     - 0
+     - +11.3 at FF
+     - 0 after detailed routing
+     - 0 judged (893 of 4,462 windows)
+     - 86.0% with the partitions (sign-off report)
+     - 7,242 (cell area)
