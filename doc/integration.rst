@@ -9,38 +9,49 @@ top's bus stations, request lanes, table-write distribution and ring head in
 the strips and channels between them (the plan, section Floorplan). These notes
 are for the team that places the cluster in the router and connects it.
 
-The views come from ``make handoff`` (GDS, LEF, Liberty and SPEF for each
-corner, netlist and SDC for each mode, of both levels) with a manifest of their
-hashes and sources. They are those of the third closure round (record Third
-closure round, section Whole run), where both levels are signed off on one
-build. The partition's whole run in ``make signoff`` on ``885f65f`` passed all
-28 checks that apply (SIGNOFF PASS). The cluster's run in that command failed
-its mutant check only on a pending row that no longer covered a failure, so the
-command was stopped and the cluster's whole run was made again by hand on the
-same build with the files of ``5ea80b2``. It passed all 29 checks that apply
-(SIGNOFF PASS). Flat timing across both levels and the project's own checks
-passed after them. Since release 1.0 the RTL drops a packet that a ``sop`` cuts
-after exactly two beats as short (interface specification, section Receive).
+The views come from ``make handoff`` (GDS, LEF, netlist, Liberty and SPEF for
+each corner, and SDC for each mode and corner, of both levels) with a manifest
+of their hashes and sources. The views handed off are those of the third
+closure round (record Third closure round, section Whole run), where both
+levels are signed off on one build. The partition's whole run in ``make
+signoff`` on ``885f65f`` passed all 28 checks that apply (SIGNOFF PASS). The
+cluster's run in that command failed its mutant check only on a pending row
+that no longer covered a failure, so the command was stopped and the cluster's
+whole run was made again by hand on the same build with the files of
+``5ea80b2``. It passed all 29 checks that apply (SIGNOFF PASS). Flat timing
+across both levels and the project's own checks passed after them.
 
-Every figure below names the run or file that gave it. The runs are these two
-whole runs (``build/signoff/ipp_port`` and ``build/signoff/ipp_cluster``) and
-the checks and ``make handoff`` after them on the same build. A figure that
-these do not give keeps the release 1.0 value and names that run (record
-Release 1.0).
+Both levels are being built again on ``7769e97``. The partition's whole run on
+``c4eed11`` (``build/signoff/ipp_port`` of that build) passed all 28 checks
+that apply (SIGNOFF PASS). Its synthesized netlist and routed DEF are the same
+on ``7769e97``, byte for byte. The cluster's whole run on that build has not
+finished, so its views are not handed off yet.
+
+Every figure below names the run or file that gave it. A figure of the
+partition's own sign-off comes from its whole run on ``c4eed11``. Every figure
+of the cluster, of flat timing, of the project's own checks and of ``make
+handoff`` still comes from the third closure round, unless it names another
+run. A figure that these do not give keeps the release 1.0 value and names
+that run (record Release 1.0).
 
 Two items are still open:
 
-* **These views are of the old lookup window.** It could make one lookup
-  wait 15 cycles at the ring's entry, so that a request came 42 cycles after
-  its first beat, one over the cap (record Fourth closure round). The RTL now
-  books each lookup's slot on arrival, with a wait of at most 8 cycles (the
-  plan, section Lookup latency), and its layouts are not yet signed off
-  (record Fifth closure round). The views will change with it.
-* In the cluster's run its bench leaves mutants 0, 2, 13 and 19 alive, and 92
-  and 93 in control logic. It catches 26 of 30 and 18 of 20, against bars of
-  26 and 14. The reasons are in the record Third closure round, section
-  Cluster testbench and mutants. The shortened testbench of the record Fourth
-  closure round also catches 92.
+* **The views handed off are of the RTL of the third closure round.** Its
+  lookup window could make one lookup wait 15 cycles at the ring's entry, so
+  that a request came 42 cycles after its first beat, one over the cap (record
+  Fourth closure round). The current RTL books each lookup's slot on arrival,
+  with a wait of at most 8 cycles (the plan, section Lookup latency), and holds
+  the mends in receive, credits, grants and the ring node that the plan lists
+  in its section RTL freeze. The partition's layout of that RTL is signed off
+  (its whole run on ``c4eed11``), the cluster's is not, and the views will
+  change with it. The start-up in section Resets keeps to the register rules
+  of the current RTL (interface specification, sections Credits and Partition
+  registers).
+* In the cluster's whole run of the third closure round its bench leaves
+  mutants 0, 2, 13 and 19 alive, and 92 and 93 in control logic. It catches 26
+  of 30 and 18 of 20, against bars of 26 and 14. The reasons are in the record
+  Third closure round, section Cluster testbench and mutants. The shortened
+  testbench of the record Fourth closure round also catches 92.
 
 Placement
 ---------
@@ -64,11 +75,11 @@ column. The request lanes stand under the west halves of columns 1 and 3.
 
 The cluster uses every metal layer. It routes signals on M2 to M7, and its
 power grid runs M8 and M9 straps over the whole die. Its LEF (110.5 MB in the
-hand-off manifest) gives its own metal on M1 to M9 shape by shape as
-obstructions, not as one blanket over the outline. We planned no router net
-over the cluster, and none has been checked there. Cluster pins are on M7 on
-the north and south edges and on M6 on the west edge, so the router meets them
-on those layers.
+hand-off manifest of the third closure round) gives its own metal on M1 to M9
+shape by shape as obstructions, not as one blanket over the outline. We planned
+no router net over the cluster, and none has been checked there. Cluster pins
+are on M7 on the north and south edges and on M6 on the west edge, so the
+router meets them on those layers.
 
 Pins by edge and layer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +447,11 @@ The cluster's own tree reaches its registers and its partitions' clock pins.
 It is built by the layout flow with 12-drive buffers and a skew target of
 40 ps, and it balances the top's registers against each partition's clock pin
 with the insertion delay of the partition's timing view, so that the
-partitions' port registers share the top stations' arrival.
+partitions' port registers share the top stations' arrival. In the
+partition's whole run on ``c4eed11`` the mean arrival at the partition's own
+port registers is 278.1 ps at SS, 205.1 ps at TT and 164.8 ps at FF on
+``clk``, and 180.4, 135.8 and 110.9 ps on ``ring_clk``. The cluster's figures
+below were taken with the partition of the third closure round.
 
 The cluster's port budgets count from the mean clock arrival at its own port
 registers, so the router's tree must reach the cluster's ``clk`` pin early by
@@ -549,13 +564,14 @@ At the cluster's own sign-off (its whole run in the third closure round) setup
 closes with +2.0 ps at SS, on the input path from ``sched_gnt_tag[14]`` into
 lane 2's pin register, and hold with +2.2 ps at FF, with the partitions by
 their views. Flat timing across both levels (``make check-flat-timing`` on the
-netlists and SPEF of both whole runs) meets setup with +1.9 ps at SS on the
-same path, and hold with +2.1 ps at FF on a scan connection between two top
-registers, into the scan input of a register of port 5's ``mac_cred_`` pin
-station. That is 17 ps less setup margin than release 1.0 gave. The flat report
-lists the ten worst paths of each group. Those of ``clk`` are all top inputs
-(``sched_gnt_`` and ``mac_rx_``) behind hold delay cells, and no ``xbar_tx_``
-output is among them. The reset bound is met with +2.1 ps (section Resets).
+netlists and SPEF of both whole runs of that round) meets setup with +1.9 ps at
+SS on the same path, and hold with +2.1 ps at FF on a scan connection between
+two top registers, into the scan input of a register of port 5's ``mac_cred_``
+pin station. That is 17 ps less setup margin than release 1.0 gave. The flat
+report lists the ten worst paths of each group. Those of ``clk`` are all top
+inputs (``sched_gnt_`` and ``mac_rx_``) behind hold delay cells, and no
+``xbar_tx_`` output is among them. The reset bound is met with +2.1 ps (section
+Resets).
 
 The router should take the flat figures as the margin it has, which is about
 2 ps for setup, for hold and for the reset bound. The partition's own budgets
@@ -587,8 +603,9 @@ Each domain can be reset alone, and the interface specification gives the
 outcome in its section Resets:
 
 * ``rst_n`` alone empties the core domain of every partition and of the top.
-  Tables keep their contents, the ring keeps running and its registers keep
-  their values. An open packet is cut, so an ``xbar_tx_`` packet can end
+  The counter snapshots read 0 from then until the next snapshot. Tables keep
+  their contents, the ring keeps running and its registers keep their
+  values. An open packet is cut, so an ``xbar_tx_`` packet can end
   without ``eop``.
 * ``ring_rst_n`` alone clears the ring registers and loses the frames on the
   ring. Traffic goes on with the core copies of the port settings.
@@ -608,6 +625,16 @@ then, over the ring:
    apply done and not rejected.
 
 Each partition then sends every VL's first credit limit to its MAC.
+
+An apply is rejected, with nothing taken and ``STATUS`` bit 4 set, when the
+maxima add up to more than 127 blocks or when a VL's unused credit is above
+its new maximum (interface specification, sections Credits and Partition
+registers). A core reset clears the unused credit, so at start-up only the sum
+can reject the apply. To lower a VL's maximum later, software disables the
+port and applies the new maxima once it is drained. That apply is rejected
+while the VL's unused credit is above the new maximum, until the link
+partner's packets, dropped while the port is disabled, have spent it or a core
+reset clears it.
 
 MAC duties
 ----------
@@ -770,11 +797,17 @@ also times the functional paths with ``test_mode`` at 1, which covers a capture
 cycle at 10 ns but not one at speed. No pattern set has been made.
 
 In ``shift`` the enable meets setup and hold at every corner, worst at SS for
-setup and at FF for hold. These figures come from the sign-off's slack check of
-both levels (``signoff run ... --only slack,electrical``) on the layouts of the
-build of ``f5bb50e``, with these constraints and with the partition's views
-written again from them, and from ``make check-flat-timing`` in ``shift`` on the
-netlists and SPEF of those two runs.
+setup and at FF for hold. The partition's rows come from its whole run on
+``c4eed11``. The cluster's and the flat rows come from the sign-off's slack
+check of both levels (``signoff run ... --only slack,electrical``) on the
+layouts of the build of ``f5bb50e``, with the partition's views written again
+from its constraints, and from ``make check-flat-timing`` in ``shift`` on the
+netlists and SPEF of those two runs. The cluster's constraints of that build
+also timed setup from the ``ring_clk`` delay on ``scan_en`` to the top's
+``clk`` registers, as the crossing bound of one core period, which gave the
+top's scan flops their +299.0 ps. The current constraints time those enable
+pins from the delay on ``clk`` alone, and no run of the cluster on them has
+finished.
 
 .. list-table:: ``scan_en`` slack in ``shift`` (ps)
    :header-rows: 1
@@ -785,12 +818,12 @@ netlists and SPEF of those two runs.
      - hold at FF
    * - ``ipp_port``
      - scan flops and clock gates on ``clk``
-     - +2,395.0 (``clockgate$_353``)
-     - +48.9
+     - +1,991.0 (``u_desc.pend_valid[2]``)
+     - +32.5
    * - ``ipp_port``
      - the ring chain's flops on ``ring_clk``
-     - +2,510.6
-     - +107.5
+     - +2,510.5
+     - +201.5
    * - ``ipp_cluster``
      - the top's scan flops
      - +299.0, the crossing bound from ``ring_clk``
@@ -804,10 +837,10 @@ netlists and SPEF of those two runs.
      - +514.5 (``u_port3``)
      - +122.2 (``u_port0``)
 
-The cluster's own part of the enable takes 3.0 ns at SS from the pin to the
-farthest top flops, through a chain of 34 cells (the input buffer, the
-repair's slew and timing buffers and hold cells) rather than a tree, so the
-top's setup margin is the smallest.
+In the slack check on ``f5bb50e`` the cluster's own part of the enable takes
+3.0 ns at SS from the pin to the farthest top flops, through a chain of 34
+cells (the input buffer, the repair's slew and timing buffers and hold cells)
+rather than a tree, so the top's setup margin is the smallest.
 
 Power
 -----
@@ -843,25 +876,27 @@ drops add:
      - 1.0%
      - 0.83% (5.8 mV)
      - 0.83% (5.8 mV)
-     - ``build/signoff/ipp_port``, pass
-   * - ``ipp_cluster``, each partition drawing the 122.4 mW of its own run
+     - the partition's whole run on ``c4eed11``, pass
+   * - ``ipp_cluster``, each partition drawing the 122.4 mW of its run in
+       that round
      - 2.0%
      - 1.83% (12.8 mV)
      - 1.71% (12.0 mV)
-     - ``build/signoff/ipp_cluster``, pass
+     - the cluster's whole run of the third closure round, pass
    * - sum
      - 3.0%
      - 2.66%
      - 2.54%
      -
 
-Both rows are the whole runs of the third closure round. The partition's drops
-are unchanged from release 1.0. Both levels are within their shares. The worst
-points are where the drop analysis places each partition's current, at the
-middle of its M6 supply straps, and the grid over the partitions is laid out
-for that path (record Second closure round). The cluster draws 1,015 mW in the
-workload at TT, of which 979.1 mW are the eight partitions and 35.8 mW the
-top's own cells (the cluster's whole run in the third closure round).
+The partition's drops were also 0.83% in its whole run of the third closure
+round, so the sum holds for the partition of either build. Both levels are
+within their shares. The worst points are where the drop analysis places each
+partition's current, at the middle of its M6 supply straps, and the grid over
+the partitions is laid out for that path (record Second closure round). The
+cluster draws 1,015 mW in the workload at TT, of which 979.1 mW are the eight
+partitions and 35.8 mW the top's own cells (the cluster's whole run in the
+third closure round).
 
 Estimates
 ---------
@@ -875,8 +910,10 @@ estimates:
 * setup and hold of every path through an SRAM, at every corner. Both corners
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
-* the partition's power (122.4 mW, of which 98.7 mW are macros, by the
-  partition's run), the cluster's 1,015 mW, and so both IR drops above;
+* the partition's power (121.9 mW, of which 98.7 mW are macros, by the
+  partition's whole run on ``c4eed11``), the cluster's 1,015 mW (its whole run
+  of the third closure round, with each partition at 122.4 mW), and so both
+  IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
   DRC and LVS do not see inside them. The kit has no LVS deck, and the
   sign-off's LVS traces metal to the cells' pins only;
@@ -924,6 +961,8 @@ when one differs, so the views handed off are those that were judged.
        ``TT`` and ``FF``
      - the constraints that the sign-off run held in that mode and corner
 
+That is 15 views a level and 30 in all.
+
 On the build of the third closure round, ``make handoff`` passed and wrote
 22 views, 1,081.4 MB, in 39 s (record Third closure round, section Whole run).
 Its manifest found each GDS, the partition's views and both constraints equal
@@ -940,8 +979,9 @@ to the inputs of the whole runs. Read these before use:
 * Each level's three SPEF files are the same file (one extraction, see
   section Estimates).
 * That run's SDC views were one a mode and sourced the sign-off's ``sdc.tcl``
-  for the mean clock arrival, so they do not load alone. Take the views of a
-  later ``make handoff`` (section SDC views).
+  for the mean clock arrival, so they do not load alone. The current ``make
+  handoff`` writes one view a mode and corner that loads alone (section SDC
+  views), and it has not yet run on two whole runs of one build.
 * The cluster's LEF and Liberty were written from its routed database and are
   no input of any sign-off check, which the manifest states for each of them.
 
