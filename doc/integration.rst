@@ -22,13 +22,12 @@ whole run was made again by hand on the same build with the files of
 across both levels and the project's own checks passed after them.
 
 Both levels are being built again on ``7769e97``. The partition's whole run on
-``c4eed11`` (``build/signoff/ipp_port`` of that build) passed all 28 checks
-that apply (SIGNOFF PASS). Its synthesized netlist and routed DEF are the same
-on ``7769e97``, byte for byte. The cluster's whole run on that build has not
-finished, so its views are not handed off yet.
+that build (``build/signoff/ipp_port``) passed all 28 checks that apply
+(SIGNOFF PASS). The cluster's whole run on it has not finished, so the views of
+that build are not handed off yet.
 
 Every figure below names the run or file that gave it. A figure of the
-partition's own sign-off comes from its whole run on ``c4eed11``. Every figure
+partition's own sign-off comes from its whole run on ``7769e97``. Every figure
 of the cluster, of flat timing, of the project's own checks and of ``make
 handoff`` still comes from the third closure round, unless it names another
 run. A figure that these do not give keeps the release 1.0 value and names
@@ -43,7 +42,7 @@ Two items are still open:
   with a wait of at most 8 cycles (the plan, section Lookup latency), and holds
   the mends in receive, credits, grants and the ring node that the plan lists
   in its section RTL freeze. The partition's layout of that RTL is signed off
-  (its whole run on ``c4eed11``), the cluster's is not, and the views will
+  (its whole run on ``7769e97``), the cluster's is not, and the views will
   change with it. The start-up in section Resets keeps to the register rules
   of the current RTL (interface specification, sections Credits and Partition
   registers).
@@ -448,7 +447,7 @@ It is built by the layout flow with 12-drive buffers and a skew target of
 40 ps, and it balances the top's registers against each partition's clock pin
 with the insertion delay of the partition's timing view, so that the
 partitions' port registers share the top stations' arrival. In the
-partition's whole run on ``c4eed11`` the mean arrival at the partition's own
+partition's whole run on ``7769e97`` the mean arrival at the partition's own
 port registers is 278.1 ps at SS, 205.1 ps at TT and 164.8 ps at FF on
 ``clk``, and 180.4, 135.8 and 110.9 ps on ``ring_clk``. The cluster's figures
 below were taken with the partition of the third closure round.
@@ -798,7 +797,7 @@ cycle at 10 ns but not one at speed. No pattern set has been made.
 
 In ``shift`` the enable meets setup and hold at every corner, worst at SS for
 setup and at FF for hold. The partition's rows come from its whole run on
-``c4eed11``. The cluster's and the flat rows come from the sign-off's slack
+``7769e97``. The cluster's and the flat rows come from the sign-off's slack
 check of both levels (``signoff run ... --only slack,electrical``) on the
 layouts of the build of ``f5bb50e``, with the partition's views written again
 from its constraints, and from ``make check-flat-timing`` in ``shift`` on the
@@ -876,7 +875,7 @@ drops add:
      - 1.0%
      - 0.83% (5.8 mV)
      - 0.83% (5.8 mV)
-     - the partition's whole run on ``c4eed11``, pass
+     - the partition's whole run on ``7769e97``, pass
    * - ``ipp_cluster``, each partition drawing the 122.4 mW of its run in
        that round
      - 2.0%
@@ -911,7 +910,7 @@ estimates:
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
 * the partition's power (121.9 mW, of which 98.7 mW are macros, by the
-  partition's whole run on ``c4eed11``), the cluster's 1,015 mW (its whole run
+  partition's whole run on ``7769e97``), the cluster's 1,015 mW (its whole run
   of the third closure round, with each partition at 122.4 mW), and so both
   IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
