@@ -808,6 +808,13 @@ top's scan flops their +299.0 ps. The current constraints time those enable
 pins from the delay on ``clk`` alone, and no run of the cluster on them has
 finished.
 
+The partition's Liberty views of the build of ``7769e97`` carry no arc from
+``scan_en``, because the layout flow writes them with the ``func``
+constraints, which hold it at 0. Timed with those views, the cluster's
+sign-off finds no path into the partitions' ``scan_en`` pins in ``shift``, so
+the enable's path from the cluster pin through the top into the partitions'
+flops is checked by flat timing alone.
+
 .. list-table:: ``scan_en`` slack in ``shift`` (ps)
    :header-rows: 1
 
