@@ -23,8 +23,12 @@ across both levels and the project's own checks passed after them.
 
 Both levels are being built again on ``7769e97``. The partition's whole run on
 that build (``build/signoff/ipp_port``) passed all 28 checks that apply
-(SIGNOFF PASS). The cluster's whole run on it has not finished, so the views of
-that build are not handed off yet.
+(SIGNOFF PASS). The cluster's whole run on it has not finished, and its
+constrained check has failed in ``shift``. The constraints of ``7769e97`` put a
+false path on setup from the ``ring_clk`` delay of ``scan_en`` to the ``clk``
+registers, and the check finds that crossing without a bound on 10,175
+scan-enable pins (``crossings/shift: ring_clk to clk: no bound``). The views of
+that build are therefore not handed off.
 
 Every figure below names the run or file that gave it. A figure of the
 partition's own sign-off comes from its whole run on ``7769e97``. Every figure
@@ -805,8 +809,8 @@ netlists and SPEF of those two runs. The cluster's constraints of that build
 also timed setup from the ``ring_clk`` delay on ``scan_en`` to the top's
 ``clk`` registers, as the crossing bound of one core period, which gave the
 top's scan flops their +299.0 ps. The current constraints time those enable
-pins from the delay on ``clk`` alone, and no run of the cluster on them has
-finished.
+pins from the delay on ``clk`` alone, which the constrained check of the
+cluster's whole run on ``7769e97`` fails as a crossing without a bound.
 
 The partition's Liberty views of the build of ``7769e97`` carry no arc from
 ``scan_en``, because the layout flow writes them with the ``func``
