@@ -21,20 +21,20 @@ whole run was made again by hand on the same build with the files of
 ``5ea80b2``. It passed all 29 checks that apply (SIGNOFF PASS). Flat timing
 across both levels and the project's own checks passed after them.
 
-Both levels are being built again on ``7769e97``. The partition's whole run on
-that build (``build/signoff/ipp_port``) passed all 28 checks that apply
-(SIGNOFF PASS). The cluster's whole run on it has not finished, and its
-constrained check has failed in ``shift``. The constraints of ``7769e97`` put a
-false path on setup from the ``ring_clk`` delay of ``scan_en`` to the ``clk``
-registers, and the check finds that crossing without a bound on 10,175
-scan-enable pins (``crossings/shift: ring_clk to clk: no bound``). The views of
-that build are therefore not handed off.
+Both levels are built again on ``88996e0``. The partition's whole run on
+``7769e97``, whose partition files ``88996e0`` leaves unchanged, passed all 28
+checks that apply (SIGNOFF PASS). The cluster's whole run on ``88996e0``
+passed all 29 checks that apply (SIGNOFF PASS), and flat timing ran on the
+netlists and SPEF of both runs. ``make handoff`` has not been run to the end on
+that build, so the views handed off are still those of the third closure
+round.
 
 Every figure below names the run or file that gave it. A figure of the
-partition's own sign-off comes from its whole run on ``7769e97``. Every figure
-of the cluster, of flat timing, of the project's own checks and of ``make
-handoff`` still comes from the third closure round, unless it names another
-run. A figure that these do not give keeps the release 1.0 value and names
+partition's own sign-off comes from its whole run on ``7769e97``. A figure that
+names ``88996e0`` comes from the cluster's whole run on that build or from flat
+timing on both new runs. Every other figure of the cluster, of flat timing, of
+the project's own checks and of ``make handoff`` comes from the third closure
+round. A figure that these do not give keeps the release 1.0 value and names
 that run (record Release 1.0).
 
 Two items are still open:
@@ -45,15 +45,17 @@ Two items are still open:
   Fourth closure round). The current RTL books each lookup's slot on arrival,
   with a wait of at most 8 cycles (the plan, section Lookup latency), and holds
   the mends in receive, credits, grants and the ring node that the plan lists
-  in its section RTL freeze. The partition's layout of that RTL is signed off
-  (its whole run on ``7769e97``), the cluster's is not, and the views will
-  change with it. The start-up in section Resets keeps to the register rules
-  of the current RTL (interface specification, sections Credits and Partition
-  registers).
+  in its section RTL freeze. Both levels' layouts of that RTL are signed off
+  (the partition's whole run on ``7769e97`` and the cluster's on
+  ``88996e0``), and the views will change with the hand-off of that build.
+  The start-up in section Resets keeps to the register rules of the current
+  RTL (interface specification, sections Credits and Partition registers).
 * In the cluster's whole run of the third closure round its bench leaves
   mutants 0, 2, 13 and 19 alive, and 92 and 93 in control logic. It catches 26
   of 30 and 18 of 20, against bars of 26 and 14. The reasons are in the record
-  Third closure round, section Cluster testbench and mutants. The shortened
+  Third closure round, section Cluster testbench and mutants. In the cluster's
+  whole run on ``88996e0`` it catches 26 of 30 and 19 of 20, leaving 2, 11, 14
+  and 18 alive, and 93 in control logic. The shortened
   testbench of the record Fourth closure round also catches 92.
 
 Placement
@@ -453,8 +455,7 @@ with the insertion delay of the partition's timing view, so that the
 partitions' port registers share the top stations' arrival. In the
 partition's whole run on ``7769e97`` the mean arrival at the partition's own
 port registers is 278.1 ps at SS, 205.1 ps at TT and 164.8 ps at FF on
-``clk``, and 180.4, 135.8 and 110.9 ps on ``ring_clk``. The cluster's figures
-below were taken with the partition of the third closure round.
+``clk``, and 180.4, 135.8 and 110.9 ps on ``ring_clk``.
 
 The cluster's port budgets count from the mean clock arrival at its own port
 registers, so the router's tree must reach the cluster's ``clk`` pin early by
@@ -500,6 +501,12 @@ from the same build, at a clock transition of 20 ps. Against release 1.0 the
   at FF, against a limit of 47.05 ps (5% of the period), and 21.3 ps on
   ``ring_clk`` at SS against 200 ps;
 * a worst clock slew of 25.2 ps at TT (limit 60 ps), over 10,380 clock pins.
+
+The table describes the views handed off. In the cluster's whole run on
+``88996e0`` the mean ``clk`` arrival at the port registers is 785.8 ps at SS,
+611.5 ps at TT and 511.9 ps at FF, and on ``ring_clk`` 572.0, 441.9 and
+368.0 ps. Its port-register skew on ``clk`` is 23.3 ps at SS, and its worst
+clock slew 29.8 ps at TT.
 
 The slow view also states a minimum period of 855.9 ps on ``clk``, against the
 0.941 ns of the core clock, and a capacitance of 2.66 fF on the ``clk`` pin.
@@ -575,6 +582,13 @@ report lists the ten worst paths of each group. Those of ``clk`` are all top
 inputs (``sched_gnt_`` and ``mac_rx_``) behind hold delay cells, and no
 ``xbar_tx_`` output is among them. The reset bound is met with +2.1 ps (section
 Resets).
+
+On the new build the cluster's whole run on ``88996e0`` closes setup with
++5.7 ps at SS, on the input path from ``sched_gnt_tag[17]`` into lane 2's pin
+register, and hold with +11.3 ps at FF, on a scan connection between two
+registers of ``u_tw_head``. Flat timing on the netlists and SPEF of that run
+and the partition's run on ``7769e97`` meets setup in ``func`` with +6 ps at
+SS and hold with +7 ps at FF.
 
 The router should take the flat figures as the margin it has, which is about
 2 ps for setup, for hold and for the reset bound. The partition's own budgets
@@ -809,15 +823,19 @@ netlists and SPEF of those two runs. The cluster's constraints of that build
 also timed setup from the ``ring_clk`` delay on ``scan_en`` to the top's
 ``clk`` registers, as the crossing bound of one core period, which gave the
 top's scan flops their +299.0 ps. The current constraints time those enable
-pins from the delay on ``clk`` alone, which the constrained check of the
-cluster's whole run on ``7769e97`` fails as a crossing without a bound.
+pins from the delay on ``clk`` and bound the crossing from the ``ring_clk``
+delay by two shift periods. In the cluster's whole run on ``88996e0`` the
+top's scan flops meet setup with +181.6 ps at SS
+(``g_port[3].u_mac_rx_pin``) and hold with +80.1 ps at FF.
 
 The partition's Liberty views of the build of ``7769e97`` carry no arc from
 ``scan_en``, because the layout flow writes them with the ``func``
 constraints, which hold it at 0. Timed with those views, the cluster's
 sign-off finds no path into the partitions' ``scan_en`` pins in ``shift``, so
 the enable's path from the cluster pin through the top into the partitions'
-flops is checked by flat timing alone.
+flops is checked by flat timing alone. In ``shift``, flat timing on the two
+runs of ``88996e0`` and ``7769e97`` meets every setup check with +52 ps at SS
+and every hold check with +7 ps at FF.
 
 .. list-table:: ``scan_en`` slack in ``shift`` (ps)
    :header-rows: 1
@@ -862,14 +880,14 @@ channels that pick up the cell rails (the plan, section Power).
 
 Power enters at micro-bumps on M9. We assumed each rail's bumps on a square
 grid 50 um apart, the ``VSS`` grid offset from the ``VDD`` grid by 25 um both
-ways, and a pad of 16 um that lands on every M9 strap of its rail under it.
-On the routed top that is 180 ``VDD`` bumps (20 by 9, the first at 7.08,
-6.08 um) and 171 ``VSS`` bumps (19 by 9, the first at 29.08, 28.08 um), which
+ways, and a pad of 16 um that lands on every M9 strap of its rail under it. On
+the routed top that is 180 ``VDD`` bumps (20 by 9, the first at 7.08, 6.08 um)
+and 171 ``VSS`` bumps (19 by 9, the first at 29.08, 28.08 um), which
 ``scripts/bump_sources.py`` writes as 4,543 and 4,131 feed points for the
-sign-off. The IR drop of the cluster's whole run in the third closure round fed
-the rails at these same points. The bump grid, its pitch and the pad are our
-assumption, not the router's bump map, and the IR drop must be run again on
-the router's map.
+sign-off. The IR drop of the cluster's whole runs of the third closure round
+and on ``88996e0`` fed the rails at these same points. The bump grid, its pitch
+and the pad are our assumption, not the router's bump map, and the IR drop must
+be run again on the router's map.
 
 The static IR budget is 3% a rail, shared between the levels because their
 drops add:
@@ -887,26 +905,26 @@ drops add:
      - 0.83% (5.8 mV)
      - 0.83% (5.8 mV)
      - the partition's whole run on ``7769e97``, pass
-   * - ``ipp_cluster``, each partition drawing the 122.4 mW of its run in
-       that round
+   * - ``ipp_cluster``, each partition drawing the 121.9 mW of its run on
+       ``7769e97``
      - 2.0%
-     - 1.83% (12.8 mV)
-     - 1.71% (12.0 mV)
-     - the cluster's whole run of the third closure round, pass
+     - 1.82% (12.7 mV)
+     - 1.70% (11.9 mV)
+     - the cluster's whole run on ``88996e0``, pass
    * - sum
      - 3.0%
-     - 2.66%
-     - 2.54%
+     - 2.65%
+     - 2.53%
      -
 
-The partition's drops were also 0.83% in its whole run of the third closure
-round, so the sum holds for the partition of either build. Both levels are
-within their shares. The worst points are where the drop analysis places each
+In the third closure round the drops were 0.83% and 0.83% in the partition's
+run and 1.83% and 1.71% in the cluster's. Both levels are within their
+shares. The worst points are where the drop analysis places each
 partition's current, at the middle of its M6 supply straps, and the grid over
 the partitions is laid out for that path (record Second closure round). The
-cluster draws 1,015 mW in the workload at TT, of which 979.1 mW are the eight
-partitions and 35.8 mW the top's own cells (the cluster's whole run in the
-third closure round).
+cluster draws 1,008.5 mW in the workload at TT, of which 974.9 mW are the
+eight partitions and 33.6 mW the top's own cells (the cluster's whole run on
+``88996e0``).
 
 Estimates
 ---------
@@ -921,9 +939,8 @@ estimates:
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
 * the partition's power (121.9 mW, of which 98.7 mW are macros, by the
-  partition's whole run on ``7769e97``), the cluster's 1,015 mW (its whole run
-  of the third closure round, with each partition at 122.4 mW), and so both
-  IR drops above;
+  partition's whole run on ``7769e97``), the cluster's 1,008.5 mW (its whole
+  run on ``88996e0``), and so both IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
   DRC and LVS do not see inside them. The kit has no LVS deck, and the
   sign-off's LVS traces metal to the cells' pins only;
