@@ -25,7 +25,10 @@ Both levels are built again on ``88996e0``. The partition's whole run on
 ``7769e97``, whose partition files ``88996e0`` leaves unchanged, passed all 28
 checks that apply (SIGNOFF PASS). The cluster's whole run on ``88996e0``
 passed all 29 checks that apply (SIGNOFF PASS), and flat timing ran on the
-netlists and SPEF of both runs. ``make handoff`` has not been run to the end on
+netlists and SPEF of both runs. ``make check-vt-final`` finds an SLVT share of
+2.6% in the partition's netlist, 9.4% in the cluster's own cells and 3.3% in
+the whole design with its eight partitions, against a limit of 35%, on the
+netlists that the two runs exported. ``make handoff`` has not been run to the end on
 that build, so the views handed off are still those of the third closure
 round.
 
