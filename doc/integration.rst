@@ -680,7 +680,7 @@ cycle ``t`` is at its partition in cycle ``t+2``, and a credit update leaves
 the cluster two cycles after the partition sends it (interface specification,
 section Bus latency). ``make check-bus-latency`` on the build of the third
 closure round measured exactly 2 cycles on all 40 port buses, and so did the
-same check on the build of ``88996e0``.
+same check on the build of ``7769e97``.
 
 Parity
 ------
@@ -803,7 +803,7 @@ That is 112,976 flops in all, 160 more than in release 1.0, all in the
 partitions' chains. ``make check-scan-shift-cluster`` shifts every chain
 through exactly its length, and it passed on all 81 chains after the whole
 runs (record Third closure round, section Whole run). On the routed netlists
-of the build of ``88996e0`` it passed on all 81 chains, which hold 110,424
+of the build of ``7769e97`` it passed on all 81 chains, which hold 110,424
 flops there.
 
 * ``scan_en`` at 1 shifts the chains. It also drives the test enable of every
