@@ -28,16 +28,15 @@ passed all 29 checks that apply (SIGNOFF PASS), and flat timing ran on the
 netlists and SPEF of both runs. ``make check-vt-final`` finds an SLVT share of
 2.6% in the partition's netlist, 9.4% in the cluster's own cells and 3.3% in
 the whole design with its eight partitions, against a limit of 35%, on the
-netlists that the two runs exported. ``make handoff`` has not been run to the end on
-that build, so the views handed off are still those of the third closure
-round.
+netlists that the two runs exported. ``make handoff`` has not been run to the
+end on that build, so the views handed off are still those of the third
+closure round.
 
 Every figure below names the run or file that gave it. A figure of the
-partition's own sign-off comes from its whole run on ``7769e97``. A figure that
-names ``88996e0`` comes from the cluster's whole run on that build or from flat
-timing on both new runs. Every other figure of the cluster, of flat timing, of
-the project's own checks and of ``make handoff`` comes from the third closure
-round. A figure that these do not give keeps the release 1.0 value and names
+partition's own sign-off comes from its whole run on ``7769e97``. A figure of
+the cluster, of flat timing, of the project's own checks or of ``make
+handoff`` that names no build of ``7769e97`` or ``88996e0`` comes from the
+third closure round. A figure that these do not give keeps the release 1.0 value and names
 that run (record Release 1.0).
 
 Two items are still open:
