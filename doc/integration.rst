@@ -36,8 +36,8 @@ Every figure below names the run or file that gave it. A figure of the
 partition's own sign-off comes from its whole run on ``7769e97``. A figure of
 the cluster, of flat timing, of the project's own checks or of ``make
 handoff`` that names no build of ``7769e97`` or ``88996e0`` comes from the
-third closure round. A figure that these do not give keeps the release 1.0 value and names
-that run (record Release 1.0).
+third closure round. A figure that these do not give keeps the release 1.0
+value and names that run (record Release 1.0).
 
 Two items are still open:
 
