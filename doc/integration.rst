@@ -28,9 +28,12 @@ passed all 29 checks that apply (SIGNOFF PASS), and flat timing ran on the
 netlists and SPEF of both runs. ``make check-vt-final`` finds an SLVT share of
 2.6% in the partition's netlist, 9.4% in the cluster's own cells and 3.3% in
 the whole design with its eight partitions, against a limit of 35%, on the
-netlists that the two runs exported. ``make handoff`` has not been run to the
-end on that build, so the views handed off are still those of the third
-closure round.
+netlists that the two runs exported. ``make handoff`` on that build wrote its
+30 views, and ``make check-handoff-sdc`` passed on its 12 SDC views, but its
+manifest check failed. Its layout prerequisite had laid both levels out again,
+with routed DEFs byte-identical to those that the sign-off read, and had
+written the GDS files again, whose hashes then differ from the sign-off's. The
+views handed off are therefore still those of the third closure round.
 
 Every figure below names the run or file that gave it. A figure of the
 partition's own sign-off comes from its whole run on ``7769e97``. A figure of

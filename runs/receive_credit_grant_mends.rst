@@ -235,6 +235,8 @@ Misses and weaknesses
   sign-off does not time ``scan_en`` into the partitions. Flat timing does:
   +52.5 ps of setup at SS (``u_port6``) and +178.3 ps of hold at FF in
   shift.
+* The hand-off of this build failed its manifest check (above), so the
+  views handed off are still those of the third closure round.
 * The lookup proof ``bound`` stays undecided and the fixpoint search does not
   close on the real ring (record Fifth closure round); the written proof of
   the wait bound stands in.
@@ -274,7 +276,23 @@ after the two whole runs:
 
 Flat timing ran after the cluster's whole run on ``88996e0``. The other
 checks ran on the same layouts, beside the cluster's stopped run on
-``7769e97``. ``make handoff`` was not run on this build.
+``7769e97``.
+
+``make handoff`` on ``88996e0`` then laid both levels out again, because the
+thread count and, for the cluster, the constraints had changed since their
+layouts were made. Both routed DEFs came out byte-identical to the ones the
+whole runs read, which shows that the cluster's layout on ``88996e0`` equals
+the one signed off. The GDS files were written again, and the manifest check
+failed on them::
+
+   handoff_manifest: ipp_port/ipp_port.gds: source differs from the input of ipp_port, ipp_cluster
+   handoff_manifest: ipp_cluster/ipp_cluster.gds: source differs from the input of ipp_cluster
+   HANDOFF FAIL: 30 views, 1117.0 MB, manifest build/handoff/manifest.tsv
+
+Whether the new GDS files differ only in the dates that they carry was not
+checked. ``make check-handoff-sdc`` on these views passed, with all 12 SDC
+views within 0.5 ps of the sign-off on every port path (largest gap
+0.00 ps).
 
 CI
 --
