@@ -205,9 +205,9 @@ That run was stopped there. The crossing now keeps a bound of two shift
 periods (``88996e0``), and the cluster's whole run was made again on the
 cluster's layout of ``7769e97``. The new line is read in shift mode only,
 and the layout reads the constraints in its own mode, where it does not
-apply. ``make`` on ``88996e0`` still lays the cluster out again, because the
-constraints' content is among the layout's inputs. That layout was not made
-here. The enable itself still
+apply. ``make`` on ``88996e0`` lays the cluster out again, because the
+constraints' content is among the layout's inputs, and that layout's routed
+DEF is byte-identical to the one signed off (section Whole runs). The enable itself still
 runs through a chain of 40 buffers and delay cells of about 3.4 ns at SS to
 the far end of the top, because the layout repairs only hold from
 ``scan_en``.
