@@ -91,7 +91,7 @@ First round
      - Static shares of 16 blocks cap the MTU at 512 bytes.
      - serious
      - One shared pool of 128 blocks with a free list and links. Any one VL
-       can carry 4 KB packets, while the maxima add up to at most 127 blocks
+       can carry 4 KB packets, while the maxima add up to at most 120 blocks
        (case S5), so two 4 KB VLs at once are refused.
      - ``port:credits`` (4 KB packets on VL0 with shorter packets on the
        other VLs)
@@ -199,8 +199,8 @@ Second round
        in strict turn still stops once a VL keeps a remainder too small for
        its next packet, because credit cannot be taken back.
      - serious
-     - The maxima must add up to at most 127 blocks (one block stays for a
-       packet left open), and an apply that breaks this, or that finds a
+     - The maxima must add up to at most 120 blocks (one block stays for
+       each data VL, for a packet left open), and an apply that breaks this, or that finds a
        VL's unused credit above its new maximum, is rejected while the port
        is disabled. Within these rules every VL can always reach its maximum.
      - ``port:credits`` (an oversubscribed apply rejected, then a legal one

@@ -642,14 +642,14 @@ then, over the ring:
    again, since a beat that reached a partition in reset is lost (interface
    specification, section Head registers);
 #. write each partition's ``START_OFFSET``, ``MTU`` and ``VL_MAX``, with the
-   maxima adding up to at most 127 blocks;
+   maxima adding up to at most 120 blocks;
 #. write ``CTRL`` with enable and apply, and wait for ``STATUS`` to show the
    apply done and not rejected.
 
 Each partition then sends every VL's first credit limit to its MAC.
 
 An apply is rejected, with nothing taken and ``STATUS`` bit 4 set, when the
-maxima add up to more than 127 blocks or when a VL's unused credit is above
+maxima add up to more than 120 blocks or when a VL's unused credit is above
 its new maximum (interface specification, sections Credits and Partition
 registers). A core reset clears the unused credit, so at start-up only the sum
 can reject the apply. To lower a VL's maximum later, software disables the

@@ -423,12 +423,16 @@ limit only while both of these hold after the raise:
 * the sum of ``unused`` over all data VLs is at most ``free``;
 * ``held[v] + unused[v]`` is at most the VL's maximum ``VL_MAX[v]``.
 
-While a kept packet is still open, the block that holds its newest beat is not
-counted in ``held[v]`` for the second rule. Only the link's next ``sop`` can end
-such a packet and free that block, and that packet may need the credit. When
-the open packet ends in the few cycles in which a raise of its VL is being
-worked out, that VL can be left one block over its maximum until egress frees
-the block.
+While a packet of VL ``v`` is open and kept, or its first beat is waiting for
+the drop decision, the second rule allows one block more: the block of its
+newest beat, which only the packet's end can free, or the block of the waiting
+first beat, which ``abr[v]`` counts only once the packet is decided. Only the
+link's next ``sop`` may end such a packet, and that packet may need the credit.
+The link partner is never given more than ``VL_MAX[v]`` unused credits. A raise
+while such a packet is open can leave ``held[v] + unused[v]`` at
+``VL_MAX[v] + 1`` once the packet has ended, and so it stays until a block of
+VL ``v`` is freed, which for a packet that waits for its grant can take any
+time. It is never more than that.
 
 It takes the VLs in turn, one a cycle, and raises a VL's limit by as much as
 both rules allow. At most one update is sent a cycle. When the port is enabled,
@@ -436,8 +440,8 @@ every VL's first limit is sent, even when it equals ``abr[v]``, the last at most
 17 cycles after the ``ring_clk`` edge that takes the apply and before
 ``STATUS`` bit 1 clears. While the port is disabled no limit is raised.
 
-The maxima of all data VLs must add up to at most 127 blocks, which leaves one
-of the 128 blocks for the open packet's newest block. An apply whose maxima add
+The maxima of all data VLs must add up to at most 120 blocks, which leaves one
+of the 128 blocks for each of the eight data VLs. An apply whose maxima add
 up to more is rejected while the port is disabled (nothing is taken, the port
 stays disabled and ``STATUS`` bit 4 is set), because credit once advertised
 cannot be taken back: with 66 blocks for each of two VLs, both could be left
@@ -449,7 +453,7 @@ Within these rules every VL can always be raised to its maximum, whatever the
 other VLs hold, so no VL ever waits for another, and a packet left open does
 not stop its VL. A VL's maximum must cover one packet of the MTU for the VL to
 carry such packets, so at most one VL can carry 4 KB packets (66 blocks) while
-the others share the remaining 61.
+the others share the remaining 54.
 
 ``abr[v]`` and ``limit[v]`` count only blocks that reach ``mac_rx_``. The link
 partner counts FCTBS, the blocks it has sent on the VL, and blocks lost on the
@@ -592,7 +596,7 @@ Writing ``CTRL`` with apply set starts a copy of ``CTRL.enable``,
 ``START_OFFSET``, ``MTU`` and ``VL_MAX`` into the core domain by handshake. The
 ring node takes a copy of these registers at the apply, so they may be
 rewritten while apply is busy. When the core copy is disabled and the port is
-drained, every value is taken, unless the maxima add up to more than 127
+drained, every value is taken, unless the maxima add up to more than 120
 blocks or a VL's unused credit is above its new maximum (section Credits), in
 which case nothing is taken and ``STATUS`` bit 4 is set. Otherwise
 only the enable bit is taken, and ``STATUS`` bit 4 is set when any other value

@@ -165,16 +165,18 @@ it. The partition raises a VL's limit only while the sum of the unused credits
 of all VLs stays within the free blocks, and while the VL's held blocks and
 unused credits stay within its programmable maximum. The first rule keeps the
 shared pool from ever overflowing, whatever the senders do. The second bounds
-what one VL can take. The newest block of a packet still open is left out of
-the second rule, because only the link's next sop can free it and that packet
-may need the credit. The maxima must add up to at most 127 blocks, which
-leaves the buffer that block, and an apply that breaks that, or that finds a
+what one VL can take. While a packet is open, the block of its newest beat
+(or of its first beat, until the packet is decided) is left out of the second
+rule, because only the link's next sop can end the packet and that packet may
+need the credit. A VL can therefore hold one block over its maximum until one
+of its blocks is freed. The maxima must add up to at most 120 blocks, which
+leaves the buffer that block for every data VL, and an apply that breaks that, or that finds a
 VL's unused credit above its new maximum, is rejected. Credit once advertised
 cannot be taken back, so oversubscribed maxima could leave two VLs with 64
 unused credits each, neither enough for a 4 KB packet, and both would wait for
 ever. Within these rules every VL can always reach its maximum. A VL's maximum
 must cover one MTU packet for that VL to carry such packets, so one VL can
-carry 4 KB packets (66 blocks) while the others share 61. At enable the partition sends
+carry 4 KB packets (66 blocks) while the others share 54. At enable the partition sends
 every VL's first limit. Maxima and the enable change only while the port is
 disabled and drained.
 

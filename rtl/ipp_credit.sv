@@ -30,7 +30,7 @@ module ipp_credit
   logic [CREDIT_BITS-1:0] abr [DATA_VLS];
   logic [7:0]             unused [DATA_VLS];
   logic [7:0]             held [DATA_VLS];
-  logic [DATA_VLS-1:0]    open_hold;           // VL of a kept packet still open
+  logic [DATA_VLS-1:0]    open_hold;           // VL of a packet still open that holds a block
   logic [DATA_VLS-1:0]    first;               // first limit after enable still owed
   logic signed [8:0]      slack;               // free blocks minus every unused credit
   logic [2:0]             enable_q;            // cfg_enable one to three cycles ago
@@ -111,11 +111,13 @@ module ipp_credit
   // the raise. The snapshot is three cycles old at the raise. Events on the VL
   // in that time only add room, because a credited block moves held and unused
   // in the same cycle, and the VL's own last raise reached unused before it.
-  // The newest block of a packet still open is not counted in held, because
-  // only the link's next sop can end the packet and free it, and that sop may
-  // need the credit. Maxima up to 127 blocks leave the buffer that block. When
-  // the packet ends inside the snapshot's age, the VL can be one block over
-  // its maximum until egress frees that block.
+  // While a packet of the VL is open, one block more is allowed over held: the
+  // block of its newest beat, or of its first beat while that waits for its
+  // decision, because only the link's next sop may end the packet, and that
+  // sop may need the credit. A raise in that time can leave the VL one block
+  // over its maximum once the packet has ended, until a block of the VL is
+  // freed. The link partner still holds at most the maximum. Maxima up to 120
+  // blocks leave the buffer that block for every data VL at once.
   logic [2:0]        turn;
   logic [2:0]        snap_vl;
   logic signed [9:0] snap_headroom;

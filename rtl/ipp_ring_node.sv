@@ -226,7 +226,7 @@ module ipp_ring_node
       shadow_enable       <= ring_in_data[0];
       shadow_start_offset <= reg_start_offset;
       shadow_mtu          <= reg_mtu;
-      shadow_over         <= maxima_sum > 11'd127;
+      shadow_over         <= maxima_sum > 11'(MAXIMA_LIMIT);
       for (int v = 0; v < DATA_VLS; v++) begin
         shadow_vl_max[8*v +: 8] <= reg_vl_max[v];
       end
@@ -236,7 +236,10 @@ module ipp_ring_node
   // MAXIMA AGAINST THE BUFFER
   // Credits once advertised cannot be taken back, so maxima that add up to more
   // than the 128 blocks could leave two VLs each short of a whole packet for good.
-  // One block stays free for the newest block of a packet still open.
+  // Each data VL can hold one block over its maximum, left by a raise while one
+  // of its packets was open, so one block stays free for each data VL.
+  localparam int MAXIMA_LIMIT = BLOCKS - DATA_VLS;
+
   always_comb begin
     maxima_sum = '0;
     for (int v = 0; v < DATA_VLS; v++) begin

@@ -35,7 +35,7 @@ module ipp_rx
 
   output logic                  rx_block,
   output logic [2:0]            rx_block_vl,
-  output logic                  open_tail,          // a kept packet is still open
+  output logic                  open_tail,          // a packet whose newest block only its end settles is open
   output logic [2:0]            open_tail_vl,
 
   output logic                  lookup_valid,
@@ -360,19 +360,25 @@ module ipp_rx
   end
 
   // OPEN PACKET
-  // The block that holds the newest beat of a kept packet can only be freed
-  // once the packet ends, which may need the link's next sop, so the credit
-  // rule under the maximum leaves it out.
+  // Only the end of a packet, which may need the link's next sop, can free the
+  // block that holds the newest beat of a kept packet, or count the block of a
+  // first beat that waits in the hold stage for its decision. The credit rule
+  // under the maximum leaves that one block out while the packet is open.
+  logic kept_open;              // a kept packet has not ended
+  logic first_waits;            // a data-VL first beat waits for its decision
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      open_tail <= 1'b0;
+      kept_open <= 1'b0;
     end else if (interrupt || (write_go && d_eop)) begin
-      open_tail <= 1'b0;
+      kept_open <= 1'b0;
     end else if (keep) begin
-      open_tail <= 1'b1;
+      kept_open <= 1'b1;
     end
   end
 
+  assign first_waits = d_valid && d_first && !pkt_vl[3];
+  assign open_tail = kept_open || first_waits;
   assign open_tail_vl = pkt_vl[2:0];
 
   // VCRC CHECK
