@@ -3,6 +3,7 @@ package ipp_model_pkg;
   // SIZES
   localparam int DATA_VLS = 8;
   localparam int BLOCKS = 128;
+  localparam int MAXIMA_LIMIT = BLOCKS - DATA_VLS;   // most blocks the maxima may add up to
   localparam int BANKS = 8;
   localparam int BANK_WORDS = 64;
   localparam int LEVELS = 16;
@@ -182,6 +183,24 @@ package ipp_model_pkg;
       diff = diff - CREDIT_MODULO;
     end
     return diff;
+  endfunction
+
+  // MAXIMA
+  // The same maximum on every data VL, with the upper VLs two blocks lower
+  // each until the sum is within the limit, so that they stay even for
+  // packets of two blocks.
+  function automatic void spread_maxima(int value, ref int vl_max[DATA_VLS]);
+    int excess;
+    int cut;
+    foreach (vl_max[v]) begin
+      vl_max[v] = value;
+    end
+    excess = DATA_VLS * value - MAXIMA_LIMIT;
+    for (int v = DATA_VLS - 1; v >= 0 && excess > 0; v--) begin
+      cut = (excess > 1) ? 2 : 1;
+      vl_max[v] -= cut;
+      excess -= cut;
+    end
   endfunction
 
   // PACKETS
@@ -863,6 +882,28 @@ package ipp_model_pkg;
       return (value < 0) ? 0 : value;
     endfunction
 
+    // Blocks of the VL in the buffer and credit not yet spent, against its
+    // maximum. A VL can be one block over after a raise while one of its
+    // packets was open.
+    function int held_unused(int vl);
+      return int'(held_in_vl[vl] - freed_vl[vl]) + unused(vl);
+    endfunction
+
+    // An apply on a disabled, drained port takes nothing when the maxima add
+    // up to more than 120 blocks or a VL holds more unused credit than its
+    // new maximum.
+    function bit apply_refused(int maxima[DATA_VLS]);
+      int sum;
+      sum = 0;
+      for (int v = 0; v < DATA_VLS; v++) begin
+        sum += maxima[v];
+        if (unused(v) > maxima[v]) begin
+          return 1'b1;
+        end
+      end
+      return sum > MAXIMA_LIMIT;
+    endfunction
+
     function bit quiet();
       int pending;
       pending = outstanding.size() + granted.size();
@@ -1433,6 +1474,10 @@ package ipp_model_pkg;
       limit[vl] = value;
       limit_seen[vl] = 1'b1;
       updates[vl]++;
+      if (step > 0 && unused(vl) > vl_max[vl]) begin
+        error($sformatf("VL %0d limit %0d at cycle %0d leaves the partner %0d unused credits, maximum %0d",
+                        vl, value, cycle, unused(vl), vl_max[vl]));
+      end
       if (step > 0) begin
         sum = 0;
         for (int v = 0; v < DATA_VLS; v++) begin
@@ -1534,8 +1579,12 @@ package ipp_model_pkg;
 
     // Raises are judged a few cycles late, once the blocks freed before
     // the raise have left at the pins. The block holding the newest beat of
-    // a packet still open is not held for the VL's maximum, and it is left
-    // out for credit_lag cycles after, as the raise was decided earlier.
+    // a kept packet still open is not held for the VL's maximum, and it is
+    // left out for credit_lag cycles after, as the raise was decided earlier.
+    // The port may also leave out the block of a first beat that waits for
+    // its drop decision, which it has not yet counted in abr. This model
+    // counts every block at its first beat, so that block is already out of
+    // unused here and needs no allowance of its own.
     function void tick(longint cycle);
       raise_t raise;
       longint held;
