@@ -969,9 +969,7 @@ module ipp_cluster_tb;
 
   task automatic setup(int vl_each);
     int vl_max [DATA_VLS];
-    foreach (vl_max[v]) begin
-      vl_max[v] = (v == DATA_VLS - 1 && DATA_VLS * vl_each > 127) ? vl_each - (DATA_VLS * vl_each - 127) : vl_each;
-    end
+    spread_maxima(vl_each, vl_max);
     settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b0);
     apply_all(1'b1, table_offset, 5, vl_max);
@@ -1146,9 +1144,7 @@ module ipp_cluster_tb;
     scheduler_late_reset = 1'b1;
     setup(16);
     scheduler_delay = 3;
-    foreach (vl_max[v]) begin
-      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
-    end
+    spread_maxima(16, vl_max);
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 150; i++) begin
         for (int p = 0; p < PORTS; p++) begin
@@ -1183,9 +1179,7 @@ module ipp_cluster_tb;
   task automatic run_ring_tables();
     int vl_max [DATA_VLS];
     int value;
-    foreach (vl_max[v]) begin
-      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
-    end
+    spread_maxima(16, vl_max);
     settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b1);
     for (int node = 0; node <= HEAD_NODE + 2; node++) begin
@@ -1261,9 +1255,7 @@ module ipp_cluster_tb;
     int        status [PORTS];
     setup(16);
     scheduler_delay = 1;
-    foreach (vl_max[v]) begin
-      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
-    end
+    spread_maxima(16, vl_max);
 
     // core reset, then a beat and a grant on the first edge after the
     // stations leave it, and a sop and a grant on the edge before
@@ -1364,9 +1356,7 @@ module ipp_cluster_tb;
     int        vl_max [DATA_VLS];
     longint    earlier_cuts [PORTS];
     ipp_packet packet;
-    foreach (vl_max[v]) begin
-      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
-    end
+    spread_maxima(16, vl_max);
     settings_with_tables(table_offset, 5, vl_max);
     load_tables(1'b0);
     apply_all(1'b1, table_offset, 5, vl_max);
@@ -1395,7 +1385,7 @@ module ipp_cluster_tb;
     drain(20000, "errors empty units");
 
     // Every grant is held until each port has taken all its credits in
-    // 3-beat packets, which fills its blocks and all 64 descriptors.
+    // 3-beat packets, which fills its blocks and 60 of the 64 descriptors.
     scheduler_hold = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 64; i++) begin
@@ -1507,9 +1497,7 @@ module ipp_cluster_tb;
     int        longest;
     bit [63:0] key;
     ipp_packet packet;
-    foreach (vl_max[v]) begin
-      vl_max[v] = (v == DATA_VLS - 1) ? 15 : 16;
-    end
+    spread_maxima(16, vl_max);
     settings_with_tables(table_offset, 1, vl_max);
     // no key goes under the valid /32 route in this run
     load_tables(1'b1, 1'b0);
@@ -1629,7 +1617,7 @@ module ipp_cluster_tb;
   endfunction
 
   task automatic run_linkcut();
-    int        vl_max [DATA_VLS] = '{66, 16, 12, 10, 8, 8, 4, 3};
+    int        vl_max [DATA_VLS] = '{66, 16, 12, 8, 6, 5, 4, 3};
     int        vl;
     longint    earlier [PORTS];
     longint    kept [PORTS];

@@ -768,14 +768,9 @@ module ipp_port_tb;
     core_cycles(40);
   endtask
 
-  // The maxima may add up to 127 blocks at most, so the last VL gives way.
+  // The maxima may add up to 120 blocks at most, so the upper VLs give way.
   function automatic int vl_max_all(int value, ref int vl_max[DATA_VLS]);
-    foreach (vl_max[v]) begin
-      vl_max[v] = value;
-    end
-    if (DATA_VLS * value > 127) begin
-      vl_max[DATA_VLS-1] = value - (DATA_VLS * value - 127);
-    end
+    spread_maxima(value, vl_max);
     return value;
   endfunction
 
@@ -876,10 +871,10 @@ module ipp_port_tb;
   endtask
 
   // 1. WORKLOAD
-  // The maxima add up to 127 blocks, the most an apply takes, so no VL waits on credits that
+  // The maxima add up to 120 blocks, the most an apply takes, so no VL waits on credits that
   // another VL holds unused. VL0 carries packets up to the 4 KB MTU.
   task automatic run_workload();
-    int        vl_max [DATA_VLS] = '{66, 10, 10, 10, 8, 8, 8, 7};
+    int        vl_max [DATA_VLS] = '{66, 10, 10, 8, 7, 7, 6, 6};
     longint    input_beats;
     longint    input_busy;
     longint    hold_end;
@@ -940,7 +935,7 @@ module ipp_port_tb;
   task automatic run_one_vl();
     int vl_max [DATA_VLS];
     void'(vl_max_all(0, vl_max));
-    vl_max[0] = 127;
+    vl_max[0] = MAXIMA_LIMIT;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
 
@@ -974,7 +969,7 @@ module ipp_port_tb;
     int freeing [57] = '{3, 6, 0, 3, 7, 0, 3, 3, 5, 0, 3, 6, 7, 0, 3, 5, 7, 2, 4, 5, 7, 0, 3, 4, 6, 0, 3, 3, 6,
                          0, 1, 3, 5, 7, 0, 3, 4, 6, 0, 5, 4, 4, 6, 2, 2, 4, 5, 7, 1, 3, 2, 2, 2, 7, 7, 1, 2};
     void'(vl_max_all(0, vl_max));
-    vl_max[0] = 127;
+    vl_max[0] = MAXIMA_LIMIT;
     load_random_table(40, 24, 40, rng.range(0, 21), 0);
     enable_port(table_offset, 5, vl_max);
     scheduler.grant_delay = 1;
@@ -1279,7 +1274,7 @@ module ipp_port_tb;
     int     status;
     int     others;
     int     others_sent;
-    vl_max = '{26, 26, 26, 24, 24, 0, 0, 0};
+    vl_max = '{24, 24, 24, 24, 24, 0, 0, 0};
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
     source.reorder = 1'b1;
@@ -1343,8 +1338,8 @@ module ipp_port_tb;
       end
     end
 
-    // VL0 at 66 carries 4 KB packets while the other VLs share 61
-    vl_max = '{66, 16, 12, 10, 8, 8, 4, 3};
+    // VL0 at 66 carries 4 KB packets while the other VLs share 54
+    vl_max = '{66, 16, 12, 8, 6, 5, 4, 3};
     change_maxima(vl_max);
     for (int v = 0; v < DATA_VLS; v++) begin
       earlier[v] = model.delivered_vl[v];
@@ -1630,8 +1625,8 @@ module ipp_port_tb;
     int        pkt_len;
     int        beats;
     void'(vl_max_all(0, vl_max));
-    vl_max[0] = 64;
-    vl_max[1] = 63;
+    vl_max[0] = 60;
+    vl_max[1] = 60;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
     scheduler.book = 1'b0;
@@ -1801,8 +1796,8 @@ module ipp_port_tb;
     int pkt_len;
     int vl;
     void'(vl_max_all(0, vl_max));
-    vl_max[0] = 64;
-    vl_max[1] = 63;
+    vl_max[0] = 60;
+    vl_max[1] = 60;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
     scheduler.grant_delay = 1;
@@ -1830,7 +1825,7 @@ module ipp_port_tb;
     // three blocks between them, so that the rests of cut packets start on
     // every block in turn. A rest freed on the wrong VL leaves its own VL
     // short of credit at rest.
-    vl_max = '{8, 24, 24, 16, 16, 16, 12, 11};
+    vl_max = '{8, 24, 24, 16, 16, 12, 10, 10};
     change_maxima(vl_max);
     for (int i = 0; i < 600; i++) begin
       vl = rng.range(1, 7);
@@ -1849,8 +1844,8 @@ module ipp_port_tb;
 
   // 13. DESCRIPTOR STORE FULL
   // With every grant held, 3-beat packets of two blocks each come back to
-  // back until the credits stop the sender, which fills 126 blocks and 63 of
-  // the 64 descriptors, the most that maxima of 127 blocks admit, while the
+  // back until the credits stop the sender, which fills 120 blocks and 60 of
+  // the 64 descriptors, the most that maxima of 120 blocks admit, while the
   // last packets are still in lookup.
   task automatic check_delivered_once(string where, longint kept, longint earlier);
     if (model.delivered - earlier != kept) begin
@@ -1936,7 +1931,7 @@ module ipp_port_tb;
   // A packet cut by a sop after exactly two beats is dropped as short once
   // it has taken its lookup, and its lookup result returns its credit
   // without a descriptor. With every grant held, more such packets than
-  // descriptors come between 3-beat packets that fill 126 blocks and 63
+  // descriptors come between 3-beat packets that fill 120 blocks and 60
   // descriptors, so a cut packet that takes or frees a descriptor loses or
   // repeats a kept one. Each cut comes from a single beat on
   // VL15, which is dropped as short and needs no credit, and some of the
@@ -2046,7 +2041,7 @@ module ipp_port_tb;
   endfunction
 
   task automatic run_linkcut();
-    int        vl_max [DATA_VLS] = '{66, 16, 12, 10, 8, 8, 4, 3};
+    int        vl_max [DATA_VLS] = '{66, 16, 12, 8, 6, 5, 4, 3};
     int        vl;
     int        other;
     longint    earlier;
@@ -2423,20 +2418,8 @@ module ipp_port_tb;
 
   // 18. APPLY AGAINST CREDIT ALREADY GIVEN
   // An apply on a disabled, drained port is refused when the maxima add up
-  // to more than 127 blocks, or when a VL holds more unused credit than its
+  // to more than 120 blocks, or when a VL holds more unused credit than its
   // new maximum, since advertised credit cannot be taken back.
-  function automatic bit apply_refused(int vl_max[DATA_VLS]);
-    int sum;
-    sum = 0;
-    for (int v = 0; v < DATA_VLS; v++) begin
-      sum += vl_max[v];
-      if (model.unused(v) > vl_max[v]) begin
-        return 1'b1;
-      end
-    end
-    return sum > BLOCKS - 1;
-  endfunction
-
   task automatic wait_backlog(int limit);
     for (int waited = 0; waited < limit && source.backlog() > 0; waited++) begin
       @(negedge clk);
@@ -2460,7 +2443,7 @@ module ipp_port_tb;
     watchdog_cycles = 100000;
     void'(vl_max_all(0, vl_max));
     vl_max[0] = 64;
-    vl_max[1] = 63;
+    vl_max[1] = 56;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     enable_port(table_offset, 5, vl_max);
     scheduler.grant_delay = 1;
@@ -2468,17 +2451,17 @@ module ipp_port_tb;
     apply(1'b0, 1'b0);
     wait_drained("applycredit");
 
-    // 66 and 61 while VL 1 still holds 63 unused credits
+    // 66 and 54 while VL 1 still holds 56 unused credits
     void'(vl_max_all(0, wider));
     wider[0] = 66;
-    wider[1] = 61;
+    wider[1] = 54;
     configure(table_offset, 5, wider);
-    if (!apply_refused(wider)) begin
-      fail($sformatf("applycredit: maxima 66 and 61 would be taken with unused credits%s", unused_text()));
+    if (!model.apply_refused(wider)) begin
+      fail($sformatf("applycredit: maxima 66 and 54 would be taken with unused credits%s", unused_text()));
     end
     apply(1'b0, 1'b1);
     reg_read(REG_STATUS, status);
-    $display("APPLYCREDIT 66 and 61 against unused%s: STATUS %02h", unused_text(), status);
+    $display("APPLYCREDIT 66 and 54 against unused%s: STATUS %02h", unused_text(), status);
 
     // Where they were taken, VL 0 stops short of a 4 KB packet. The packet
     // is then taken back from the sender, so the rest of the run goes on.
@@ -2523,13 +2506,13 @@ module ipp_port_tb;
 
     // now within reach of every VL
     configure(table_offset, 5, wider);
-    apply(1'b0, apply_refused(wider));
+    apply(1'b0, model.apply_refused(wider));
     reenable();
     packet = packet_of(0, 4162, random_key(0));
     send(packet);
     wait_backlog(4000);
     if (source.backlog() > 0) begin
-      fail($sformatf("applycredit: 4 KB packet on VL 0 never sent after 66 and 61 were taken, unused%s",
+      fail($sformatf("applycredit: 4 KB packet on VL 0 never sent after 66 and 54 were taken, unused%s",
                      unused_text()));
       source.queue.delete();
     end
@@ -2537,13 +2520,16 @@ module ipp_port_tb;
     core_cycles(100);
     check_credits_returned("applycredit 4 KB");
 
-    // 128 blocks in all is one too many
+    // 121 blocks in all is one too many
     apply(1'b0, 1'b0);
-    wait_drained("applycredit 128");
-    wider[1] = 62;
+    wait_drained("applycredit 121");
+    wider[1] = 55;
     configure(table_offset, 5, wider);
+    if (!model.apply_refused(wider)) begin
+      fail("applycredit: maxima of 121 blocks would be taken");
+    end
     apply(1'b0, 1'b1);
-    wider[1] = 61;
+    wider[1] = 54;
     configure(table_offset, 5, wider);
     reenable();
     for (int i = 0; i < 4; i++) begin
