@@ -2859,6 +2859,266 @@ module ipp_port_tb;
     check_counters("bytelen");
   endtask
 
+  // 23. PACKET LEFT OPEN AFTER ONE BEAT
+  // One beat of a packet arrives without eop and the rest is lost on the
+  // link. That beat waits for its drop decision, which only the next sop can
+  // bring, and the next packet on the VL needs the whole maximum, so it comes
+  // only if the VL is allowed one block for the waiting beat. Its sop then
+  // drops the open packet as short.
+  localparam int SEND_BOUND = 200;     // cycles for a packet that has its credit due
+
+  task automatic open_first(string where, int vl, int mtu, int pkt_len, int first_max);
+    int        vl_max [DATA_VLS];
+    int        opening [COUNTERS];
+    int        closing [COUNTERS];
+    longint    earlier;
+    int        waited;
+    ipp_packet open_packet;
+    ipp_packet whole;
+    void'(vl_max_all(2, vl_max));
+    vl_max[vl] = first_max;
+    if (model.enabled) begin
+      apply(1'b0, 1'b0);
+      wait_drained(where);
+    end
+    configure(table_offset, mtu, vl_max);
+    reenable();
+    read_counters(opening);
+    earlier = model.delivered;
+
+    open_packet = packet_of(vl, length_of(pkt_len), random_key(0));
+    open_packet.link_beats = 1;
+    open_packet.no_eop = 1'b1;
+    whole = packet_of(vl, length_of(pkt_len), random_key(0));
+    if (whole.blocks() != first_max) begin
+      fail($sformatf("openfirst %s: packet of %0d blocks for a maximum of %0d", where, whole.blocks(), first_max));
+    end
+    send(open_packet);
+    send(whole);
+    while (!open_packet.sent) begin
+      @(negedge clk);
+    end
+    waited = 0;
+    while (source.queue.size() > 0 && waited < SEND_BOUND) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("OPENFIRST %s: VL %0d unused %0d of %0d with one beat open, sender holds %0d, next packet %s after %0d cycles",
+             where, vl, model.unused(vl), first_max, source.available(vl),
+             (source.queue.size() == 0) ? "taken" : "still waiting", waited);
+    if (source.queue.size() > 0) begin
+      fail($sformatf("openfirst %s: packet of %0d blocks on VL %0d not sent within %0d cycles, sender holds %0d credits",
+                     where, whole.blocks(), vl, SEND_BOUND, source.available(vl)));
+      source.queue.delete();
+      send(packet_of(15, 66, random_key(0)));
+      drain(6000, where);
+      return;
+    end
+    drain(6000, where);
+    check_credits_returned(where);
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (source.available(v) != vl_max[v]) begin
+        fail($sformatf("openfirst %s: the sender holds %0d credits on VL %0d at rest, maximum %0d",
+                       where, source.available(v), v, vl_max[v]));
+      end
+    end
+    if (model.delivered - earlier != 1) begin
+      fail($sformatf("openfirst %s: %0d packets delivered, expected 1", where, model.delivered - earlier));
+    end
+    read_counters(closing);
+    check_counter_step(where, opening, closing, CNT_RX_PACKETS, 2);
+    check_counter_step(where, opening, closing, CNT_DROP_SHORT, 1);
+    check_counter_step(where, opening, closing, CNT_TX_PACKETS, 1);
+    check_counter_step(where, opening, closing, CNT_BAD_PACKETS, 0);
+  endtask
+
+  task automatic run_openfirst();
+    watchdog_cycles = 100000;
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    scheduler.grant_delay = 1;
+    open_first("MTU 256", 0, 1, 95, 6);
+    open_first("4 KB", 0, 5, 1040, 66);
+    open_first("three beats", 5, 1, 16, 2);
+    check_counters("openfirst");
+  endtask
+
+  // 24. VLS LEFT OVER THEIR MAXIMA
+  // Maxima of 127 blocks are refused. Under 120, slow packets on seven VLs
+  // whose grants are held span raises of their VLs, which leaves each VL one
+  // block over its maximum until a block of it is freed. VL 2 must still get
+  // its whole maximum back after each of its packets, and also for a packet
+  // behind one of its own left open after one beat, which takes the last
+  // spare block of the buffer.
+  function automatic ipp_packet slow_packet(int vl, int pkt_len);
+    ipp_packet packet;
+    packet = packet_of(vl, length_of(pkt_len), random_key(0));
+    for (int i = 1; i < packet.beats(); i++) begin
+      packet.idle_before[i] = 1;
+    end
+    return packet;
+  endfunction
+
+  function automatic int over_maxima(string where, int vl_max[DATA_VLS]);
+    int    over;
+    int    excess;
+    string text;
+    over = 0;
+    text = "";
+    for (int v = 0; v < DATA_VLS; v++) begin
+      excess = model.held_unused(v) - vl_max[v];
+      text = {text, $sformatf(" VL%0d:%0d+%0d/%0d", v, model.held_in_vl[v] - model.freed_vl[v], model.unused(v),
+                              vl_max[v])};
+      if (excess == 1) begin
+        over++;
+      end
+      if (excess > 1) begin
+        fail($sformatf("vlwait %s: VL %0d holds %0d blocks and %0d unused credits, maximum %0d", where, v,
+                       model.held_in_vl[v] - model.freed_vl[v], model.unused(v), vl_max[v]));
+      end
+    end
+    $display("VLWAIT %s: %0d VLs one block over, held+unused/maximum%s", where, over, text);
+    return over;
+  endfunction
+
+  task automatic whole_on_vl2(string where, int vl_max[DATA_VLS], bit open_ahead);
+    ipp_packet packet;
+    longint    delivered;
+    int        waited;
+    delivered = model.delivered_vl[2];
+    if (open_ahead) begin
+      packet = packet_of(2, length_of(111), random_key(0));
+      packet.link_beats = 1;
+      packet.no_eop = 1'b1;
+      send(packet);
+      while (!packet.sent) begin
+        @(negedge clk);
+      end
+    end
+    packet = packet_of(2, length_of(111), random_key(0));
+    if (packet.blocks() != vl_max[2]) begin
+      fail($sformatf("vlwait %s: packet of %0d blocks for a maximum of %0d", where, packet.blocks(), vl_max[2]));
+    end
+    send(packet);
+    waited = 0;
+    while (source.queue.size() > 0 && waited < SEND_BOUND) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("VLWAIT %s: VL 2 packet of %0d blocks %s after %0d cycles, sender holds %0d",
+             where, packet.blocks(), (source.queue.size() == 0) ? "taken" : "still waiting", waited,
+             source.available(2));
+    if (source.queue.size() > 0) begin
+      fail($sformatf("vlwait %s: VL 2 packet of its whole maximum not sent within %0d cycles, sender holds %0d credits",
+                     where, SEND_BOUND, source.available(2)));
+      source.queue.delete();
+      if (open_ahead) begin
+        send(packet_of(15, 66, random_key(0)));
+      end
+      wait_backlog(SEND_BOUND);
+      return;
+    end
+    for (waited = 0; waited < 2000 && model.delivered_vl[2] == delivered; waited++) begin
+      @(negedge clk);
+    end
+    for (waited = 0; waited < SEND_BOUND && source.available(2) != vl_max[2]; waited++) begin
+      @(negedge clk);
+    end
+    if (model.delivered_vl[2] == delivered || source.available(2) != vl_max[2]) begin
+      fail($sformatf("vlwait %s: VL 2 delivered %0d packets and got %0d of its %0d credits back", where,
+                     model.delivered_vl[2] - delivered, source.available(2), vl_max[2]));
+    end
+  endtask
+
+  task automatic run_vlwait();
+    int     refused [DATA_VLS] = '{40, 40, 7, 10, 10, 10, 5, 5};
+    int     vl_max [DATA_VLS] = '{36, 36, 7, 10, 10, 10, 5, 6};
+    int     lengths [DATA_VLS] = '{90, 110, 0, 90, 90, 90, 70, 70};
+    int     status;
+    int     over;
+    longint earlier [DATA_VLS];
+    watchdog_cycles = 200000;
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    scheduler.grant_delay = 1;
+
+    // 127 blocks, refused with the port left disabled
+    configure(table_offset, 5, refused);
+    if (!model.apply_refused(refused)) begin
+      fail("vlwait: maxima of 127 blocks would be taken");
+    end
+    for (int v = 0; v < DATA_VLS; v++) begin
+      earlier[v] = model.updates[v];
+    end
+    apply(1'b1, 1'b1);
+    core_cycles(200);
+    reg_read(REG_STATUS, status);
+    $display("VLWAIT apply of 127 blocks: STATUS %02h", status);
+    if (status[3] || !status[4]) begin
+      fail($sformatf("vlwait: STATUS %02h after maxima of 127 blocks, expected disabled and rejected", status));
+    end
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (model.updates[v] != earlier[v]) begin
+        fail($sformatf("vlwait: VL %0d sent %0d credit updates after a rejected apply", v,
+                       model.updates[v] - earlier[v]));
+      end
+    end
+    // a port that took them is reset, so that the rest runs as specified
+    if (status[3]) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      core_cycles(5);
+      @(negedge clk);
+      rst_n = 1'b1;
+      core_cycles(30);
+    end
+
+    // 120 blocks, and seven VLs left one block over with their grants held
+    if (model.apply_refused(vl_max)) begin
+      fail("vlwait: maxima of 120 blocks would be refused");
+    end
+    enable_port(table_offset, 5, vl_max);
+    foreach (scheduler.hold[v]) begin
+      scheduler.hold[v] = (v != 2);
+    end
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (v != 2) begin
+        send(slow_packet(v, lengths[v]));
+      end
+    end
+    wait_sent(4000);
+    core_cycles(100);
+    over = over_maxima("grants held", vl_max);
+    if (over != DATA_VLS - 1) begin
+      fail($sformatf("vlwait: %0d of the seven VLs with grants held left one block over their maxima", over));
+    end
+    for (int v = 0; v < DATA_VLS; v++) begin
+      earlier[v] = model.delivered_vl[v];
+    end
+
+    // VL 2 at its whole maximum, twice, then behind a packet open after one beat
+    whole_on_vl2("first", vl_max, 1'b0);
+    whole_on_vl2("second", vl_max, 1'b0);
+    whole_on_vl2("behind one beat", vl_max, 1'b1);
+    whole_on_vl2("last", vl_max, 1'b0);
+    over = over_maxima("VL 2 done", vl_max);
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (v != 2 && model.delivered_vl[v] != earlier[v]) begin
+        fail($sformatf("vlwait: VL %0d delivered a packet while its grants were held", v));
+      end
+    end
+
+    release_grants();
+    drain(10000, "vlwait");
+    scheduler.book = 1'b1;
+    check_credits_returned("vlwait");
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (source.available(v) != vl_max[v]) begin
+        fail($sformatf("vlwait: the sender holds %0d credits on VL %0d at rest, maximum %0d",
+                       source.available(v), v, vl_max[v]));
+      end
+    end
+    check_counters("vlwait");
+  endtask
+
   task automatic finish_run();
     int    total;
     string text;
@@ -2947,6 +3207,8 @@ module ipp_port_tb;
       "grantlate": run_grantlate();
       "idlebeats": run_idlebeats();
       "bytelen":  run_bytelen();
+      "openfirst": run_openfirst();
+      "vlwait":   run_vlwait();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
