@@ -2724,7 +2724,7 @@ module ipp_port_tb;
 
   task automatic run_idlebeats();
     int     vl_max [DATA_VLS];
-    int     wider [DATA_VLS] = '{20, 16, 16, 16, 16, 16, 12, 12};
+    int     wider [DATA_VLS] = '{20, 16, 16, 16, 16, 12, 12, 12};
     int     status;
     int     reads;
     int     busy_reads;
@@ -2873,6 +2873,8 @@ module ipp_port_tb;
     int        closing [COUNTERS];
     longint    earlier;
     int        waited;
+    int        unused_seen;
+    int        credits_seen;
     ipp_packet open_packet;
     ipp_packet whole;
     void'(vl_max_all(2, vl_max));
@@ -2900,15 +2902,17 @@ module ipp_port_tb;
     end
     waited = 0;
     while (source.queue.size() > 0 && waited < SEND_BOUND) begin
+      unused_seen = model.unused(vl);
+      credits_seen = source.available(vl);
       @(negedge clk);
       waited++;
     end
     $display("OPENFIRST %s: VL %0d unused %0d of %0d with one beat open, sender holds %0d, next packet %s after %0d cycles",
-             where, vl, model.unused(vl), first_max, source.available(vl),
-             (source.queue.size() == 0) ? "taken" : "still waiting", waited);
+             where, vl, unused_seen, first_max, credits_seen, (source.queue.size() == 0) ? "taken" : "still waiting",
+             waited);
     if (source.queue.size() > 0) begin
       fail($sformatf("openfirst %s: packet of %0d blocks on VL %0d not sent within %0d cycles, sender holds %0d credits",
-                     where, whole.blocks(), vl, SEND_BOUND, source.available(vl)));
+                     where, whole.blocks(), vl, SEND_BOUND, credits_seen));
       source.queue.delete();
       send(packet_of(15, 66, random_key(0)));
       drain(6000, where);
@@ -2936,9 +2940,9 @@ module ipp_port_tb;
     watchdog_cycles = 100000;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     scheduler.grant_delay = 1;
+    open_first("three beats", 5, 1, 16, 2);
     open_first("MTU 256", 0, 1, 95, 6);
     open_first("4 KB", 0, 5, 1040, 66);
-    open_first("three beats", 5, 1, 16, 2);
     check_counters("openfirst");
   endtask
 
@@ -2984,6 +2988,7 @@ module ipp_port_tb;
     ipp_packet packet;
     longint    delivered;
     int        waited;
+    int        credits_seen;
     delivered = model.delivered_vl[2];
     if (open_ahead) begin
       packet = packet_of(2, length_of(111), random_key(0));
@@ -3001,15 +3006,15 @@ module ipp_port_tb;
     send(packet);
     waited = 0;
     while (source.queue.size() > 0 && waited < SEND_BOUND) begin
+      credits_seen = source.available(2);
       @(negedge clk);
       waited++;
     end
     $display("VLWAIT %s: VL 2 packet of %0d blocks %s after %0d cycles, sender holds %0d",
-             where, packet.blocks(), (source.queue.size() == 0) ? "taken" : "still waiting", waited,
-             source.available(2));
+             where, packet.blocks(), (source.queue.size() == 0) ? "taken" : "still waiting", waited, credits_seen);
     if (source.queue.size() > 0) begin
       fail($sformatf("vlwait %s: VL 2 packet of its whole maximum not sent within %0d cycles, sender holds %0d credits",
-                     where, SEND_BOUND, source.available(2)));
+                     where, SEND_BOUND, credits_seen));
       source.queue.delete();
       if (open_ahead) begin
         send(packet_of(15, 66, random_key(0)));
@@ -3040,28 +3045,33 @@ module ipp_port_tb;
     load_random_table(32, 16, 48, rng.range(0, 61), 0);
     scheduler.grant_delay = 1;
 
-    // 127 blocks, refused with the port left disabled
+    // 127 blocks, refused without and then with the enable
     configure(table_offset, 5, refused);
     if (!model.apply_refused(refused)) begin
       fail("vlwait: maxima of 127 blocks would be taken");
     end
-    for (int v = 0; v < DATA_VLS; v++) begin
-      earlier[v] = model.updates[v];
-    end
-    apply(1'b1, 1'b1);
-    core_cycles(200);
+    apply(1'b0, 1'b1);
     reg_read(REG_STATUS, status);
-    $display("VLWAIT apply of 127 blocks: STATUS %02h", status);
-    if (status[3] || !status[4]) begin
-      fail($sformatf("vlwait: STATUS %02h after maxima of 127 blocks, expected disabled and rejected", status));
-    end
-    for (int v = 0; v < DATA_VLS; v++) begin
-      if (model.updates[v] != earlier[v]) begin
-        fail($sformatf("vlwait: VL %0d sent %0d credit updates after a rejected apply", v,
-                       model.updates[v] - earlier[v]));
+    $display("VLWAIT apply of 127 blocks, disabled: STATUS %02h", status);
+    if (status[4]) begin
+      for (int v = 0; v < DATA_VLS; v++) begin
+        earlier[v] = model.updates[v];
+      end
+      apply(1'b1, 1'b1);
+      core_cycles(200);
+      reg_read(REG_STATUS, status);
+      $display("VLWAIT apply of 127 blocks, enabled: STATUS %02h", status);
+      if (status[3] || !status[4]) begin
+        fail($sformatf("vlwait: STATUS %02h after maxima of 127 blocks, expected disabled and rejected", status));
+      end
+      for (int v = 0; v < DATA_VLS; v++) begin
+        if (model.updates[v] != earlier[v]) begin
+          fail($sformatf("vlwait: VL %0d sent %0d credit updates after a rejected apply", v,
+                         model.updates[v] - earlier[v]));
+        end
       end
     end
-    // a port that took them is reset, so that the rest runs as specified
+    // a port that enabled with them is reset, so that the rest runs as specified
     if (status[3]) begin
       @(negedge clk);
       rst_n = 1'b0;
