@@ -2907,6 +2907,12 @@ module ipp_port_tb;
       @(negedge clk);
       waited++;
     end
+    // A limit and the take that it allows fall on one edge, and the sender
+    // has then spent the first block, which the port sees a cycle later.
+    if (source.queue.size() == 0) begin
+      unused_seen = model.unused(vl);
+      credits_seen = source.available(vl) + 1;
+    end
     $display("OPENFIRST %s: VL %0d unused %0d of %0d with one beat open, sender holds %0d, next packet %s after %0d cycles",
              where, vl, unused_seen, first_max, credits_seen, (source.queue.size() == 0) ? "taken" : "still waiting",
              waited);
@@ -3009,6 +3015,9 @@ module ipp_port_tb;
       credits_seen = source.available(2);
       @(negedge clk);
       waited++;
+    end
+    if (source.queue.size() == 0) begin
+      credits_seen = source.available(2) + 1;
     end
     $display("VLWAIT %s: VL 2 packet of %0d blocks %s after %0d cycles, sender holds %0d",
              where, packet.blocks(), (source.queue.size() == 0) ? "taken" : "still waiting", waited, credits_seen);
