@@ -149,7 +149,8 @@ plusargs = ["+test=descfull +verilator+quiet", "+test=linkcut +verilator+quiet",
             "+test=late +seed=3 +verilator+quiet", "+test=ringwait +verilator+quiet",
             "+test=applycredit +verilator+quiet", "+test=openhold +verilator+quiet",
             "+test=grantlate +verilator+quiet", "+test=idlebeats +verilator+quiet",
-            "+test=bytelen +verilator+quiet"]
+            "+test=bytelen +verilator+quiet", "+test=openfirst +verilator+quiet",
+            "+test=vlwait +verilator+quiet"]
 
 # COVERAGE
 [[coverage.exclude]]
