@@ -60,8 +60,8 @@ export SCAN_SYNC_FIRST_STAGE = *.meta*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ipp_port/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ipp_port/place_checks.tcl
 export PROJECT_SDC = $(SDC_FILE)
-# The resets get their own planned tree before repair buffers the rest.
-export PRE_RESIZE_TCL = $(FLOW_DIR)/reset_tree.tcl
+# The resets and scan_en get their own planned trees before repair buffers the rest.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # HOLD
