@@ -383,7 +383,10 @@ Clocks, resets and test
   ``ring_clk``. Its ``clk`` chains hold 1,578 flops each since the cut
   hand-off map, 5% over 1,500, and the layout's scan check allows 1,600. Clock
   gates use the ICG cell behind a wrapper, with its test
-  enable on ``scan_en``.
+  enable on ``scan_en``. At the top, ``scan_en`` reaches its 10,380 loads
+  through a planned tree that the layout builds before repair, by recursive
+  bisection of the loads, with up to 24 loads on a leaf buffer and 12
+  buffers on each buffer above.
 
 Floorplan
 ---------
