@@ -67,6 +67,8 @@ export SCAN_FIRST_CHAIN = 0
 export SCAN_SYNC_FIRST_STAGE = *.meta*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+# scan_en gets a planned tree before repair buffers the rest.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl

@@ -1,11 +1,12 @@
 # SCAN ENABLE DISTRIBUTION
-# scan_en reaches about 10,400 scan flops, clock gates and partition pins across the whole
-# die. Placement left it as a string of buffers, each feeding a few dozen loads and the next
-# one, about 40 deep and 3.8 ns long at SS, which missed the shift period. It is rebuilt here as
-# a tree by recursive bisection of its loads: leaf buffers drive up to 24 loads, and each
-# level above drives up to 12 buffers of the level below. Each buffer stands at the load of
-# its group nearest the group's centre, which is always a legal place, and detailed placement
-# then moves it only to the next free site.
+# scan_en reaches every scan flop, clock gate and, at the top, partition pin of the level.
+# Placement leaves it to repair, which strung the top's 10,380 loads through about 40
+# buffers, each feeding a few dozen loads and the next one (3.8 ns at SS, over the shift
+# budget), and left a net of 65 loads in the partition. It is built here instead as a tree by
+# recursive bisection of its loads: leaf buffers drive up to 24 loads, and each level above
+# drives up to 12 buffers of the level below. Each buffer stands at the load of its group
+# nearest the group's centre, which is always a legal place, and detailed placement then
+# moves it only to the next free site.
 set block [ord::get_db_block]
 set scan_port [$block findBTerm scan_en]
 set scan_net [$scan_port getNet]
