@@ -6,7 +6,9 @@
 # recursive bisection of its loads: leaf buffers drive up to 24 loads, and each level above
 # drives up to 12 buffers of the level below. Each buffer stands at the load of its group
 # nearest the group's centre, which is always a legal place, and detailed placement then
-# moves it only to the next free site.
+# moves it only to the next free site. The layout times no setup from scan_en, so repair
+# would shrink the tree's buffers to its smallest cells: they are kept as built, and repair
+# only adds repeaters on the long nets.
 set block [ord::get_db_block]
 set scan_port [$block findBTerm scan_en]
 set scan_net [$scan_port getNet]
@@ -18,22 +20,28 @@ proc scan_tree_centre {box} {
 }
 
 # LOADS AND OLD BUFFERS
+# Repair may already have buffered scan_en with buffers and pairs of inverters. Every load
+# must see scan_en itself, so a load behind an odd number of inverters stops the script.
 set loads {}
 set buffers {}
-set frontier [list $scan_net]
+set frontier [list [list $scan_net 0]]
 while {[llength $frontier]} {
-  set net [lindex $frontier 0]
+  lassign [lindex $frontier 0] net inversions
   set frontier [lrange $frontier 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       lappend buffers $inst
+      set flips [expr {[regexp {^(INV|CKINV)} $master] ? 1 : 0}]
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend frontier [$out getNet]
+          lappend frontier [list [$out getNet] [expr {$inversions + $flips}]]
         }
       }
+    } elseif {$inversions % 2} {
+      error "scan enable tree: [$inst getName] sees scan_en inverted"
     } else {
       lappend loads [concat [list $iterm] [scan_tree_centre [$iterm getBBox]]]
     }
@@ -132,4 +140,9 @@ foreach item $items {
   [lindex $item 0] connect $scan_net
 }
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 puts "scan enable tree: [llength $loads] loads, [llength $buffers] placement buffers removed, [expr {$level + 1}] levels"
