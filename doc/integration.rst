@@ -11,64 +11,90 @@ are for the team that places the cluster in the router and connects it.
 
 The views come from ``make handoff`` (GDS, LEF, netlist, Liberty and SPEF for
 each corner, and SDC for each mode and corner, of both levels) with a manifest
-of their hashes and sources. The views handed off are those of the third
-closure round (record Third closure round, section Whole run), where both
-levels are signed off on one build. The partition's whole run in ``make
-signoff`` on ``885f65f`` passed all 28 checks that apply (SIGNOFF PASS). The
-cluster's run in that command failed its mutant check only on a pending row
-that no longer covered a failure, so the command was stopped and the cluster's
-whole run was made again by hand on the same build with the files of
-``5ea80b2``. It passed all 29 checks that apply (SIGNOFF PASS). Flat timing
-across both levels and the project's own checks passed after them.
+of their hashes and sources. These notes describe the build of ``07a21ee``,
+made from an empty build folder. Its RTL is that of ``98278f0``, and its
+cluster layout carries ``scan_en`` on a planned tree (section Scan). In ``make
+signoff`` the partition's whole run passed all 28 checks that apply (SIGNOFF
+PASS), and the cluster's whole run passed all 29 that apply (SIGNOFF PASS).
+Of the project's checks that ran after them, flat timing failed in ``shift``
+(section Scan), and the M6 band, scan shift, bus latency, reset and SLVT
+checks passed. ``make check-vt-final`` finds an SLVT share of 1.4% in the
+partition's netlist, 8.6% in the cluster's own cells and 2.1% in the whole
+design with its eight partitions, against a limit of 35%. ``make handoff``
+and ``make check-handoff-sdc`` have not yet run on this build.
 
-Both levels are built again on ``88996e0``. The partition's whole run on
-``7769e97``, whose partition files ``88996e0`` leaves unchanged, passed all 28
-checks that apply (SIGNOFF PASS). The cluster's whole run on ``88996e0``
-passed all 29 checks that apply (SIGNOFF PASS), and flat timing ran on the
-netlists and SPEF of both runs. ``make check-vt-final`` finds an SLVT share of
-2.6% in the partition's netlist, 9.4% in the cluster's own cells and 3.3% in
-the whole design with its eight partitions, against a limit of 35%, on the
-netlists that the two runs exported. ``make handoff`` on that build wrote its
-30 views, and ``make check-handoff-sdc`` passed on its 12 SDC views, but its
-manifest check failed. Its layout prerequisite had laid both levels out again,
-with routed DEFs byte-identical to those that the sign-off read, and had
-written the GDS files again, whose hashes then differ from the sign-off's. The
-views handed off are therefore still those of the third closure round.
+Every figure below comes from this build, by its two whole runs, flat timing
+on their netlists and SPEF, the project's checks or ``make handoff``. A figure
+of another run names that run.
 
-Every figure below names the run or file that gave it. A figure of the
-partition's own sign-off comes from its whole run on ``7769e97``. A figure of
-the cluster, of flat timing, of the project's own checks or of ``make
-handoff`` that names no build of ``7769e97`` or ``88996e0`` comes from the
-third closure round. A figure that these do not give keeps the release 1.0
-value and names that run (record Release 1.0).
+These items are open on this build:
 
-Two items are still open:
+* **Flat timing misses setup on ``scan_en`` into two partitions in
+  ``shift``.** At SS the enable reaches a clock gate of partition 6 398.1 ps
+  late and one of partition 7 107.4 ps late, and it misses the crossing bound
+  into partition 6's ring chain by 251.9 ps (section Scan). Shift at 10 ns with
+  the 6.0 ns budget on ``scan_en`` is therefore not closed. In ``func`` flat
+  timing meets every check.
+* The partition's Liberty views carry no arc from ``scan_en``, so the
+  cluster's sign-off does not time the enable into the partitions and only
+  flat timing sees those paths (section Scan).
+* The benches leave the mutants below alive. Both runs pass their bars of 85%
+  of all mutants and 70% of those in control logic.
+* ``make handoff`` has not yet written the views of this build.
 
-* **The views handed off are of the RTL of the third closure round.** Its
-  lookup window could make one lookup wait 15 cycles at the ring's entry, so
-  that a request came 42 cycles after its first beat, one over the cap (record
-  Fourth closure round). The current RTL books each lookup's slot on arrival,
-  with a wait of at most 8 cycles (the plan, section Lookup latency), and holds
-  the mends in receive, credits, grants and the ring node that the plan lists
-  in its section RTL freeze. Both levels' layouts of that RTL are signed off
-  (the partition's whole run on ``7769e97`` and the cluster's on
-  ``88996e0``), and the views will change with the hand-off of that build.
-  The start-up in section Resets keeps to the register rules of the current
-  RTL (interface specification, sections Credits and Partition registers).
-* In the cluster's whole run of the third closure round its bench leaves
-  mutants 0, 2, 13 and 19 alive, and 92 and 93 in control logic. It catches 26
-  of 30 and 18 of 20, against bars of 26 and 14. The reasons are in the record
-  Third closure round, section Cluster testbench and mutants. In the cluster's
-  whole run on ``88996e0`` it catches 26 of 30 and 19 of 20, leaving 2, 11, 14
-  and 18 alive, and 93 in control logic. The shortened
-  testbench of the record Fourth closure round also catches 92.
+.. list-table:: Mutants left alive
+   :header-rows: 1
+
+   * - run
+     - caught
+     - mutant
+     - change
+   * - partition, all
+     - 29 of 30, one more proved equivalent
+     - 11
+     - the clock of entry 0's gate in the descriptor store, inverted at the
+       clock pin of entry 58's gate (``ipp_icg.sv``)
+   * - partition, control
+     - 18 of 20, one more proved equivalent
+     - 92
+     - ``reading`` stuck at 1 in the enable of lookup bank 6
+       (``ipp_lookup_stage.sv``)
+   * - partition, control
+     -
+     - 105
+     - the arrival class compare stuck at 1 in the lookup window's booking
+       (``ipp_lookup_window.sv``)
+   * - cluster, all
+     - 26 of 30
+     - 2
+     - ``cfg_mtu[0]`` of partition 3 stuck at 1 in its length limit
+       (``ipp_rx.sv``)
+   * - cluster, all
+     -
+     - 11
+     - ``store_hit`` stuck at 1 in partition 0's lookup reorder
+       (``ipp_lookup_reorder.sv``)
+   * - cluster, all
+     -
+     - 14
+     - ``test_mode & ~rst_n`` stuck at 0 in the reset of partition 3's lookup
+       bank 0 (``ipp_reset_sync.sv``)
+   * - cluster, all
+     -
+     - 18
+     - bit 1 of the table-write credits stuck at 0 (``ipp_tw_dist.sv``)
+   * - cluster, control
+     - 19 of 20
+     - 93
+     - ``write_done`` stuck at 1 in the enable of partition 7's lookup bank 6
+       (``ipp_lookup_stage.sv``)
 
 Placement
 ---------
 
-The cluster is 965.00 x 451.17 um, as in release 1.0 (the cluster's flow
-settings, its routed DEF and the placement check of its whole run). Its pins
-fix its sides in the router:
+The cluster is 965.00 x 451.17 um (the cluster's flow settings, its routed DEF
+and the placement check of its whole run). Its pins fix its sides in the
+router:
 
 * north edge: the MAC buses of all eight ports, ``mac_rx_`` in and
   ``mac_cred_`` out, toward the MACs;
@@ -84,8 +110,8 @@ the south edge. The pins of a port's bus stand over the east half of its
 column. The request lanes stand under the west halves of columns 1 and 3.
 
 The cluster uses every metal layer. It routes signals on M2 to M7, and its
-power grid runs M8 and M9 straps over the whole die. Its LEF (110.5 MB in the
-hand-off manifest of the third closure round) gives its own metal on M1 to M9
+power grid runs M8 and M9 straps over the whole die. Its LEF (107.4 MB as the
+layout flow wrote it) gives its own metal on M1 to M9
 shape by shape as obstructions, not as one blanket over the outline. We planned
 no router net over the cluster, and none has been checked there. Cluster pins
 are on M7 on the north and south edges and on M6 on the west edge, so the
@@ -94,17 +120,17 @@ router meets them on those layers.
 Pins by edge and layer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tables below are generated with this command, on the routed DEF of the
-layout of the third closure round::
+The tables below are generated with this command, on the routed DEF of this
+build::
 
    python3 scripts/cluster_pins.py \
      build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.def
 
 Spans are along the edge from the die's lower left corner. The closest pitch
-is between neighbouring pins of a slice. Against release 1.0 every pin keeps its
-edge and layer. The bus slices moved by up to 12 um along their edge, and the
-reset, test and ring pins of the west edge by up to 91 um (``rst_n`` from
-196.1 to 286.7 um).
+is between neighbouring pins of a slice. The layout keeps each bus in its
+region of the edge, as above, but chooses the places inside it, so pins can
+move from one build to the next. The router must take them from the views of
+this build.
 
 Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.def``).
 
@@ -152,133 +178,133 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - port 0
      - M7
      - 16
-     - 151.7 to 258.2
+     - 221.1 to 259.7
      - 0.128
    * - north
      - ``mac_cred_``
      - port 1
      - M7
      - 16
-     - 384.1 to 420.0
+     - 452.9 to 471.7
      - 0.128
    * - north
      - ``mac_cred_``
      - port 2
      - M7
      - 16
-     - 616.6 to 725.1
+     - 686.7 to 725.1
      - 0.128
    * - north
      - ``mac_cred_``
      - port 3
      - M7
      - 16
-     - 849.2 to 957.8
+     - 919.7 to 957.8
      - 0.128
    * - north
      - ``mac_cred_``
      - port 4
      - M7
      - 16
-     - 151.3 to 259.7
+     - 222.0 to 259.6
      - 0.128
    * - north
      - ``mac_cred_``
      - port 5
      - M7
      - 16
-     - 384.0 to 492.4
+     - 454.5 to 492.4
      - 0.128
    * - north
      - ``mac_cred_``
      - port 6
      - M7
      - 16
-     - 616.8 to 725.0
+     - 687.2 to 725.0
      - 0.128
    * - north
      - ``mac_cred_``
      - port 7
      - M7
      - 16
-     - 849.6 to 957.7
+     - 920.1 to 957.7
      - 0.128
    * - north
      - ``mac_rx_``
      - port 0
      - M7
      - 272
-     - 186.5 to 259.6
+     - 182.5 to 259.5
      - 0.128
    * - north
      - ``mac_rx_``
      - port 1
      - M7
      - 272
-     - 418.6 to 492.3
+     - 414.5 to 492.3
      - 0.128
    * - north
      - ``mac_rx_``
      - port 2
      - M7
      - 272
-     - 651.9 to 724.9
+     - 648.0 to 724.9
      - 0.128
    * - north
      - ``mac_rx_``
      - port 3
      - M7
      - 272
-     - 884.9 to 957.6
+     - 880.8 to 957.6
      - 0.128
    * - north
      - ``mac_rx_``
      - port 4
      - M7
      - 272
-     - 191.9 to 257.2
+     - 188.0 to 257.0
      - 0.128
    * - north
      - ``mac_rx_``
      - port 5
      - M7
      - 272
-     - 424.3 to 489.9
+     - 420.6 to 489.6
      - 0.128
    * - north
      - ``mac_rx_``
      - port 6
      - M7
      - 272
-     - 657.4 to 722.7
+     - 653.3 to 722.4
      - 0.128
    * - north
      - ``mac_rx_``
      - port 7
      - M7
      - 272
-     - 889.7 to 955.3
+     - 886.2 to 955.2
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 0
      - M7
      - 11
-     - 271.9 to 306.7
+     - 271.9 to 307.1
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 1
      - M7
      - 11
-     - 737.7 to 773.1
+     - 737.7 to 772.4
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 2
      - M7
      - 11
-     - 277.9 to 329.9
+     - 301.8 to 330.3
      - 0.256
    * - south
      - ``sched_gnt_``
@@ -306,49 +332,49 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - lane 2
      - M7
      - 28
-     - 286.0 to 382.0
-     - 0.640
+     - 303.0 to 382.0
+     - 0.512
    * - south
      - ``sched_req_``
      - lane 3
      - M7
      - 28
-     - 739.6 to 746.0
+     - 739.3 to 746.0
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 0
      - M7
      - 272
-     - 190.4 to 259.6
+     - 190.4 to 259.7
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 1
      - M7
      - 272
-     - 423.1 to 491.8
+     - 423.1 to 491.7
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 2
      - M7
      - 272
-     - 655.8 to 724.9
+     - 655.8 to 724.4
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 3
      - M7
      - 272
-     - 888.5 to 957.2
+     - 888.5 to 956.8
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 4
      - M7
      - 272
-     - 190.2 to 259.7
+     - 190.2 to 259.6
      - 0.128
    * - south
      - ``xbar_tx_``
@@ -376,42 +402,42 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - 
      - M6
      - 1
-     - 219.5
+     - 219.4
      - 
    * - west
      - ``ring_clk``
      - 
      - M6
      - 1
-     - 242.4
+     - 262.4
      - 
    * - west
      - ``ring_in_``
      - 
      - M6
      - 18
-     - 235.9 to 252.0
+     - 250.1 to 262.7
      - 0.128
    * - west
      - ``ring_out_``
      - 
      - M6
      - 18
-     - 16.1 to 39.8
-     - 0.128
+     - 150.2 to 161.7
+     - 0.256
    * - west
      - ``ring_rst_n``
      - 
      - M6
      - 1
-     - 260.9
+     - 292.0
      - 
    * - west
      - ``rst_n``
      - 
      - M6
      - 1
-     - 286.7
+     - 252.9
      - 
    * - west
      - ``scan_en``
@@ -425,28 +451,28 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - 
      - M6
      - 81
-     - 3.5 to 446.2
+     - 3.7 to 446.5
      - 0.128
    * - west
      - ``scan_out``
      - 
      - M6
      - 81
-     - 4.6 to 448.9
+     - 4.6 to 444.3
      - 0.128
    * - west
      - ``test_mode``
      - 
      - M6
      - 1
-     - 276.4
-     -
+     - 268.7
+     - 
 
 Clocks
 ------
 
-Both clocks enter on the west edge on M6, ``clk`` at 219.5 um and
-``ring_clk`` at 242.4 um (table above). ``ring_clk`` is asynchronous to
+Both clocks enter on the west edge on M6, ``clk`` at 219.4 um and
+``ring_clk`` at 262.4 um (table above). ``ring_clk`` is asynchronous to
 ``clk``. Every crossing between them is held by a synchronizer or a
 synchronized handshake, and the constraints bound each one by a maximum delay
 of one core period without clock latency and without a hold check. There are
@@ -458,9 +484,9 @@ It is built by the layout flow with 12-drive buffers and a skew target of
 40 ps, and it balances the top's registers against each partition's clock pin
 with the insertion delay of the partition's timing view, so that the
 partitions' port registers share the top stations' arrival. In the
-partition's whole run on ``7769e97`` the mean arrival at the partition's own
-port registers is 278.1 ps at SS, 205.1 ps at TT and 164.8 ps at FF on
-``clk``, and 180.4, 135.8 and 110.9 ps on ``ring_clk``.
+partition's whole run the mean arrival at the partition's own port registers
+is 283.3 ps at SS, 209.7 ps at TT and 168.9 ps at FF on ``clk``, and 172.3,
+126.0 and 100.8 ps on ``ring_clk``.
 
 The cluster's port budgets count from the mean clock arrival at its own port
 registers, so the router's tree must reach the cluster's ``clk`` pin early by
@@ -479,52 +505,46 @@ arrival at the cluster's port registers.
      - ``ring_clk`` mean arrival at port registers
      - ``ring_clk`` clock tree path, min to max
    * - SS
-     - 778.7
-     - 713.4 to 802.1
-     - 524.7
-     - 477.0 to 541.0
+     - 749.0
+     - 668.3 to 754.0
+     - 575.1
+     - 521.5 to 556.0
    * - TT
-     - 604.2
-     - 551.8 to 617.3
-     - 405.6
-     - 370.0 to 414.3
+     - 578.7
+     - 517.3 to 582.7
+     - 442.0
+     - 404.2 to 431.7
    * - FF
-     - 504.8
-     - 459.3 to 515.3
-     - 338.6
-     - 307.9 to 344.6
+     - 481.8
+     - 428.9 to 485.7
+     - 366.0
+     - 336.1 to 361.2
 
-The mean arrivals are those of the clocks check of the cluster's whole run in
-the third closure round, with the sign-off extraction. The clock tree paths are
-the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-``clk`` and ``ring_clk`` pins in the cluster's Liberty views
-(``ipp_cluster_slow``, ``_typical`` and ``_fast``) that ``make handoff`` took
-from the same build, at a clock transition of 20 ps. Against release 1.0 the
-``clk`` arrival is about 30 to 50 ps later. The same run measured:
+The mean arrivals are those of the clocks check of the cluster's whole run,
+with the sign-off extraction. The clock tree paths are the rising-edge
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` and
+``ring_clk`` pins in the cluster's Liberty views (``ipp_cluster_slow``,
+``_typical`` and ``_fast``) that the layout flow wrote, at a clock transition
+of 20 ps. The cluster's whole run also measured:
 
-* port-register skew on ``clk`` of 16.6 ps at SS, 13.0 ps at TT and 12.9 ps
-  at FF, against a limit of 47.05 ps (5% of the period), and 21.3 ps on
+* port-register skew on ``clk`` of 15.8 ps at SS, 12.4 ps at TT and 10.4 ps
+  at FF, against a limit of 47.05 ps (5% of the period), and 1.3 ps on
   ``ring_clk`` at SS against 200 ps;
-* a worst clock slew of 25.2 ps at TT (limit 60 ps), over 10,380 clock pins.
+* a worst clock slew of 27.8 ps at TT (limit 60 ps), on a tree that reaches
+  10,380 clock pins.
 
-The table describes the views handed off. In the cluster's whole run on
-``88996e0`` the mean ``clk`` arrival at the port registers is 785.8 ps at SS,
-611.5 ps at TT and 511.9 ps at FF, and on ``ring_clk`` 572.0, 441.9 and
-368.0 ps. Its port-register skew on ``clk`` is 23.3 ps at SS, and its worst
-clock slew 29.8 ps at TT.
-
-The slow view also states a minimum period of 855.9 ps on ``clk``, against the
-0.941 ns of the core clock, and a capacitance of 2.66 fF on the ``clk`` pin.
+The slow view also states a minimum period of 902.6 ps on ``clk``, against the
+0.941 ns of the core clock, and a capacitance of 4.91 fF on the ``clk`` pin.
 In shift both clocks run at 10 ns.
 
 Timing at the cluster pins
 --------------------------
 
-The budgets are in the cluster's constraints, and the ``func`` and ``shift``
-SDC that ``make handoff`` wrote in the third closure round state the same
-values as release 1.0. Each is the router's share of a register-to-register
-cycle between a router register and a cluster station, counted from the mean
-arrival at the cluster's port registers. Inputs see a BUFx2 driver and outputs
+The budgets are in the cluster's constraints, and the constraints that the
+cluster's whole run held in every mode and corner state them. Each is the
+router's share of a register-to-register cycle between a router register and a
+cluster station, counted from the mean arrival at the cluster's port
+registers. Inputs see a BUFx2 driver and outputs
 a 10 fF load. Setup uncertainty is 28 ps on ``clk`` and 120 ps on ``ring_clk``
 (300 ps in shift), hold uncertainty 8 ps, with 5% derates both ways.
 
@@ -575,30 +595,22 @@ held, at 1. ``scan_en`` is timed as data from its 6.0 ns budget, on ``clk`` and
 for the ring chains on ``ring_clk`` too, to the scan enable of every scan flop
 and the test enable of every clock gate of both levels.
 
-At the cluster's own sign-off (its whole run in the third closure round) setup
-closes with +2.0 ps at SS, on the input path from ``sched_gnt_tag[14]`` into
-lane 2's pin register, and hold with +2.2 ps at FF, with the partitions by
-their views. Flat timing across both levels (``make check-flat-timing`` on the
-netlists and SPEF of both whole runs of that round) meets setup with +1.9 ps at
-SS on the same path, and hold with +2.1 ps at FF on a scan connection between
-two top registers, into the scan input of a register of port 5's ``mac_cred_``
-pin station. That is 17 ps less setup margin than release 1.0 gave. The flat
-report lists the ten worst paths of each group. Those of ``clk`` are all top
-inputs (``sched_gnt_`` and ``mac_rx_``) behind hold delay cells, and no
-``xbar_tx_`` output is among them. The reset bound is met with +2.1 ps (section
-Resets).
-
-On the new build the cluster's whole run on ``88996e0`` closes setup with
-+5.7 ps at SS, on the input path from ``sched_gnt_tag[17]`` into lane 2's pin
-register, and hold with +11.3 ps at FF, on a scan connection between two
-registers of ``u_tw_head``. Flat timing on the netlists and SPEF of that run
-and the partition's run on ``7769e97`` meets setup in ``func`` with +6 ps at
-SS and hold with +7 ps at FF.
+At the cluster's own sign-off setup closes with +2.0 ps at SS, on the input
+path from ``mac_rx_data[840]`` into port 3's ``mac_rx_`` pin register, and
+hold with +2.4 ps at FF, on the input path from ``sched_gnt_tag[10]`` into
+lane 1's pin register, with the partitions by their views. Flat timing across
+both levels (``make check-flat-timing`` on the netlists and SPEF of both whole
+runs) meets setup in ``func`` with +2.0 ps at SS on the same path, and hold
+with +1.6 ps at FF on the path from a register of the table-write head
+(``u_tw_head``) to ``scan_out[76]``. The flat report lists the ten worst paths
+of each group. Those of ``clk`` are all top inputs (``mac_rx_`` and
+``sched_gnt_``) behind hold delay cells, and no ``xbar_tx_`` output is among
+them. The reset bound is met with +148.7 ps (section Resets).
 
 The router should take the flat figures as the margin it has, which is about
-2 ps for setup, for hold and for the reset bound. The partition's own budgets
-and their slacks at both levels and flat are in the Partition port budgets
-document.
+2 ps for setup and for hold, and 149 ps for the reset bound. The partition's
+own budgets and their slacks at both levels and flat are in the Partition port
+budgets document.
 
 Resets
 ------
@@ -614,12 +626,11 @@ The constraints give each reset a zero input delay on its own domain's clock
 and a bound of two core periods (1,882 ps) from the pin to every synchronizer
 of both levels, with no hold check in ``func``. The router must therefore
 drive ``rst_n`` from a register on ``clk`` and ``ring_rst_n`` from one on
-``ring_clk``, close to their pins (286.7 um and 260.9 um on the west edge).
+``ring_clk``, close to their pins (252.9 um and 292.0 um on the west edge).
 Inside the cluster a planned buffer tree carries both resets from the pins to
-the partitions, and a partition takes about 575 ps more to its synchronizers
-(record Release 1.0). Flat timing after the third closure round's runs meets
-the bound with +2.1 ps, from ``rst_n`` to the core synchronizer of partition 3,
-so the register that drives ``rst_n`` must sit close to its pin.
+the partitions. Flat timing meets the bound with +148.7 ps at SS, from
+``rst_n`` to the core synchronizer of partition 7, and about 330 ps of that
+path lie inside the partition.
 
 Each domain can be reset alone, and the interface specification gives the
 outcome in its section Resets:
@@ -680,9 +691,8 @@ overflowing, so each MAC must keep to them:
 Both directions pass exactly two top registers, so a beat at a cluster pin in
 cycle ``t`` is at its partition in cycle ``t+2``, and a credit update leaves
 the cluster two cycles after the partition sends it (interface specification,
-section Bus latency). ``make check-bus-latency`` on the build of the third
-closure round measured exactly 2 cycles on all 40 port buses, and so did the
-same check on the build of ``7769e97``.
+section Bus latency). ``make check-bus-latency`` measured exactly 2 cycles on
+all 40 port buses.
 
 Parity
 ------
@@ -741,9 +751,9 @@ Ring
 ----
 
 The ring runs at 4.0 ns on ``ring_clk`` and carries frames of two 16-bit words.
-It enters at ``ring_in_`` (west edge, 235.9 to 252.0 um), passes the head in
-the top and the partitions 0 to 7 in turn, and leaves at ``ring_out_`` (16.1 to
-39.8 um). Each node passes every word on after one register, and partition 7
+It enters at ``ring_in_`` (west edge, 250.1 to 262.7 um), passes the head in
+the top and the partitions 0 to 7 in turn, and leaves at ``ring_out_`` (150.2
+to 161.7 um). Each node passes every word on after one register, and partition 7
 drives ``ring_out_`` through the logic that restores the node field, with no
 top register between.
 
@@ -761,8 +771,7 @@ The cluster has 81 scan chains, all starting and ending on the west edge.
 the cluster pin to the partition pin, and chains 72 to 80 run through the top's
 own registers. The chains use the kit's SDFH flops, and a chain may invert. The
 lengths and polarities below are those that ``make check-scan-shift-cluster``
-found on the routed netlists of both levels in the build of the third closure
-round, with this command::
+found on the routed netlists of both levels, with this command::
 
    python3 scripts/scan_chains.py build/ipp_cluster/pnr/results/asap7/ipp_cluster/base/6_final.v \
      --top ipp_cluster --chains 81 \
@@ -778,15 +787,15 @@ round, with this command::
      - inverting
    * - ``9*p`` to ``9*p+6`` (partition chains 0 to 6)
      - ``clk``
-     - 1,580
+     - 1,540
      - no
    * - ``9*p+7`` (partition chain 7)
      - ``clk``
-     - 1,579
-     - yes
+     - 1,538
+     - no
    * - ``9*p+8`` (partition chain 8)
      - ``ring_clk``
-     - 188
+     - 190
      - no
    * - 72 to 78
      - ``clk``
@@ -801,12 +810,8 @@ round, with this command::
      - 185
      - yes
 
-That is 112,976 flops in all, 160 more than in release 1.0, all in the
-partitions' chains. ``make check-scan-shift-cluster`` shifts every chain
-through exactly its length, and it passed on all 81 chains after the whole
-runs (record Third closure round, section Whole run). On the routed netlists
-of the build of ``7769e97`` it passed on all 81 chains, which hold 110,424
-flops there.
+That is 110,424 flops in all. ``make check-scan-shift-cluster`` shifts every
+chain through exactly its length, and it passed on all 81 chains.
 
 * ``scan_en`` at 1 shifts the chains. It also drives the test enable of every
   clock gate, so every gated register shifts. In function it is 0.
@@ -821,29 +826,24 @@ Only ``func`` and ``shift`` are constrained. With ``scan_en`` free, ``shift``
 also times the functional paths with ``test_mode`` at 1, which covers a capture
 cycle at 10 ns but not one at speed. No pattern set has been made.
 
-In ``shift`` the enable meets setup and hold at every corner, worst at SS for
-setup and at FF for hold. The partition's rows come from its whole run on
-``7769e97``. The cluster's and the flat rows come from the sign-off's slack
-check of both levels (``signoff run ... --only slack,electrical``) on the
-layouts of the build of ``f5bb50e``, with the partition's views written again
-from its constraints, and from ``make check-flat-timing`` in ``shift`` on the
-netlists and SPEF of those two runs. The cluster's constraints of that build
-also timed setup from the ``ring_clk`` delay on ``scan_en`` to the top's
-``clk`` registers, as the crossing bound of one core period, which gave the
-top's scan flops their +299.0 ps. The current constraints time those enable
-pins from the delay on ``clk`` and bound the crossing from the ``ring_clk``
-delay by two shift periods. In the cluster's whole run on ``88996e0`` the
-top's scan flops meet setup with +181.6 ps at SS
-(``g_port[3].u_mac_rx_pin``) and hold with +80.1 ps at FF.
+The enable is carried in the top by a planned tree that the cluster's layout
+builds before repair, by recursive bisection of its 10,380 loads (scan flops,
+clock gates and partition pins). A leaf buffer drives up to 24 loads, each
+buffer above drives up to 12 buffers, and the root stands at the port (the
+plan, section Clocks, resets and test). The repair then resizes the tree's
+buffers and adds its own between them. On the cluster's sign-off netlist the
+loads stand 6 to 29 buffers below the pin, and the farthest top flop
+(``g_port[5].u_xbar_tx_pin``) is reached 2.49 ns after the pin at SS, through
+31 cells.
 
-The partition's Liberty views of the build of ``7769e97`` carry no arc from
-``scan_en``, because the layout flow writes them with the ``func``
-constraints, which hold it at 0. Timed with those views, the cluster's
-sign-off finds no path into the partitions' ``scan_en`` pins in ``shift``, so
-the enable's path from the cluster pin through the top into the partitions'
-flops is checked by flat timing alone. In ``shift``, flat timing on the two
-runs of ``88996e0`` and ``7769e97`` meets every setup check with +52 ps at SS
-and every hold check with +7 ps at FF.
+The partition's Liberty views carry no arc from ``scan_en``, because the
+layout flow writes them with the ``func`` constraints, which hold it at 0.
+Timed with those views, the cluster's sign-off finds no path into the
+partitions' ``scan_en`` pins in ``shift``, so the enable's path from the
+cluster pin through the top into the partitions' flops is checked by flat
+timing alone. Of the 9.7 ns shift cycle the partition keeps 3.7 ns and the
+cluster pin's budget takes 6.0 ns, which leaves the top's wire nothing
+(Partition port budgets document).
 
 .. list-table:: ``scan_en`` slack in ``shift`` (ps)
    :header-rows: 1
@@ -854,29 +854,35 @@ and every hold check with +7 ps at FF.
      - hold at FF
    * - ``ipp_port``
      - scan flops and clock gates on ``clk``
-     - +1,991.0 (``u_desc.pend_valid[2]``)
-     - +32.5
+     - +2,129.7 (``clockgate$_365``)
+     - +31.1
    * - ``ipp_port``
      - the ring chain's flops on ``ring_clk``
-     - +2,510.5
-     - +201.5
+     - +2,699.5
+     - +204.5
    * - ``ipp_cluster``
      - the top's scan flops
-     - +299.0, the crossing bound from ``ring_clk``
-     - +16.7
+     - +1,050.5 (``g_port[5].u_xbar_tx_pin``)
+     - +129.9
    * - ``ipp_cluster``
      - partition pins, by the partition's views
-     - +639.4 (``u_port3``)
-     - +123.8 (``u_port0``)
+     - no path
+     - no path
    * - flat
      - partition pins
-     - +514.5 (``u_port3``)
-     - +122.2 (``u_port0``)
+     - -398.1 (``u_port6``)
+     - +293.0 (``u_port0``)
 
-In the slack check on ``f5bb50e`` the cluster's own part of the enable takes
-3.0 ns at SS from the pin to the farthest top flops, through a chain of 34
-cells (the input buffer, the repair's slew and timing buffers and hold cells)
-rather than a tree, so the top's setup margin is the smallest.
+The partition rows come from its whole run, the cluster rows from the
+cluster's, and the flat row from ``make check-flat-timing`` in ``shift``.
+Flat timing misses setup at two partitions: by 398.1 ps at a clock gate of
+partition 6 (``u_port6/clockgate$_365``) and by 107.4 ps at partition 7. It
+also misses by 251.9 ps the crossing bound of one shift period from the
+enable's ``clk`` delay to the flops of partition 6's ring chain, on
+``ring_clk``. The total negative slack in ``shift`` at SS is 173,974 ps. On
+the worst path the enable takes 2.47 ns from the cluster pin to the pin of
+partition 6 and 1.39 ns more inside the partition to the clock gate. The
+other six partitions meet setup, with +574.4 ps at the closest (partition 3).
 
 Power
 -----
@@ -892,8 +898,8 @@ ways, and a pad of 16 um that lands on every M9 strap of its rail under it. On
 the routed top that is 180 ``VDD`` bumps (20 by 9, the first at 7.08, 6.08 um)
 and 171 ``VSS`` bumps (19 by 9, the first at 29.08, 28.08 um), which
 ``scripts/bump_sources.py`` writes as 4,543 and 4,131 feed points for the
-sign-off. The IR drop of the cluster's whole runs of the third closure round
-and on ``88996e0`` fed the rails at these same points. The bump grid, its pitch
+sign-off. The IR drop of the cluster's whole run fed the rails at these
+points. The bump grid, its pitch
 and the pad are our assumption, not the router's bump map, and the IR drop must
 be run again on the router's map.
 
@@ -912,27 +918,24 @@ drops add:
      - 1.0%
      - 0.83% (5.8 mV)
      - 0.83% (5.8 mV)
-     - the partition's whole run on ``7769e97``, pass
-   * - ``ipp_cluster``, each partition drawing the 121.9 mW of its run on
-       ``7769e97``
+     - the partition's whole run, pass
+   * - ``ipp_cluster``, each partition drawing the 122.0 mW of its run
      - 2.0%
      - 1.82% (12.7 mV)
      - 1.70% (11.9 mV)
-     - the cluster's whole run on ``88996e0``, pass
+     - the cluster's whole run, pass
    * - sum
      - 3.0%
      - 2.65%
      - 2.53%
      -
 
-In the third closure round the drops were 0.83% and 0.83% in the partition's
-run and 1.83% and 1.71% in the cluster's. Both levels are within their
-shares. The worst points are where the drop analysis places each
-partition's current, at the middle of its M6 supply straps, and the grid over
-the partitions is laid out for that path (record Second closure round). The
-cluster draws 1,008.5 mW in the workload at TT, of which 974.9 mW are the
-eight partitions and 33.6 mW the top's own cells (the cluster's whole run on
-``88996e0``).
+Both levels are within their shares. The worst points are where the drop
+analysis places each partition's current, at the middle of its M6 supply
+straps (``VDD`` in partition 1, ``VSS`` in partition 7), and the grid over the
+partitions is laid out for that path (record Second closure round). The
+cluster draws 1,008.8 mW in the workload at TT, of which 976.0 mW are the
+eight partitions and 32.8 mW the top's own cells.
 
 Estimates
 ---------
@@ -946,9 +949,9 @@ estimates:
 * setup and hold of every path through an SRAM, at every corner. Both corners
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
-* the partition's power (121.9 mW, of which 98.7 mW are macros, by the
-  partition's whole run on ``7769e97``), the cluster's 1,008.5 mW (its whole
-  run on ``88996e0``), and so both IR drops above;
+* the partition's power (122.0 mW, of which 98.8 mW are macros, by the
+  partition's whole run), the cluster's 1,008.8 mW (its whole run), and so
+  both IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
   DRC and LVS do not see inside them. The kit has no LVS deck, and the
   sign-off's LVS traces metal to the cells' pins only;
@@ -998,27 +1001,15 @@ when one differs, so the views handed off are those that were judged.
 
 That is 15 views a level and 30 in all.
 
-On the build of the third closure round, ``make handoff`` passed and wrote
-22 views, 1,081.4 MB, in 39 s (record Third closure round, section Whole run).
-Its manifest found each GDS, the partition's views and both constraints equal
-to the inputs of the whole runs. Read these before use:
+``make handoff`` has not yet run on this build. Read these before use:
 
 * The cluster's GDS is merged by the layout flow, which reads the partition's
-  GDS into the cluster's layout. The check (``scripts/gds_partitions.py``)
-  finds the cell ``ipp_port`` placed eight times with the same shapes and
-  instances as in the partition's own GDS, and the routed DEF places all eight
-  unrotated (R0). On the release 1.0 build the check also found that the 262
-  standard cells that both levels use hold each of their shapes twice, since
-  the kit's copy and the partition's land on each other (record Release 1.0).
-  The SRAM cells are empty.
+  GDS into the cluster's layout. The routed DEF places all eight partitions
+  unrotated (R0). The SRAM cells are empty.
 * Each level's three SPEF files are the same file (one extraction, see
   section Estimates).
-* That run's SDC views were one a mode and sourced the sign-off's ``sdc.tcl``
-  for the mean clock arrival, so they do not load alone. The current ``make
-  handoff`` writes one view a mode and corner that loads alone (section SDC
-  views), and it has not yet run on two whole runs of one build.
 * The cluster's LEF and Liberty were written from its routed database and are
-  no input of any sign-off check, which the manifest states for each of them.
+  no input of any sign-off check.
 
 SDC views
 ~~~~~~~~~
@@ -1050,11 +1041,9 @@ sign-off's by more than 0.5 ps. ``make check-handoff-sdc-fails`` shows it
 failing on a view that still sources ``sdc.tcl`` and on one whose budgets count
 from the ideal clock edge.
 
-On the layouts of the build of ``f5bb50e``, with the two slack runs of section
-Scan as the sign-off runs, ``make handoff`` passed and wrote 30 views,
-1,098.5 MB. ``make check-handoff-sdc`` passed all twelve SDC views, each with 74
-to 84 port paths, every one at the sign-off's slack to 0.01 ps. The failing
-check took the sourced copy at its first line, and the ideal-edge copy on 81 of
-83 port paths, whose slacks moved by up to 288.8 ps (``xbar_tx_valid`` from
-+202.6 to -86.2 ps). The two paths that stayed are the reset bounds, which
-ignore clock latency.
+``make check-handoff-sdc`` has not yet run on this build, and ``make
+check-handoff-sdc-fails`` has not run on this build. On
+the layouts of the build of ``f5bb50e`` it took the sourced copy at its first
+line, and the ideal-edge copy on 81 of 83 port paths, whose slacks moved by up
+to 288.8 ps (``xbar_tx_valid`` from +202.6 to -86.2 ps). The two paths that
+stayed are the reset bounds, which ignore clock latency.
