@@ -111,8 +111,8 @@ column. The request lanes stand under the west halves of columns 1 and 3.
 
 The cluster uses every metal layer. It routes signals on M2 to M7, and its
 power grid runs M8 and M9 straps over the whole die. Its LEF (107.4 MB as the
-layout flow wrote it) gives its own metal on M1 to M9
-shape by shape as obstructions, not as one blanket over the outline. We planned
+layout flow wrote it) gives its own metal on M1 to M9 shape by shape as
+obstructions, not as one blanket over the outline. We planned
 no router net over the cluster, and none has been checked there. Cluster pins
 are on M7 on the north and south edges and on M6 on the west edge, so the
 router meets them on those layers.
