@@ -1041,9 +1041,8 @@ sign-off's by more than 0.5 ps. ``make check-handoff-sdc-fails`` shows it
 failing on a view that still sources ``sdc.tcl`` and on one whose budgets count
 from the ideal clock edge.
 
-``make check-handoff-sdc`` has not yet run on this build, and ``make
-check-handoff-sdc-fails`` has not run on this build. On
-the layouts of the build of ``f5bb50e`` it took the sourced copy at its first
-line, and the ideal-edge copy on 81 of 83 port paths, whose slacks moved by up
-to 288.8 ps (``xbar_tx_valid`` from +202.6 to -86.2 ps). The two paths that
+``make check-handoff-sdc`` and ``make check-handoff-sdc-fails`` have not yet
+run on this build. On the layouts of the build of ``f5bb50e`` the failing
+check took the sourced copy at its first line, and the ideal-edge copy on 81
+of 83 port paths, whose slacks moved by up to 288.8 ps (``xbar_tx_valid`` from +202.6 to -86.2 ps). The two paths that
 stayed are the reset bounds, which ignore clock latency.
