@@ -834,7 +834,7 @@ plan, section Clocks, resets and test). The repair then resizes the tree's
 buffers and adds its own between them. On the cluster's sign-off netlist the
 loads stand 6 to 29 buffers below the pin, and the farthest top flop
 (``g_port[5].u_xbar_tx_pin``) is reached 2.49 ns after the pin at SS, through
-31 cells.
+29 buffers.
 
 The partition's Liberty views carry no arc from ``scan_en``, because the
 layout flow writes them with the ``func`` constraints, which hold it at 0.
