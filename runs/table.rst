@@ -398,3 +398,43 @@ placement until a run is routed.
      - 0 judged (893 of 4,462 windows)
      - 86.0% with the partitions (sign-off report)
      - 7,242 (cell area)
+   * - :doc:`open_packet_credits` (first build, partition)
+     - ipp_port
+     - GDS and whole sign-off, SIGNOFF PASS on ``07a21ee``; CI's placement check of the same RTL failed (a ``scan_en`` net of 65 loads)
+     - +42.5 at sign-off
+     - 0
+     - +7.7 at FF
+     - 0 after the ECO stage
+     - passed (sign-off)
+     - not kept
+     - not kept
+   * - :doc:`open_packet_credits` (first build, cluster)
+     - ipp_cluster
+     - GDS and whole sign-off, SIGNOFF PASS on ``07a21ee``; flat timing failed in shift (-398 ps at SS, ``scan_en``)
+     - +2.0 at sign-off
+     - 0
+     - +2.4 at FF
+     - 0 after detailed routing
+     - passed (sign-off)
+     - not kept
+     - not kept
+   * - :doc:`open_packet_credits` (partition)
+     - ipp_port
+     - GDS and whole sign-off, SIGNOFF PASS on ``07123b2``, handed off
+     - +48.1 at sign-off
+     - 0
+     - +8.9 at FF
+     - 0 after the ECO stage
+     - 0 judged (97 of 483 windows)
+     - 55.4% (sign-off report)
+     - 9,481 (cell area)
+   * - :doc:`open_packet_credits` (cluster)
+     - ipp_cluster
+     - GDS and whole sign-off, SIGNOFF PASS on ``07123b2``, flat timing passed, handed off
+     - +26.7 at sign-off
+     - 0
+     - +5.0 at FF
+     - 0 after detailed routing
+     - 0 judged (893 of 4,462 windows)
+     - 86.0% with the partitions (sign-off report)
+     - 6,992 (cell area)
