@@ -601,3 +601,9 @@ Changes since the freeze:
   ``applycredit``, ``openhold``, ``grantlate``, ``idlebeats`` and
   ``bytelen`` each failed on the RTL before, and the crossings check failed on
   the counter snapshots once they were listed as qualified.
+* The credit allowance also covers a first beat that waits for its drop
+  decision, and the maxima add up to at most 120 blocks (section Credits and
+  the interface specification, sections Credits and Partition registers).
+  The partition testbench's runs ``openfirst`` and ``vlwait`` each failed on
+  the RTL before. Partition synthesis went from 48,734 to 48,607 cells in the
+  whole runs of the builds of ``7769e97`` and ``07123b2``.
