@@ -101,8 +101,8 @@ went through three findings on ``scan_en``:
    core period, so nothing bounded that string. A tree script (``07a21ee``)
    took those buffers out ahead of repair and built a tree by recursive
    bisection of the 10,380 loads, with up to 24 loads on a leaf buffer and 12
-   buffers on each buffer above. On that layout both whole runs of
-   ``make signoff`` passed (SIGNOFF PASS, 28 and 29 checks, cluster setup
+   buffers on each buffer above. On the layout of ``07a21ee`` both whole
+   runs of ``make signoff`` passed (SIGNOFF PASS, 28 and 29 checks, cluster setup
    +2.0 ps at SS, hold +2.4 ps at FF, shift setup +1,050.5 ps).
 #. Flat timing after them failed in shift, by 398 ps at SS into the clock
    gate ``u_port6/clockgate$_365``::
