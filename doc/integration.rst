@@ -11,36 +11,36 @@ are for the team that places the cluster in the router and connects it.
 
 The views come from ``make handoff`` (GDS, LEF, netlist, Liberty and SPEF for
 each corner, and SDC for each mode and corner, of both levels) with a manifest
-of their hashes and sources. These notes describe the build of ``07a21ee``,
-made from an empty build folder. Its RTL is that of ``98278f0``, and its
-cluster layout carries ``scan_en`` on a planned tree (section Scan). In ``make
-signoff`` the partition's whole run passed all 28 checks that apply (SIGNOFF
-PASS), and the cluster's whole run passed all 29 that apply (SIGNOFF PASS).
-Of the project's checks that ran after them, flat timing failed in ``shift``
-(section Scan), and the M6 band, scan shift, bus latency, reset and SLVT
-checks passed. ``make check-vt-final`` finds an SLVT share of 1.4% in the
-partition's netlist, 8.6% in the cluster's own cells and 2.1% in the whole
-design with its eight partitions, against a limit of 35%. ``make handoff``
-and ``make check-handoff-sdc`` have not yet run on this build.
+of their hashes and sources. These notes describe the build of ``07123b2``,
+made from an empty build folder. Its RTL is that of ``98278f0``, and both
+levels carry ``scan_en`` on a planned tree (section Scan). In ``make signoff``
+the partition's whole run passed all 28 checks that apply (SIGNOFF PASS), with
+setup closed by +48.1 ps at SS and hold by +8.9 ps at FF, and the cluster's
+whole run passed all 29 that apply (SIGNOFF PASS). The project's checks that
+ran after them all passed: flat timing, the M6 bands, scan shift at both
+levels, bus latency, reset and the SLVT share. ``make check-vt-final`` finds an
+SLVT share of 2.1% in the partition's netlist, 8.9% in the cluster's own cells
+and 2.7% in the whole design with its eight partitions, against a limit of
+35%. ``make handoff`` passed on this build and wrote all 30 views, and ``make
+check-handoff-sdc`` passed on all twelve SDC views (section Hand-off views).
 
 Every figure below comes from this build, by its two whole runs, flat timing
-on their netlists and SPEF, the project's checks or ``make handoff``. A figure
-of another run names that run.
+on their netlists and SPEF, the project's checks or ``make handoff``.
 
 These items are open on this build:
 
-* **Flat timing misses setup on ``scan_en`` into two partitions in
-  ``shift``.** At SS the enable reaches a clock gate of partition 6 398.1 ps
-  late and one of partition 7 107.4 ps late, and it misses the crossing bound
-  into partition 6's ring chain by 251.9 ps (section Scan). Shift at 10 ns with
-  the 6.0 ns budget on ``scan_en`` is therefore not closed. In ``func`` flat
-  timing meets every check.
 * The partition's Liberty views carry no arc from ``scan_en``, so the
   cluster's sign-off does not time the enable into the partitions and only
-  flat timing sees those paths (section Scan).
+  flat timing sees those paths. Flat timing meets them in ``shift``, with
+  +1,233.1 ps at SS at the closest (section Scan).
+* The cluster's sign-off and flat timing count the budgets of the cluster's
+  outputs from different clock arrivals at the reference register, so the
+  sign-off gives those paths 66.9 ps more setup slack at SS than flat timing
+  does (section Timing at the cluster pins).
 * The benches leave the mutants below alive. Both runs pass their bars of 85%
-  of all mutants and 70% of those in control logic.
-* ``make handoff`` has not yet written the views of this build.
+  of all mutants and 70% of those in control logic, and the cluster's benches
+  catch all 20 of its control mutants. The cluster's two survivors were not
+  tried for equivalence, because the proof had not finished within 15 minutes.
 
 .. list-table:: Mutants left alive
    :header-rows: 1
@@ -50,7 +50,12 @@ These items are open on this build:
      - mutant
      - change
    * - partition, all
-     - 29 of 30, one more proved equivalent
+     - 28 of 30
+     - 3
+     - bit 0 of a position's busy count inverted in the lookup window's fit
+       test (``ipp_lookup_window.sv``)
+   * - partition, all
+     -
      - 11
      - the clock of entry 0's gate in the descriptor store, inverted at the
        clock pin of entry 58's gate (``ipp_icg.sv``)
@@ -65,29 +70,15 @@ These items are open on this build:
      - the arrival class compare stuck at 1 in the lookup window's booking
        (``ipp_lookup_window.sv``)
    * - cluster, all
-     - 26 of 30
+     - 28 of 30
      - 2
      - ``cfg_mtu[0]`` of partition 3 stuck at 1 in its length limit
        (``ipp_rx.sv``)
    * - cluster, all
      -
-     - 11
-     - ``store_hit`` stuck at 1 in partition 0's lookup reorder
-       (``ipp_lookup_reorder.sv``)
-   * - cluster, all
-     -
      - 14
      - ``test_mode & ~rst_n`` stuck at 0 in the reset of partition 3's lookup
        bank 0 (``ipp_reset_sync.sv``)
-   * - cluster, all
-     -
-     - 18
-     - bit 1 of the table-write credits stuck at 0 (``ipp_tw_dist.sv``)
-   * - cluster, control
-     - 19 of 20
-     - 93
-     - ``write_done`` stuck at 1 in the enable of partition 7's lookup bank 6
-       (``ipp_lookup_stage.sv``)
 
 Placement
 ---------
@@ -110,10 +101,10 @@ the south edge. The pins of a port's bus stand over the east half of its
 column. The request lanes stand under the west halves of columns 1 and 3.
 
 The cluster uses every metal layer. It routes signals on M2 to M7, and its
-power grid runs M8 and M9 straps over the whole die. Its LEF (107.4 MB as the
-layout flow wrote it) gives its own metal on M1 to M9 shape by shape as
-obstructions, not as one blanket over the outline. We planned
-no router net over the cluster, and none has been checked there. Cluster pins
+power grid runs M8 and M9 straps over the whole die. Its LEF (110.8 MB in the
+hand-off manifest) gives its own metal on M1 to M9 shape by shape as
+obstructions, not as one blanket over the outline. We planned no router net
+over the cluster, and none has been checked there. Cluster pins
 are on M7 on the north and south edges and on M6 on the west edge, so the
 router meets them on those layers.
 
