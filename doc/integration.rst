@@ -476,8 +476,8 @@ It is built by the layout flow with 12-drive buffers and a skew target of
 with the insertion delay of the partition's timing view, so that the
 partitions' port registers share the top stations' arrival. In the
 partition's whole run the mean arrival at the partition's own port registers
-is 283.3 ps at SS, 209.7 ps at TT and 168.9 ps at FF on ``clk``, and 172.3,
-126.0 and 100.8 ps on ``ring_clk``.
+is 278.1 ps at SS, 205.8 ps at TT and 165.9 ps at FF on ``clk``, and 174.7,
+127.7 and 102.1 ps on ``ring_clk``.
 
 The cluster's port budgets count from the mean clock arrival at its own port
 registers, so the router's tree must reach the cluster's ``clk`` pin early by
@@ -496,20 +496,20 @@ arrival at the cluster's port registers.
      - ``ring_clk`` mean arrival at port registers
      - ``ring_clk`` clock tree path, min to max
    * - SS
-     - 749.0
-     - 668.3 to 754.0
-     - 575.1
-     - 521.5 to 556.0
+     - 755.1
+     - 692.8 to 773.6
+     - 540.4
+     - 493.3 to 530.3
    * - TT
-     - 578.7
-     - 517.3 to 582.7
-     - 442.0
-     - 404.2 to 431.7
+     - 586.4
+     - 536.9 to 599.6
+     - 421.0
+     - 386.2 to 414.9
    * - FF
-     - 481.8
-     - 428.9 to 485.7
-     - 366.0
-     - 336.1 to 361.2
+     - 489.9
+     - 446.6 to 501.2
+     - 352.4
+     - 324.9 to 350.1
 
 The mean arrivals are those of the clocks check of the cluster's whole run,
 with the sign-off extraction. The clock tree paths are the rising-edge
@@ -518,14 +518,14 @@ with the sign-off extraction. The clock tree paths are the rising-edge
 ``_typical`` and ``_fast``) that the layout flow wrote, at a clock transition
 of 20 ps. The cluster's whole run also measured:
 
-* port-register skew on ``clk`` of 15.8 ps at SS, 12.4 ps at TT and 10.4 ps
-  at FF, against a limit of 47.05 ps (5% of the period), and 1.3 ps on
+* port-register skew on ``clk`` of 16.3 ps at SS, 10.2 ps at TT and 8.9 ps
+  at FF, against a limit of 47.05 ps (5% of the period), and 3.3 ps on
   ``ring_clk`` at SS against 200 ps;
-* a worst clock slew of 27.8 ps at TT (limit 60 ps), on a tree that reaches
+* a worst clock slew of 25.4 ps at TT (limit 60 ps), on a tree that reaches
   10,380 clock pins.
 
-The slow view also states a minimum period of 902.6 ps on ``clk``, against the
-0.941 ns of the core clock, and a capacitance of 4.91 fF on the ``clk`` pin.
+The slow view also states a minimum period of 842.1 ps on ``clk``, against the
+0.941 ns of the core clock, and a capacitance of 2.76 fF on the ``clk`` pin.
 In shift both clocks run at 10 ns.
 
 Timing at the cluster pins
@@ -586,20 +586,31 @@ held, at 1. ``scan_en`` is timed as data from its 6.0 ns budget, on ``clk`` and
 for the ring chains on ``ring_clk`` too, to the scan enable of every scan flop
 and the test enable of every clock gate of both levels.
 
-At the cluster's own sign-off setup closes with +2.0 ps at SS, on the input
-path from ``mac_rx_data[840]`` into port 3's ``mac_rx_`` pin register, and
-hold with +2.4 ps at FF, on the input path from ``sched_gnt_tag[10]`` into
-lane 1's pin register, with the partitions by their views. Flat timing across
-both levels (``make check-flat-timing`` on the netlists and SPEF of both whole
-runs) meets setup in ``func`` with +2.0 ps at SS on the same path, and hold
-with +1.6 ps at FF on the path from a register of the table-write head
-(``u_tw_head``) to ``scan_out[76]``. The flat report lists the ten worst paths
-of each group. Those of ``clk`` are all top inputs (``mac_rx_`` and
-``sched_gnt_``) behind hold delay cells, and no ``xbar_tx_`` output is among
-them. The reset bound is met with +148.7 ps (section Resets).
+At the cluster's own sign-off, with the partitions by their views, setup
+closes with +26.7 ps at SS, on the input path from ``mac_rx_data[784]`` into
+port 3's ``mac_rx_`` pin register, and hold with +5.0 ps at FF, on the path
+from ``scan_in[79]`` into the scan input of port 4's ``mac_rx_`` pin register.
+Its worst output path meets setup with +91.3 ps at SS, from port 1's
+``xbar_tx_`` pin register to ``xbar_tx_data[276]``. Flat timing across both
+levels (``make check-flat-timing`` on the netlists and SPEF of both whole runs)
+gives the same input path +26.6 ps and the same hold path +4.9 ps, but that
+output path only +24.4 ps, its worst setup in ``func``. The two timers count an
+output budget from different clock arrivals at the reference register
+(``g_port[7].u_xbar_tx_part``). The sign-off counts from its late arrival
+(806 ps at SS), and flat timing from its early arrival (704 ps) with the
+35.7 ps of pessimism on the shared clock path given back. That accounts for
+the 66.9 ps between the two figures. The flat one is the figure to use,
+since a setup check must take the capturing clock early.
+
+The flat report lists the ten worst paths of each group. Those of ``clk`` in
+setup are nine ``xbar_tx_`` outputs of port 1 (+24.4 to +29.0 ps) and the
+``mac_rx_`` input above. Those of ``clk`` in hold at FF are three top scan
+inputs (``scan_in[79]``, ``[75]`` and ``[73]``, +4.9 to +8.7 ps) and the
+table-write data into lookup bank 6 inside seven partitions (+9.0 ps). The
+reset bound is met with +241.8 ps (section Resets).
 
 The router should take the flat figures as the margin it has, which is about
-2 ps for setup and for hold, and 149 ps for the reset bound. The partition's
+24 ps for setup, 5 ps for hold and 242 ps for the reset bound. The partition's
 own budgets and their slacks at both levels and flat are in the Partition port
 budgets document.
 
@@ -619,8 +630,8 @@ of both levels, with no hold check in ``func``. The router must therefore
 drive ``rst_n`` from a register on ``clk`` and ``ring_rst_n`` from one on
 ``ring_clk``, close to their pins (252.9 um and 292.0 um on the west edge).
 Inside the cluster a planned buffer tree carries both resets from the pins to
-the partitions. Flat timing meets the bound with +148.7 ps at SS, from
-``rst_n`` to the core synchronizer of partition 7, and about 330 ps of that
+the partitions. Flat timing meets the bound with +241.8 ps at SS, from
+``rst_n`` to the core synchronizer of partition 7, and about 280 ps of that
 path lie inside the partition.
 
 Each domain can be reset alone, and the interface specification gives the
