@@ -828,15 +828,19 @@ Only ``func`` and ``shift`` are constrained. With ``scan_en`` free, ``shift``
 also times the functional paths with ``test_mode`` at 1, which covers a capture
 cycle at 10 ns but not one at speed. No pattern set has been made.
 
-The enable is carried in the top by a planned tree that the cluster's layout
-builds before repair, by recursive bisection of its 10,380 loads (scan flops,
-clock gates and partition pins). A leaf buffer drives up to 24 loads, each
-buffer above drives up to 12 buffers, and the root stands at the port (the
-plan, section Clocks, resets and test). The repair then resizes the tree's
-buffers and adds its own between them. On the cluster's sign-off netlist the
-loads stand 6 to 29 buffers below the pin, and the farthest top flop
-(``g_port[5].u_xbar_tx_pin``) is reached 2.49 ns after the pin at SS, through
-29 buffers.
+The enable is carried at both levels by a planned tree that the layout builds
+before repair, by recursive bisection of the level's loads: 10,380 in the top
+(scan flops, clock gates and the eight partition pins) and 12,974 in the
+partition (scan flops and clock gates). A leaf buffer drives up to 24 loads,
+each buffer above drives up to 12 buffers, and the root stands at the port
+(the plan, section Clocks, resets and test). The tree's buffers are kept as
+built, and repair only adds repeaters on its long nets. On the sign-off
+netlists every load of the partition stands 6 buffers below its pin, five of
+the tree and one repeater, with at most 13 loads on a net. The top's loads
+stand 8 to 26 buffers below the cluster pin, four of the tree and 4 to 22
+repeaters, with at most 21 loads on a net. The top flop with the least margin
+(``g_port[3].u_sched_req_part``) is reached 1.98 ns after the pin at SS,
+through 26 buffers.
 
 The partition's Liberty views carry no arc from ``scan_en``, because the
 layout flow writes them with the ``func`` constraints, which hold it at 0.
@@ -856,35 +860,36 @@ cluster pin's budget takes 6.0 ns, which leaves the top's wire nothing
      - hold at FF
    * - ``ipp_port``
      - scan flops and clock gates on ``clk``
-     - +2,129.7 (``clockgate$_365``)
-     - +31.1
+     - +3,171.9 (``clockgate$_257``)
+     - +86.3
    * - ``ipp_port``
-     - the ring chain's flops on ``ring_clk``
-     - +2,699.5
-     - +204.5
+     - the ring chain's flops and clock gates on ``ring_clk``
+     - +3,237.4 (``clockgate$_402``)
+     - +110.8
    * - ``ipp_cluster``
      - the top's scan flops
-     - +1,050.5 (``g_port[5].u_xbar_tx_pin``)
-     - +129.9
+     - +1,555.6 (``g_port[3].u_sched_req_part``)
+     - +118.0
    * - ``ipp_cluster``
      - partition pins, by the partition's views
      - no path
      - no path
    * - flat
      - partition pins
-     - -398.1 (``u_port6``)
-     - +293.0 (``u_port0``)
+     - +1,233.1 (``u_port3``)
+     - +353.6 (``u_port0``)
 
 The partition rows come from its whole run, the cluster rows from the
 cluster's, and the flat row from ``make check-flat-timing`` in ``shift``.
-Flat timing misses setup at two partitions: by 398.1 ps at a clock gate of
-partition 6 (``u_port6/clockgate$_365``) and by 107.4 ps at partition 7. It
-also misses by 251.9 ps the crossing bound of one shift period from the
-enable's ``clk`` delay to the flops of partition 6's ring chain, on
-``ring_clk``. The total negative slack in ``shift`` at SS is 173,974 ps. On
-the worst path the enable takes 2.47 ns from the cluster pin to the pin of
-partition 6 and 1.39 ns more inside the partition to the clock gate. The
-other six partitions meet setup, with +574.4 ps at the closest (partition 3).
+Flat timing meets setup at every partition. The closest path is the crossing
+bound of one shift period from the enable's ``clk`` delay to a clock gate of
+partition 3's ring domain (``u_port3/clockgate$_402``, on ``ring_clk``), met
+with +1,233.1 ps. On ``clk`` the closest is +1,540.7 ps, at
+``u_port3/clockgate$_257``. At SS the enable reaches partition 3's pin
+1.58 ns after the cluster pin, through 23 buffers of the top (19 of them
+repeaters), and takes 0.30 ns more through the partition's six. Partition 7
+follows with +1,295.4 ps, and partition 0 has the most margin with
++2,192.3 ps. The total negative slack in ``shift`` is 0 at SS and FF.
 
 Power
 -----
