@@ -906,9 +906,8 @@ the routed top that is 180 ``VDD`` bumps (20 by 9, the first at 7.08, 6.08 um)
 and 171 ``VSS`` bumps (19 by 9, the first at 29.08, 28.08 um), which
 ``scripts/bump_sources.py`` writes as 4,543 and 4,131 feed points for the
 sign-off. The IR drop of the cluster's whole run fed the rails at these
-points. The bump grid, its pitch
-and the pad are our assumption, not the router's bump map, and the IR drop must
-be run again on the router's map.
+points. The bump grid, its pitch and the pad are our assumption, not the
+router's bump map, and the IR drop must be run again on the router's map.
 
 The static IR budget is 3% a rail, shared between the levels because their
 drops add:
@@ -941,8 +940,8 @@ Both levels are within their shares. The worst points are where the drop
 analysis places each partition's current, at the middle of its M6 supply
 straps (``VDD`` in partition 1, ``VSS`` in partition 7), and the grid over the
 partitions is laid out for that path (record Second closure round). The
-cluster draws 1,008.8 mW in the workload at TT, of which 976.0 mW are the
-eight partitions and 32.8 mW the top's own cells.
+cluster draws 1,009.1 mW in the workload at TT, of which 975.8 mW are the
+eight partitions and 33.3 mW the top's own cells.
 
 Estimates
 ---------
@@ -957,7 +956,7 @@ estimates:
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
 * the partition's power (122.0 mW, of which 98.8 mW are macros, by the
-  partition's whole run), the cluster's 1,008.8 mW (its whole run), and so
+  partition's whole run), the cluster's 1,009.1 mW (its whole run), and so
   both IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
   DRC and LVS do not see inside them. The kit has no LVS deck, and the
