@@ -1007,15 +1007,123 @@ when one differs, so the views handed off are those that were judged.
 
 That is 15 views a level and 30 in all.
 
-``make handoff`` has not yet run on this build. Read these before use:
+On this build ``make handoff`` passed and wrote the 30 views, 1,107.2 MB in
+all. Its manifest ties every view but the cluster's LEF and Liberty to the
+whole runs: each GDS and the partition's LEF and Liberty are inputs of the
+runs, and the netlists, SPEF and constraint records were written by them. The
+sizes and the first digits of the hashes are below, and ``manifest.tsv`` holds
+the whole hashes.
+
+.. list-table:: Hand-off views of the build of ``07123b2`` (``make handoff``)
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256, first 16 digits
+   * - ``ipp_port/ipp_port.gds``
+     - 97,965,760
+     - ``626fb7d66a640913``
+   * - ``ipp_port/ipp_port.lef``
+     - 1,230,928
+     - ``bda21d150255e2a0``
+   * - ``ipp_port/ipp_port_slow.lib``
+     - 2,022,686
+     - ``950919ea66a0066b``
+   * - ``ipp_port/ipp_port_typical.lib``
+     - 2,069,694
+     - ``b3e2079fcdf6d2ba``
+   * - ``ipp_port/ipp_port_fast.lib``
+     - 2,065,459
+     - ``f88d1adb628b1bf5``
+   * - ``ipp_port/ipp_port.v``
+     - 8,163,545
+     - ``88beaa681ef64001``
+   * - ``ipp_port/ipp_port_SS.spef``
+     - 113,408,258
+     - ``d2e87b86aee4fc61``
+   * - ``ipp_port/ipp_port_TT.spef``
+     - 113,408,258
+     - ``d2e87b86aee4fc61``
+   * - ``ipp_port/ipp_port_FF.spef``
+     - 113,408,258
+     - ``d2e87b86aee4fc61``
+   * - ``ipp_cluster/ipp_cluster.gds``
+     - 205,303,224
+     - ``644bd628ec06a5b3``
+   * - ``ipp_cluster/ipp_cluster.lef``
+     - 110,804,181
+     - ``f7aee17a9eadda9a``
+   * - ``ipp_cluster/ipp_cluster_slow.lib``
+     - 11,790,546
+     - ``4c40624f1a9198dc``
+   * - ``ipp_cluster/ipp_cluster_typical.lib``
+     - 12,187,078
+     - ``7d161c9b35b2291d``
+   * - ``ipp_cluster/ipp_cluster_fast.lib``
+     - 11,751,274
+     - ``5a3783ca4917a670``
+   * - ``ipp_cluster/ipp_cluster.v``
+     - 5,630,503
+     - ``25b2f5c93898ed5f``
+   * - ``ipp_cluster/ipp_cluster_SS.spef``
+     - 93,641,895
+     - ``24620ddd2432e558``
+   * - ``ipp_cluster/ipp_cluster_TT.spef``
+     - 93,641,895
+     - ``24620ddd2432e558``
+   * - ``ipp_cluster/ipp_cluster_FF.spef``
+     - 93,641,895
+     - ``24620ddd2432e558``
+   * - ``ipp_port/ipp_port_func_SS.sdc``
+     - 333,197
+     - ``70e1f325069d5b15``
+   * - ``ipp_port/ipp_port_func_TT.sdc``
+     - 307,243
+     - ``a2474b5d36d4f71a``
+   * - ``ipp_port/ipp_port_func_FF.sdc``
+     - 333,653
+     - ``1314ed39918fc8c8``
+   * - ``ipp_port/ipp_port_shift_SS.sdc``
+     - 334,600
+     - ``508a55e2f0922a9a``
+   * - ``ipp_port/ipp_port_shift_TT.sdc``
+     - 308,632
+     - ``4f22125045d977c2``
+   * - ``ipp_port/ipp_port_shift_FF.sdc``
+     - 335,080
+     - ``bb7dfe67ae6462af``
+   * - ``ipp_cluster/ipp_cluster_func_SS.sdc``
+     - 2,190,872
+     - ``0f158676bc17d044``
+   * - ``ipp_cluster/ipp_cluster_func_TT.sdc``
+     - 2,171,742
+     - ``a864a9ae2bc13762``
+   * - ``ipp_cluster/ipp_cluster_func_FF.sdc``
+     - 2,190,763
+     - ``74a6278c1b381a21``
+   * - ``ipp_cluster/ipp_cluster_shift_SS.sdc``
+     - 2,189,841
+     - ``dc474b437e06ca03``
+   * - ``ipp_cluster/ipp_cluster_shift_TT.sdc``
+     - 2,170,709
+     - ``67fd8d95e10b64e4``
+   * - ``ipp_cluster/ipp_cluster_shift_FF.sdc``
+     - 2,189,729
+     - ``107dfde69334f5ce``
+
+Read these before use:
 
 * The cluster's GDS is merged by the layout flow, which reads the partition's
-  GDS into the cluster's layout. The routed DEF places all eight partitions
-  unrotated (R0). The SRAM cells are empty.
+  GDS into the cluster's layout. The check (``scripts/gds_partitions.py``)
+  finds the cell ``ipp_port`` placed eight times and equal, with its 282
+  cells, to the partition's own GDS, and the routed DEF places all eight
+  unrotated (R0). In 268 of the standard cells every shape is held twice,
+  since the kit's copy and the partition's land on each other. The SRAM cells
+  are empty.
 * Each level's three SPEF files are the same file (one extraction, see
   section Estimates).
 * The cluster's LEF and Liberty were written from its routed database and are
-  no input of any sign-off check.
+  no input of any sign-off check, which the manifest states for each of them.
 
 SDC views
 ~~~~~~~~~
@@ -1047,8 +1155,11 @@ sign-off's by more than 0.5 ps. ``make check-handoff-sdc-fails`` shows it
 failing on a view that still sources ``sdc.tcl`` and on one whose budgets count
 from the ideal clock edge.
 
-``make check-handoff-sdc`` and ``make check-handoff-sdc-fails`` have not yet
-run on this build. On the layouts of the build of ``f5bb50e`` the failing
-check took the sourced copy at its first line, and the ideal-edge copy on 81
-of 83 port paths, whose slacks moved by up to 288.8 ps (``xbar_tx_valid`` from +202.6 to -86.2 ps). The two paths that
-stayed are the reset bounds, which ignore clock latency.
+On this build ``make check-handoff-sdc`` passed on all twelve views, with 83
+port paths in the partition's ``func`` views, 82 in its ``shift`` views, 74 in
+the cluster's ``func`` views and 77 in its ``shift`` views, every one at the
+sign-off's slack (largest gap 0.00 ps). A timer that counts as the sign-off's
+does finds its figures again, so it also gives the cluster's outputs the setup
+slack counted from the reference register's late arrival, which flat timing
+puts 66.9 ps lower (section Timing at the cluster pins). ``make
+check-handoff-sdc-fails`` was not run on this build.
