@@ -403,9 +403,9 @@ def main():
     text.append("-------")
     text.append("")
     text.append(
-        "The budget is the partition's input or output delay at its pin. The reference is the mean\n"
-        "clock arrival at the port registers at SS in ``func``, in the partition's run and in the\n"
-        "cluster's run. The cluster's I/O delay is that of the cluster pins that feed the group,\n"
+        "The budget is the partition's input or output delay at its pin. The reference column gives\n"
+        "the clock arrival at SS in ``func`` of the reference register, the port register nearest\n"
+        "the mean arrival, in the partition's run and in the cluster's run. The cluster's I/O delay is that of the cluster pins that feed the group,\n"
         "and the top registers between those pins and the partition pin retime it, so it does not\n"
         "add to the partition's budget where the count is 1 or more. Where the count is 0, the\n"
         "cluster pin's delay and the partition's budget share one cycle, and where they leave\n"
