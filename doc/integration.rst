@@ -33,10 +33,10 @@ These items are open on this build:
   cluster's sign-off does not time the enable into the partitions and only
   flat timing sees those paths. Flat timing meets them in ``shift``, with
   +1,233.1 ps at SS at the closest (section Scan).
-* The cluster's sign-off and flat timing count the budgets of the cluster's
-  outputs from different clock arrivals at the reference register, so the
-  sign-off gives those paths 66.9 ps more setup slack at SS than flat timing
-  does (section Timing at the cluster pins).
+* On the cluster's output paths the sign-off gives 66.9 ps more setup slack at
+  SS than flat timing does (section Timing at the cluster pins). The cause
+  was not traced inside the sign-off's timer; flat timing's figure is the
+  smaller one.
 * The benches leave the mutants below alive. Both runs pass their bars of 85%
   of all mutants and 70% of those in control logic, and the cluster's benches
   catch all 20 of its control mutants. The cluster's two survivors were not
@@ -594,13 +594,15 @@ Its worst output path meets setup with +91.3 ps at SS, from port 1's
 ``xbar_tx_`` pin register to ``xbar_tx_data[276]``. Flat timing across both
 levels (``make check-flat-timing`` on the netlists and SPEF of both whole runs)
 gives the same input path +26.6 ps and the same hold path +4.9 ps, but that
-output path only +24.4 ps, its worst setup in ``func``. The two timers count an
-output budget from different clock arrivals at the reference register
-(``g_port[7].u_xbar_tx_part``). The sign-off counts from its late arrival
-(806 ps at SS), and flat timing from its early arrival (704 ps) with the
-35.7 ps of pessimism on the shared clock path given back. That accounts for
-the 66.9 ps between the two figures. The flat one is the figure to use,
-since a setup check must take the capturing clock early.
+output path only +24.4 ps, its worst setup in ``func``. Both read the same
+output budget against the same reference register
+(``g_port[7].u_xbar_tx_part``). In flat timing's path report the budget counts
+from that register's early clock arrival (704 ps at SS), with 35.7 ps of
+pessimism on the shared clock path given back. The 66.9 ps between the two
+figures equals what counting from the register's late arrival (806 ps) would
+add, less that credit; this was worked out from the figures, and the
+sign-off's own path was not read. Take the flat figure, since a setup check
+must take the capturing clock early.
 
 The flat report lists the ten worst paths of each group. Those of ``clk`` in
 setup are nine ``xbar_tx_`` outputs of port 1 (+24.4 to +29.0 ps) and the
