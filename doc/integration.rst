@@ -11,36 +11,36 @@ are for the team that places the cluster in the router and connects it.
 
 The views come from ``make handoff`` (GDS, LEF, netlist, Liberty and SPEF for
 each corner, and SDC for each mode and corner, of both levels) with a manifest
-of their hashes and sources. These notes describe the build of ``07a21ee``,
-made from an empty build folder. Its RTL is that of ``98278f0``, and its
-cluster layout carries ``scan_en`` on a planned tree (section Scan). In ``make
-signoff`` the partition's whole run passed all 28 checks that apply (SIGNOFF
-PASS), and the cluster's whole run passed all 29 that apply (SIGNOFF PASS).
-Of the project's checks that ran after them, flat timing failed in ``shift``
-(section Scan), and the M6 band, scan shift, bus latency, reset and SLVT
-checks passed. ``make check-vt-final`` finds an SLVT share of 1.4% in the
-partition's netlist, 8.6% in the cluster's own cells and 2.1% in the whole
-design with its eight partitions, against a limit of 35%. ``make handoff``
-and ``make check-handoff-sdc`` have not yet run on this build.
+of their hashes and sources. These notes describe the build of ``07123b2``,
+made from an empty build folder. Its RTL is that of ``98278f0``, and both
+levels carry ``scan_en`` on a planned tree (section Scan). In ``make signoff``
+the partition's whole run passed all 28 checks that apply (SIGNOFF PASS), with
+setup closed by +48.1 ps at SS and hold by +8.9 ps at FF, and the cluster's
+whole run passed all 29 that apply (SIGNOFF PASS). The project's checks that
+ran after them all passed: flat timing, the M6 bands, scan shift at both
+levels, bus latency, reset and the SLVT share. ``make check-vt-final`` finds an
+SLVT share of 2.1% in the partition's netlist, 8.9% in the cluster's own cells
+and 2.7% in the whole design with its eight partitions, against a limit of
+35%. ``make handoff`` passed on this build and wrote all 30 views, and ``make
+check-handoff-sdc`` passed on all twelve SDC views (section Hand-off views).
 
 Every figure below comes from this build, by its two whole runs, flat timing
-on their netlists and SPEF, the project's checks or ``make handoff``. A figure
-of another run names that run.
+on their netlists and SPEF, the project's checks or ``make handoff``.
 
 These items are open on this build:
 
-* **Flat timing misses setup on ``scan_en`` into two partitions in
-  ``shift``.** At SS the enable reaches a clock gate of partition 6 398.1 ps
-  late and one of partition 7 107.4 ps late, and it misses the crossing bound
-  into partition 6's ring chain by 251.9 ps (section Scan). Shift at 10 ns with
-  the 6.0 ns budget on ``scan_en`` is therefore not closed. In ``func`` flat
-  timing meets every check.
 * The partition's Liberty views carry no arc from ``scan_en``, so the
   cluster's sign-off does not time the enable into the partitions and only
-  flat timing sees those paths (section Scan).
+  flat timing sees those paths. Flat timing meets them in ``shift``, with
+  +1,233.1 ps at SS at the closest (section Scan).
+* On the cluster's output paths the sign-off gives 66.9 ps more setup slack at
+  SS than flat timing does (section Timing at the cluster pins). The cause
+  was not traced inside the sign-off's timer; flat timing's figure is the
+  smaller one.
 * The benches leave the mutants below alive. Both runs pass their bars of 85%
-  of all mutants and 70% of those in control logic.
-* ``make handoff`` has not yet written the views of this build.
+  of all mutants and 70% of those in control logic, and the cluster's benches
+  catch all 20 of its control mutants. The cluster's two survivors were not
+  tried for equivalence, because the proof had not finished within 15 minutes.
 
 .. list-table:: Mutants left alive
    :header-rows: 1
@@ -50,7 +50,12 @@ These items are open on this build:
      - mutant
      - change
    * - partition, all
-     - 29 of 30, one more proved equivalent
+     - 28 of 30
+     - 3
+     - bit 0 of a position's busy count inverted in the lookup window's fit
+       test (``ipp_lookup_window.sv``)
+   * - partition, all
+     -
      - 11
      - the clock of entry 0's gate in the descriptor store, inverted at the
        clock pin of entry 58's gate (``ipp_icg.sv``)
@@ -65,29 +70,15 @@ These items are open on this build:
      - the arrival class compare stuck at 1 in the lookup window's booking
        (``ipp_lookup_window.sv``)
    * - cluster, all
-     - 26 of 30
+     - 28 of 30
      - 2
      - ``cfg_mtu[0]`` of partition 3 stuck at 1 in its length limit
        (``ipp_rx.sv``)
    * - cluster, all
      -
-     - 11
-     - ``store_hit`` stuck at 1 in partition 0's lookup reorder
-       (``ipp_lookup_reorder.sv``)
-   * - cluster, all
-     -
      - 14
      - ``test_mode & ~rst_n`` stuck at 0 in the reset of partition 3's lookup
        bank 0 (``ipp_reset_sync.sv``)
-   * - cluster, all
-     -
-     - 18
-     - bit 1 of the table-write credits stuck at 0 (``ipp_tw_dist.sv``)
-   * - cluster, control
-     - 19 of 20
-     - 93
-     - ``write_done`` stuck at 1 in the enable of partition 7's lookup bank 6
-       (``ipp_lookup_stage.sv``)
 
 Placement
 ---------
@@ -110,10 +101,10 @@ the south edge. The pins of a port's bus stand over the east half of its
 column. The request lanes stand under the west halves of columns 1 and 3.
 
 The cluster uses every metal layer. It routes signals on M2 to M7, and its
-power grid runs M8 and M9 straps over the whole die. Its LEF (107.4 MB as the
-layout flow wrote it) gives its own metal on M1 to M9 shape by shape as
-obstructions, not as one blanket over the outline. We planned
-no router net over the cluster, and none has been checked there. Cluster pins
+power grid runs M8 and M9 straps over the whole die. Its LEF (110.8 MB in the
+hand-off manifest) gives its own metal on M1 to M9 shape by shape as
+obstructions, not as one blanket over the outline. We planned no router net
+over the cluster, and none has been checked there. Cluster pins
 are on M7 on the north and south edges and on M6 on the west edge, so the
 router meets them on those layers.
 
@@ -485,8 +476,8 @@ It is built by the layout flow with 12-drive buffers and a skew target of
 with the insertion delay of the partition's timing view, so that the
 partitions' port registers share the top stations' arrival. In the
 partition's whole run the mean arrival at the partition's own port registers
-is 283.3 ps at SS, 209.7 ps at TT and 168.9 ps at FF on ``clk``, and 172.3,
-126.0 and 100.8 ps on ``ring_clk``.
+is 278.1 ps at SS, 205.8 ps at TT and 165.9 ps at FF on ``clk``, and 174.7,
+127.7 and 102.1 ps on ``ring_clk``.
 
 The cluster's port budgets count from the mean clock arrival at its own port
 registers, so the router's tree must reach the cluster's ``clk`` pin early by
@@ -505,20 +496,20 @@ arrival at the cluster's port registers.
      - ``ring_clk`` mean arrival at port registers
      - ``ring_clk`` clock tree path, min to max
    * - SS
-     - 749.0
-     - 668.3 to 754.0
-     - 575.1
-     - 521.5 to 556.0
+     - 755.1
+     - 692.8 to 773.6
+     - 540.4
+     - 493.3 to 530.3
    * - TT
-     - 578.7
-     - 517.3 to 582.7
-     - 442.0
-     - 404.2 to 431.7
+     - 586.4
+     - 536.9 to 599.6
+     - 421.0
+     - 386.2 to 414.9
    * - FF
-     - 481.8
-     - 428.9 to 485.7
-     - 366.0
-     - 336.1 to 361.2
+     - 489.9
+     - 446.6 to 501.2
+     - 352.4
+     - 324.9 to 350.1
 
 The mean arrivals are those of the clocks check of the cluster's whole run,
 with the sign-off extraction. The clock tree paths are the rising-edge
@@ -527,14 +518,14 @@ with the sign-off extraction. The clock tree paths are the rising-edge
 ``_typical`` and ``_fast``) that the layout flow wrote, at a clock transition
 of 20 ps. The cluster's whole run also measured:
 
-* port-register skew on ``clk`` of 15.8 ps at SS, 12.4 ps at TT and 10.4 ps
-  at FF, against a limit of 47.05 ps (5% of the period), and 1.3 ps on
+* port-register skew on ``clk`` of 16.3 ps at SS, 10.2 ps at TT and 8.9 ps
+  at FF, against a limit of 47.05 ps (5% of the period), and 3.3 ps on
   ``ring_clk`` at SS against 200 ps;
-* a worst clock slew of 27.8 ps at TT (limit 60 ps), on a tree that reaches
+* a worst clock slew of 25.4 ps at TT (limit 60 ps), on a tree that reaches
   10,380 clock pins.
 
-The slow view also states a minimum period of 902.6 ps on ``clk``, against the
-0.941 ns of the core clock, and a capacitance of 4.91 fF on the ``clk`` pin.
+The slow view also states a minimum period of 842.1 ps on ``clk``, against the
+0.941 ns of the core clock, and a capacitance of 2.76 fF on the ``clk`` pin.
 In shift both clocks run at 10 ns.
 
 Timing at the cluster pins
@@ -595,20 +586,33 @@ held, at 1. ``scan_en`` is timed as data from its 6.0 ns budget, on ``clk`` and
 for the ring chains on ``ring_clk`` too, to the scan enable of every scan flop
 and the test enable of every clock gate of both levels.
 
-At the cluster's own sign-off setup closes with +2.0 ps at SS, on the input
-path from ``mac_rx_data[840]`` into port 3's ``mac_rx_`` pin register, and
-hold with +2.4 ps at FF, on the input path from ``sched_gnt_tag[10]`` into
-lane 1's pin register, with the partitions by their views. Flat timing across
-both levels (``make check-flat-timing`` on the netlists and SPEF of both whole
-runs) meets setup in ``func`` with +2.0 ps at SS on the same path, and hold
-with +1.6 ps at FF on the path from a register of the table-write head
-(``u_tw_head``) to ``scan_out[76]``. The flat report lists the ten worst paths
-of each group. Those of ``clk`` are all top inputs (``mac_rx_`` and
-``sched_gnt_``) behind hold delay cells, and no ``xbar_tx_`` output is among
-them. The reset bound is met with +148.7 ps (section Resets).
+At the cluster's own sign-off, with the partitions by their views, setup
+closes with +26.7 ps at SS, on the input path from ``mac_rx_data[784]`` into
+port 3's ``mac_rx_`` pin register, and hold with +5.0 ps at FF, on the path
+from ``scan_in[79]`` into the scan input of port 4's ``mac_rx_`` pin register.
+Its worst output path meets setup with +91.3 ps at SS, from port 1's
+``xbar_tx_`` pin register to ``xbar_tx_data[276]``. Flat timing across both
+levels (``make check-flat-timing`` on the netlists and SPEF of both whole runs)
+gives the same input path +26.6 ps and the same hold path +4.9 ps, but that
+output path only +24.4 ps, its worst setup in ``func``. Both read the same
+output budget against the same reference register
+(``g_port[7].u_xbar_tx_part``). In flat timing's path report the budget counts
+from that register's early clock arrival (704 ps at SS), with 35.7 ps of
+pessimism on the shared clock path given back. The 66.9 ps between the two
+figures equals what counting from the register's late arrival (806 ps) would
+add, less that credit; this was worked out from the figures, and the
+sign-off's own path was not read. Take the flat figure, since a setup check
+must take the capturing clock early.
+
+The flat report lists the ten worst paths of each group. Those of ``clk`` in
+setup are nine ``xbar_tx_`` outputs of port 1 (+24.4 to +29.0 ps) and the
+``mac_rx_`` input above. Those of ``clk`` in hold at FF are three top scan
+inputs (``scan_in[79]``, ``[75]`` and ``[73]``, +4.9 to +8.7 ps) and the
+table-write data into lookup bank 6 inside seven partitions (+9.0 ps). The
+reset bound is met with +241.8 ps (section Resets).
 
 The router should take the flat figures as the margin it has, which is about
-2 ps for setup and for hold, and 149 ps for the reset bound. The partition's
+24 ps for setup, 5 ps for hold and 242 ps for the reset bound. The partition's
 own budgets and their slacks at both levels and flat are in the Partition port
 budgets document.
 
@@ -628,8 +632,8 @@ of both levels, with no hold check in ``func``. The router must therefore
 drive ``rst_n`` from a register on ``clk`` and ``ring_rst_n`` from one on
 ``ring_clk``, close to their pins (252.9 um and 292.0 um on the west edge).
 Inside the cluster a planned buffer tree carries both resets from the pins to
-the partitions. Flat timing meets the bound with +148.7 ps at SS, from
-``rst_n`` to the core synchronizer of partition 7, and about 330 ps of that
+the partitions. Flat timing meets the bound with +241.8 ps at SS, from
+``rst_n`` to the core synchronizer of partition 7, and about 280 ps of that
 path lie inside the partition.
 
 Each domain can be reset alone, and the interface specification gives the
@@ -826,15 +830,19 @@ Only ``func`` and ``shift`` are constrained. With ``scan_en`` free, ``shift``
 also times the functional paths with ``test_mode`` at 1, which covers a capture
 cycle at 10 ns but not one at speed. No pattern set has been made.
 
-The enable is carried in the top by a planned tree that the cluster's layout
-builds before repair, by recursive bisection of its 10,380 loads (scan flops,
-clock gates and partition pins). A leaf buffer drives up to 24 loads, each
-buffer above drives up to 12 buffers, and the root stands at the port (the
-plan, section Clocks, resets and test). The repair then resizes the tree's
-buffers and adds its own between them. On the cluster's sign-off netlist the
-loads stand 6 to 29 buffers below the pin, and the farthest top flop
-(``g_port[5].u_xbar_tx_pin``) is reached 2.49 ns after the pin at SS, through
-29 buffers.
+The enable is carried at both levels by a planned tree that the layout builds
+before repair, by recursive bisection of the level's loads: 10,380 in the top
+(scan flops, clock gates and the eight partition pins) and 12,974 in the
+partition (scan flops and clock gates). A leaf buffer drives up to 24 loads,
+each buffer above drives up to 12 buffers, and the root stands at the port
+(the plan, section Clocks, resets and test). The tree's buffers are kept as
+built, and repair only adds repeaters on its long nets. On the sign-off
+netlists every load of the partition stands 6 buffers below its pin, five of
+the tree and one repeater, with at most 13 loads on a net. The top's loads
+stand 8 to 26 buffers below the cluster pin, four of the tree and 4 to 22
+repeaters, with at most 21 loads on a net. The top flop with the least margin
+(``g_port[3].u_sched_req_part``) is reached 1.98 ns after the pin at SS,
+through 26 buffers.
 
 The partition's Liberty views carry no arc from ``scan_en``, because the
 layout flow writes them with the ``func`` constraints, which hold it at 0.
@@ -854,35 +862,36 @@ cluster pin's budget takes 6.0 ns, which leaves the top's wire nothing
      - hold at FF
    * - ``ipp_port``
      - scan flops and clock gates on ``clk``
-     - +2,129.7 (``clockgate$_365``)
-     - +31.1
+     - +3,171.9 (``clockgate$_257``)
+     - +86.3
    * - ``ipp_port``
-     - the ring chain's flops on ``ring_clk``
-     - +2,699.5
-     - +204.5
+     - the ring chain's flops and clock gates on ``ring_clk``
+     - +3,237.4 (``clockgate$_402``)
+     - +110.8
    * - ``ipp_cluster``
      - the top's scan flops
-     - +1,050.5 (``g_port[5].u_xbar_tx_pin``)
-     - +129.9
+     - +1,555.6 (``g_port[3].u_sched_req_part``)
+     - +118.0
    * - ``ipp_cluster``
      - partition pins, by the partition's views
      - no path
      - no path
    * - flat
      - partition pins
-     - -398.1 (``u_port6``)
-     - +293.0 (``u_port0``)
+     - +1,233.1 (``u_port3``)
+     - +353.6 (``u_port0``)
 
 The partition rows come from its whole run, the cluster rows from the
 cluster's, and the flat row from ``make check-flat-timing`` in ``shift``.
-Flat timing misses setup at two partitions: by 398.1 ps at a clock gate of
-partition 6 (``u_port6/clockgate$_365``) and by 107.4 ps at partition 7. It
-also misses by 251.9 ps the crossing bound of one shift period from the
-enable's ``clk`` delay to the flops of partition 6's ring chain, on
-``ring_clk``. The total negative slack in ``shift`` at SS is 173,974 ps. On
-the worst path the enable takes 2.47 ns from the cluster pin to the pin of
-partition 6 and 1.39 ns more inside the partition to the clock gate. The
-other six partitions meet setup, with +574.4 ps at the closest (partition 3).
+Flat timing meets setup at every partition. The closest path is the crossing
+bound of one shift period from the enable's ``clk`` delay to a clock gate of
+partition 3's ring domain (``u_port3/clockgate$_402``, on ``ring_clk``), met
+with +1,233.1 ps. On ``clk`` the closest is +1,540.7 ps, at
+``u_port3/clockgate$_257``. At SS the enable reaches partition 3's pin
+1.58 ns after the cluster pin, through 23 buffers of the top (19 of them
+repeaters), and takes 0.30 ns more through the partition's six. Partition 7
+follows with +1,295.4 ps, and partition 0 has the most margin with
++2,192.3 ps. The total negative slack in ``shift`` is 0 at SS and FF.
 
 Power
 -----
@@ -899,9 +908,8 @@ the routed top that is 180 ``VDD`` bumps (20 by 9, the first at 7.08, 6.08 um)
 and 171 ``VSS`` bumps (19 by 9, the first at 29.08, 28.08 um), which
 ``scripts/bump_sources.py`` writes as 4,543 and 4,131 feed points for the
 sign-off. The IR drop of the cluster's whole run fed the rails at these
-points. The bump grid, its pitch
-and the pad are our assumption, not the router's bump map, and the IR drop must
-be run again on the router's map.
+points. The bump grid, its pitch and the pad are our assumption, not the
+router's bump map, and the IR drop must be run again on the router's map.
 
 The static IR budget is 3% a rail, shared between the levels because their
 drops add:
@@ -934,8 +942,8 @@ Both levels are within their shares. The worst points are where the drop
 analysis places each partition's current, at the middle of its M6 supply
 straps (``VDD`` in partition 1, ``VSS`` in partition 7), and the grid over the
 partitions is laid out for that path (record Second closure round). The
-cluster draws 1,008.8 mW in the workload at TT, of which 976.0 mW are the
-eight partitions and 32.8 mW the top's own cells.
+cluster draws 1,009.1 mW in the workload at TT, of which 975.8 mW are the
+eight partitions and 33.3 mW the top's own cells.
 
 Estimates
 ---------
@@ -950,7 +958,7 @@ estimates:
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
 * the partition's power (122.0 mW, of which 98.8 mW are macros, by the
-  partition's whole run), the cluster's 1,008.8 mW (its whole run), and so
+  partition's whole run), the cluster's 1,009.1 mW (its whole run), and so
   both IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
   DRC and LVS do not see inside them. The kit has no LVS deck, and the
@@ -1001,15 +1009,123 @@ when one differs, so the views handed off are those that were judged.
 
 That is 15 views a level and 30 in all.
 
-``make handoff`` has not yet run on this build. Read these before use:
+On this build ``make handoff`` passed and wrote the 30 views, 1,107.2 MB in
+all. Its manifest ties every view but the cluster's LEF and Liberty to the
+whole runs: each GDS and the partition's LEF and Liberty are inputs of the
+runs, and the netlists, SPEF and constraint records were written by them. The
+sizes and the first digits of the hashes are below, and ``manifest.tsv`` holds
+the whole hashes.
+
+.. list-table:: Hand-off views of the build of ``07123b2`` (``make handoff``)
+   :header-rows: 1
+
+   * - view
+     - bytes
+     - sha256, first 16 digits
+   * - ``ipp_port/ipp_port.gds``
+     - 97,965,760
+     - ``626fb7d66a640913``
+   * - ``ipp_port/ipp_port.lef``
+     - 1,230,928
+     - ``bda21d150255e2a0``
+   * - ``ipp_port/ipp_port_slow.lib``
+     - 2,022,686
+     - ``950919ea66a0066b``
+   * - ``ipp_port/ipp_port_typical.lib``
+     - 2,069,694
+     - ``b3e2079fcdf6d2ba``
+   * - ``ipp_port/ipp_port_fast.lib``
+     - 2,065,459
+     - ``f88d1adb628b1bf5``
+   * - ``ipp_port/ipp_port.v``
+     - 8,163,545
+     - ``88beaa681ef64001``
+   * - ``ipp_port/ipp_port_SS.spef``
+     - 113,408,258
+     - ``d2e87b86aee4fc61``
+   * - ``ipp_port/ipp_port_TT.spef``
+     - 113,408,258
+     - ``d2e87b86aee4fc61``
+   * - ``ipp_port/ipp_port_FF.spef``
+     - 113,408,258
+     - ``d2e87b86aee4fc61``
+   * - ``ipp_cluster/ipp_cluster.gds``
+     - 205,303,224
+     - ``644bd628ec06a5b3``
+   * - ``ipp_cluster/ipp_cluster.lef``
+     - 110,804,181
+     - ``f7aee17a9eadda9a``
+   * - ``ipp_cluster/ipp_cluster_slow.lib``
+     - 11,790,546
+     - ``4c40624f1a9198dc``
+   * - ``ipp_cluster/ipp_cluster_typical.lib``
+     - 12,187,078
+     - ``7d161c9b35b2291d``
+   * - ``ipp_cluster/ipp_cluster_fast.lib``
+     - 11,751,274
+     - ``5a3783ca4917a670``
+   * - ``ipp_cluster/ipp_cluster.v``
+     - 5,630,503
+     - ``25b2f5c93898ed5f``
+   * - ``ipp_cluster/ipp_cluster_SS.spef``
+     - 93,641,895
+     - ``24620ddd2432e558``
+   * - ``ipp_cluster/ipp_cluster_TT.spef``
+     - 93,641,895
+     - ``24620ddd2432e558``
+   * - ``ipp_cluster/ipp_cluster_FF.spef``
+     - 93,641,895
+     - ``24620ddd2432e558``
+   * - ``ipp_port/ipp_port_func_SS.sdc``
+     - 333,197
+     - ``70e1f325069d5b15``
+   * - ``ipp_port/ipp_port_func_TT.sdc``
+     - 307,243
+     - ``a2474b5d36d4f71a``
+   * - ``ipp_port/ipp_port_func_FF.sdc``
+     - 333,653
+     - ``1314ed39918fc8c8``
+   * - ``ipp_port/ipp_port_shift_SS.sdc``
+     - 334,600
+     - ``508a55e2f0922a9a``
+   * - ``ipp_port/ipp_port_shift_TT.sdc``
+     - 308,632
+     - ``4f22125045d977c2``
+   * - ``ipp_port/ipp_port_shift_FF.sdc``
+     - 335,080
+     - ``bb7dfe67ae6462af``
+   * - ``ipp_cluster/ipp_cluster_func_SS.sdc``
+     - 2,190,872
+     - ``0f158676bc17d044``
+   * - ``ipp_cluster/ipp_cluster_func_TT.sdc``
+     - 2,171,742
+     - ``a864a9ae2bc13762``
+   * - ``ipp_cluster/ipp_cluster_func_FF.sdc``
+     - 2,190,763
+     - ``74a6278c1b381a21``
+   * - ``ipp_cluster/ipp_cluster_shift_SS.sdc``
+     - 2,189,841
+     - ``dc474b437e06ca03``
+   * - ``ipp_cluster/ipp_cluster_shift_TT.sdc``
+     - 2,170,709
+     - ``67fd8d95e10b64e4``
+   * - ``ipp_cluster/ipp_cluster_shift_FF.sdc``
+     - 2,189,729
+     - ``107dfde69334f5ce``
+
+Read these before use:
 
 * The cluster's GDS is merged by the layout flow, which reads the partition's
-  GDS into the cluster's layout. The routed DEF places all eight partitions
-  unrotated (R0). The SRAM cells are empty.
+  GDS into the cluster's layout. The check (``scripts/gds_partitions.py``)
+  finds the cell ``ipp_port`` placed eight times and equal, with its 282
+  cells, to the partition's own GDS, and the routed DEF places all eight
+  unrotated (R0). In 268 of the standard cells every shape is held twice,
+  since the kit's copy and the partition's land on each other. The SRAM cells
+  are empty.
 * Each level's three SPEF files are the same file (one extraction, see
   section Estimates).
 * The cluster's LEF and Liberty were written from its routed database and are
-  no input of any sign-off check.
+  no input of any sign-off check, which the manifest states for each of them.
 
 SDC views
 ~~~~~~~~~
@@ -1041,8 +1157,11 @@ sign-off's by more than 0.5 ps. ``make check-handoff-sdc-fails`` shows it
 failing on a view that still sources ``sdc.tcl`` and on one whose budgets count
 from the ideal clock edge.
 
-``make check-handoff-sdc`` and ``make check-handoff-sdc-fails`` have not yet
-run on this build. On the layouts of the build of ``f5bb50e`` the failing
-check took the sourced copy at its first line, and the ideal-edge copy on 81
-of 83 port paths, whose slacks moved by up to 288.8 ps (``xbar_tx_valid`` from +202.6 to -86.2 ps). The two paths that
-stayed are the reset bounds, which ignore clock latency.
+On this build ``make check-handoff-sdc`` passed on all twelve views, with 83
+port paths in the partition's ``func`` views, 82 in its ``shift`` views, 74 in
+the cluster's ``func`` views and 77 in its ``shift`` views, every one at the
+sign-off's slack (largest gap 0.00 ps). A timer that counts as the sign-off's
+does finds its figures again, so it also gives the cluster's outputs the setup
+slack counted from the reference register's late arrival, which flat timing
+puts 66.9 ps lower (section Timing at the cluster pins). ``make
+check-handoff-sdc-fails`` was not run on this build.
