@@ -73,7 +73,7 @@ Testbench changes
 -----------------
 
 * Every configuration of both testbenches keeps its maxima within 120
-  blocks. A shared helper gives every VL the same maximum and lowers the
+  blocks. A shared function gives every VL the same maximum and lowers the
   upper VLs by two blocks each until the sum fits. ``one_vl`` and
   ``classes`` use 120 on one VL, ``applycredit`` uses 64 and 56, then 66 and
   54, and 121 blocks as the apply one block too large.
