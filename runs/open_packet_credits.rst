@@ -195,7 +195,9 @@ three corners.
 CI on ``07123b2``, a run of ``.ci/run`` on a clean clone with an empty home
 folder beside the first hour of the release build, passed in 1,979 s (33
 minutes); its placement check found the widest ``scan_en`` net of the
-partition at 13 loads.
+partition at 13 loads. On ``60295f8``, which adds only documents and records
+to ``07123b2``, the same run alone on the machine passed in 2,091 s (34
+minutes 51 seconds).
 
 Misses and weaknesses
 ---------------------
