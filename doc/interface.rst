@@ -499,6 +499,20 @@ at the requested length and marked bad, and the next packet still starts on
 time, because the rest of the cut packet is freed in the background. Its last
 beat is sent whole as received, with ``empty`` at 0 and no new VCRC. A shorter
 one ends at its real length.
+
+A packet that the link has left open ends only at the link's next ``sop``, and
+that packet may need credit that only the packets granted behind the open one
+can return. Egress therefore cuts the packet that it is sending when the next
+beat has been held back for 1,024 cycles while the grant of another packet
+waits. The held beat leaves as the last beat, marked bad and sent whole as
+received, with ``empty`` at 0 and no new VCRC, 1,024 cycles after the
+packet's previous beat on ``xbar_tx_`` or 1,028 cycles after the waiting
+grant at the partition pins, whichever is later. The next packet starts in the
+following cycle. The rest of the cut packet, if it comes, is freed as it
+arrives, and its blocks return their credit then. The cut packet counts in
+``tx_packets``, and in ``bad_packets`` only when its receive marks its tail bad.
+A beat that comes within the 1,024 cycles is sent as usual, so no packet is cut
+this way unless its link pauses that long inside it.
 An unroutable packet is never requested, and its blocks are freed.
 
 Egress rewrite

@@ -51,6 +51,7 @@ module ipp_egress
 
   localparam logic [15:0] POLY = 16'h100B;
   localparam int UNITS = 16;
+  localparam int STALL_BITS = 10;              // a held packet is cut in its 1,024th cycle of waiting
 
   // VCRC TAPS
   // The VCRC is linear in the register and the data, so each result bit is
@@ -170,6 +171,11 @@ module ipp_egress
   logic cur_free;
   logic take;
 
+  // STALL CUT
+  logic                  stall_wait;
+  logic                  stall_cut;
+  logic [STALL_BITS-1:0] stall_count;
+
   // FIRST DATA STAGE
   logic                  s1_valid;
   logic                  s1_sop;
@@ -227,13 +233,32 @@ module ipp_egress
   assign beat_cut     = cur_left == 8'd1 && !beat_tail;
   assign read_beat    = cur_active && beat_written;
 
-  assign handoff    = read_beat && beat_cut;
+  assign handoff    = (read_beat && beat_cut) || stall_cut;
   assign free_block = read_beat && (cur_odd || beat_tail);
   assign finish     = read_beat && beat_tail;
   assign cur_free   = !cur_active || finish || handoff;
 
+  // STALL CUT
+  // A packet that the link leaves open ends only at the link's next sop, and
+  // that packet may need credit that only the packets granted behind this one
+  // can return. So when the next beat has not been published for 1,024 cycles
+  // while a granted packet waits, the packet is cut at the beat it waits on.
+  // That beat is in the buffer, since the beat before it was published as not
+  // the tail, which the receive side does only once this beat has arrived. Its
+  // status is still open, so the block goes to the drop walker unfreed.
+  assign stall_wait = cur_active && !beat_written && next_valid;
+  assign stall_cut  = stall_wait && &stall_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || !stall_wait) begin
+      stall_count <= '0;
+    end else begin
+      stall_count <= stall_count + 1'b1;
+    end
+  end
+
   // BUFFER READ
-  assign rd_valid     = read_beat;
+  assign rd_valid     = read_beat || stall_cut;
   assign rd_block     = cur_block;
   assign rd_odd       = cur_odd;
   assign slid_rd_port = cur_oport;
@@ -323,7 +348,7 @@ module ipp_egress
 
   always_ff @(posedge clk) begin
     if (handoff) begin
-      cut_block <= cur_odd ? egress_query_next : cur_block;
+      cut_block <= (cur_odd && !stall_cut) ? egress_query_next : cur_block;
       cut_vl    <= cur_vl;
     end
   end
@@ -347,15 +372,15 @@ module ipp_egress
     if (rst) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= read_beat;
+      s1_valid <= read_beat || stall_cut;
     end
   end
 
   always_ff @(posedge clk) begin
     s1_sop   <= cur_sop;
-    s1_eop   <= beat_tail || beat_cut;
+    s1_eop   <= beat_tail || beat_cut || stall_cut;
     s1_tail  <= beat_tail;
-    s1_bad   <= beat_cut || (beat_tail && egress_query_bad);
+    s1_bad   <= beat_cut || stall_cut || (beat_tail && egress_query_bad);
     s1_empty <= egress_query_empty;
     s1_sl    <= cur_sl;
     s1_dlid  <= cur_dlid;
