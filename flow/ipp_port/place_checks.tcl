@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 
 # CLOCK GATE TEST ENABLES
 # Every SE pin of a clock gate must reach scan_en through buffers (delay cells
-# too) and an even number of inverters.
+# too) and an even number of inverters, clock inverters among them.
 proc scan_enable_source {net} {
   set inversions 0
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -87,7 +87,7 @@ proc scan_enable_source {net} {
       return "nothing"
     }
     set master_name [[$driver getMaster] getName]
-    if {[string match INV* $master_name]} {
+    if {[regexp {^(INV|CKINV)} $master_name]} {
       incr inversions
     } elseif {![string match BUF* $master_name] && ![string match HB* $master_name]} {
       return $master_name
