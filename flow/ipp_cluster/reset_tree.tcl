@@ -1,10 +1,12 @@
-# RESET DISTRIBUTION
+# RESET AND TEST MODE DISTRIBUTION
 # Both resets reach the partitions' synchronizers through a planned tree, built ahead of
 # repair so that repair does not string its own chain across the die (30 small buffers and
-# 590 ps to the far partition on the first layout). A trunk runs along the channel between
-# the rows with a repeater about every 58 um, and at each column's west channel a branch
-# buffer feeds the north partition and two repeaters on the way down to the south one. The
-# tree's wires keep the layers' own width and spacing.
+# 590 ps to the far partition on the first layout). test_mode takes the same tree, because
+# the layout holds it constant and so never repairs the slew of its wires: one layout left a
+# single buffer at the west edge driving 700 um to partition 3 (1.4 ns at SS). A trunk runs
+# along the channel between the rows with a repeater about every 58 um, and at each column's
+# west channel a branch buffer feeds the north partition and two repeaters on the way down
+# to the south one. The tree's wires keep the layers' own width and spacing.
 set block [ord::get_db_block]
 set ::tree_cell BUFx12f_ASAP7_75t_L
 set channel $::env(PARTITION_CHANNEL)
@@ -77,7 +79,7 @@ proc reset_tree_clear {reset} {
 set south_top [ord::dbu_to_microns [[[$block findInst u_port4] getBBox] yMax]]
 set trunk_y [expr {$south_top + $channel / 2.0}]
 
-foreach reset {rst_n ring_rst_n} {
+foreach reset {rst_n ring_rst_n test_mode} {
   set removed [reset_tree_clear $reset]
   set branch_x {}
   set branch_loads {}
