@@ -14,6 +14,10 @@ package ipp_model_pkg;
   localparam int LOOKUP_CAP = 41;
   localparam int THIRD_BEAT_CAP = 6;
   localparam int GRANT_TO_SOP = 5;
+  localparam int HELD_BEAT_CAP = 6;           // a held beat leaves by then after the beat or sop that frees it
+  localparam int STALL_CYCLES = 1024;         // from the previous beat of a held packet to its cut
+  localparam int STALL_GRANT_CYCLES = 1028;   // from the waiting grant at the partition pins to the cut
+  localparam int STALL_WINDOW = 2;            // cycles a cut may come after its due cycle
   localparam int TW_CREDITS = 4;
   localparam int CREDIT_MODULO = 4096;
 
@@ -698,6 +702,12 @@ package ipp_model_pkg;
     longint       req_cycle;
     longint       due_cycle;
     int           tx_beats;
+    longint       tx_cycle[$];
+    bit           tx_bad;
+    bit           stall_cut;
+    bit           stall_missed;
+    longint       grant_cycle;
+    longint       rx_end_cycle;
     int           blocks_held;
     int           blocks_freed;
     bit           free_at_rx_end;
@@ -797,6 +807,7 @@ package ipp_model_pkg;
     longint       delivered_beats;
     longint       rx_started;
     longint       cut_at_two;
+    longint       stall_cuts;
 
     // counters, wrapping at 16 bits when read
     longint       count [COUNTERS];
@@ -1058,6 +1069,7 @@ package ipp_model_pkg;
         count[CNT_BAD_PACKETS]++;
       end
       current.rx_done = 1'b1;
+      current.rx_end_cycle = cycle;
       if (current.free_at_rx_end) begin
         free_blocks(current, blocks_of(current_beats) - current.blocks_freed);
       end
@@ -1289,6 +1301,7 @@ package ipp_model_pkg;
         if (outstanding[i].vl == vl && outstanding[i].tag == tag
             && outstanding[i].req_cycle < cycle + 2 * bus_cycles) begin
           recent_grants.push_back(grant);
+          outstanding[i].grant_cycle = cycle;
           outstanding[i].due_cycle = cycle + grant_to_sop;
           granted.push_back(outstanding[i]);
           outstanding.delete(i);
@@ -1309,12 +1322,53 @@ package ipp_model_pkg;
       freed_vl[entry.vl] += number;
     endfunction
 
+    // STALL CUT
+    // Egress cuts the packet that it sends once the next beat has been held
+    // back STALL_CYCLES after the previous one while another grant waits,
+    // and never before the grant has waited STALL_GRANT_CYCLES. The held
+    // beat is the newest that has arrived, since each beat is published
+    // only once the next one or the end has come.
+    function longint stall_due();
+      longint by_beat;
+      longint by_grant;
+      by_beat = sending.tx_cycle[sending.tx_cycle.size()-1] + STALL_CYCLES;
+      by_grant = granted[0].grant_cycle + STALL_GRANT_CYCLES + 2 * bus_cycles;
+      return (by_beat > by_grant) ? by_beat : by_grant;
+    endfunction
+
+    // Nothing that frees beat index, the next beat or the packet's end, has reached the pins by this cycle.
+    function bit held_until(int index, longint cycle);
+      if (sending.beat_cycle.size() > index + 1 && sending.beat_cycle[index+1] <= cycle) begin
+        return 1'b0;
+      end
+      return !sending.rx_done || sending.rx_end_cycle > cycle;
+    endfunction
+
+    // A beat or an end that comes within the cap ahead of the cut may still
+    // lose the race against it, so only the cycles up to the due cycle count.
+    function void check_stall(longint cycle);
+      longint due;
+      if (sending == null || sending.stall_missed || sending.tx_cycle.size() == 0 || granted.size() == 0) begin
+        return;
+      end
+      due = stall_due();
+      if (cycle <= due + STALL_WINDOW || sending.beat_cycle.size() <= sent_beats || !held_until(sent_beats, due)) begin
+        return;
+      end
+      sending.stall_missed = 1'b1;
+      error($sformatf("packet %0d VL %0d not cut by cycle %0d: beat %0d held since beat %0d left at %0d, packet %0d granted at %0d waits, cut due %0d",
+                      sending.id, sending.vl, cycle, sent_beats, sent_beats - 1,
+                      sending.tx_cycle[sending.tx_cycle.size()-1], granted[0].id, granted[0].grant_cycle, due));
+    endfunction
+
     function void on_tx(longint cycle, beat_t beat);
       int           index;
       int           compare;
       int           position;
       byte unsigned expected;
       bit [15:0]    crc;
+      longint       due;
+      bit           stall;
       if (beat.par != lane_parity(beat.data)) begin
         error($sformatf("xbar_tx_par %02h at cycle %0d, data gives %02h", beat.par, cycle, lane_parity(beat.data)));
       end
@@ -1342,11 +1396,15 @@ package ipp_model_pkg;
       end
 
       index = sent_beats;
+      due = (beat.eop && sending.tx_cycle.size() > 0 && granted.size() > 0) ? stall_due() : -1;
+      stall = due >= 0 && cycle >= due && held_until(index, cycle - HELD_BEAT_CAP - 2 * bus_cycles);
       if (index >= sending.beat_cycle.size() || sending.beat_cycle[index] >= cycle) begin
         error($sformatf("packet %0d beat %0d sent at cycle %0d before it was received", sending.id, index, cycle));
       end else begin
         // compare the bytes that are defined for this packet
-        if (!sending.rx_done) begin
+        if (stall) begin
+          compare = 32 * (index + 1);
+        end else if (!sending.rx_done) begin
           compare = 4 * sending.pkt_len;
         end else if (sending.length_bad || sending.truncated || sending.size_bad) begin
           compare = (sending.length < 32 * sending.req_beats) ? sending.length : 32 * sending.req_beats;
@@ -1363,7 +1421,7 @@ package ipp_model_pkg;
             break;
           end
           expected = rewritten(position);
-          if (sending.rx_done && position >= sending.length - 2
+          if (!stall && sending.rx_done && position >= sending.length - 2
               && !(sending.length_bad || sending.truncated || sending.size_bad)) begin
             crc = output_vcrc();
             expected = (position == sending.length - 2) ? crc[15:8] : crc[7:0];
@@ -1375,6 +1433,7 @@ package ipp_model_pkg;
           end
         end
       end
+      sending.tx_cycle.push_back(cycle);
       sent_beats++;
       delivered_beats++;
       if (sent_beats % 2 == 0) begin
@@ -1382,35 +1441,54 @@ package ipp_model_pkg;
       end
 
       if (beat.eop) begin
-        finish_tx(cycle, beat);
+        finish_tx(cycle, beat, stall, due);
       end else if (!sending.length_bad && sent_beats >= sending.req_beats) begin
         error($sformatf("packet %0d longer than its %0d beats at cycle %0d", sending.id, sending.req_beats, cycle));
       end
     endfunction
 
-    function void finish_tx(longint cycle, beat_t beat);
-      int expected_beats;
+    // A stall cut ends on the held beat, which on_tx has already matched
+    // with the newest beat received, so only its marking is left to check.
+    function void finish_tx(longint cycle, beat_t beat, bit stall, longint due);
+      int    expected_beats;
+      string held;
       expected_beats = sending.rx_done ? sending.beat_cycle.size() : sending.req_beats;
       if (expected_beats > sending.req_beats) begin
         expected_beats = sending.req_beats;
       end
-      if (!sending.rx_done && !(sending.beat_cycle.size() >= sending.req_beats)) begin
-        error($sformatf("packet %0d ended at cycle %0d before its last beat arrived", sending.id, cycle));
+      if (stall) begin
+        stall_cuts++;
+        sending.stall_cut = 1'b1;
+        if (!beat.err || beat.empty != 4'd0) begin
+          error($sformatf("packet %0d cut after %0d held cycles at cycle %0d: xbar_tx_bad %0d empty %0d, expected 1 and 0",
+                          sending.id, cycle - sending.tx_cycle[sending.tx_cycle.size()-2], cycle, beat.err, beat.empty));
+        end
+        if (cycle > due + STALL_WINDOW && !sending.stall_missed) begin
+          error($sformatf("packet %0d cut at cycle %0d, due %0d", sending.id, cycle, due));
+        end
+      end else begin
+        held = (due < 0) ? ", no grant waiting" : $sformatf(", %0d cycles after its previous beat, cut due %0d",
+                                                            cycle - sending.tx_cycle[sending.tx_cycle.size()-2], due);
+        if (!sending.rx_done && !(sending.beat_cycle.size() >= sending.req_beats)) begin
+          error($sformatf("packet %0d ended at cycle %0d after %0d beats before its last beat arrived%s",
+                          sending.id, cycle, sent_beats, held));
+        end
+        if (sent_beats != expected_beats) begin
+          error($sformatf("packet %0d sent %0d beats, expected %0d", sending.id, sent_beats, expected_beats));
+        end
+        // still open at the pins past its length, so it is cut and bad
+        if (!sending.rx_done) begin
+          sending.bad = 1'b1;
+          sending.length_bad = 1'b1;
+        end
+        if (beat.err != sending.bad) begin
+          error($sformatf("packet %0d xbar_tx_bad %0d, expected %0d (cycle %0d)", sending.id, beat.err, sending.bad, cycle));
+        end
+        if (!sending.bad && int'(beat.empty) != (32 * sent_beats - sending.length) / 2) begin
+          error($sformatf("packet %0d empty %0d, expected %0d", sending.id, beat.empty, (32 * sent_beats - sending.length) / 2));
+        end
       end
-      if (sent_beats != expected_beats) begin
-        error($sformatf("packet %0d sent %0d beats, expected %0d", sending.id, sent_beats, expected_beats));
-      end
-      // still open at the pins past its length, so it is cut and bad
-      if (!sending.rx_done) begin
-        sending.bad = 1'b1;
-        sending.length_bad = 1'b1;
-      end
-      if (beat.err != sending.bad) begin
-        error($sformatf("packet %0d xbar_tx_bad %0d, expected %0d (cycle %0d)", sending.id, beat.err, sending.bad, cycle));
-      end
-      if (!sending.bad && int'(beat.empty) != (32 * sent_beats - sending.length) / 2) begin
-        error($sformatf("packet %0d empty %0d, expected %0d", sending.id, beat.empty, (32 * sent_beats - sending.length) / 2));
-      end
+      sending.tx_bad = beat.err;
       if (sending.rx_done) begin
         free_blocks(sending, blocks_of(sending.beat_cycle.size()) - sending.blocks_freed);
       end else begin
@@ -1594,6 +1672,7 @@ package ipp_model_pkg;
       end
       mark_held_back(cycle);
       mark_backlog(cycle);
+      check_stall(cycle);
       while (raises.size() > 0 && raises[0].cycle + credit_lag <= cycle) begin
         raise = raises[0];
         raises.delete(0);
