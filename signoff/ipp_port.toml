@@ -150,7 +150,7 @@ plusargs = ["+test=descfull +verilator+quiet", "+test=linkcut +verilator+quiet",
             "+test=applycredit +verilator+quiet", "+test=openhold +verilator+quiet",
             "+test=grantlate +verilator+quiet", "+test=idlebeats +verilator+quiet",
             "+test=bytelen +verilator+quiet", "+test=openfirst +verilator+quiet",
-            "+test=vlwait +verilator+quiet"]
+            "+test=vlwait +verilator+quiet", "+test=heldcut +verilator+quiet"]
 
 # COVERAGE
 [[coverage.exclude]]

@@ -3138,6 +3138,327 @@ module ipp_port_tb;
     check_counters("vlwait");
   endtask
 
+  // 25. PACKET HELD OPEN AHEAD OF A GRANT
+  // Packet X of VL 0 waits for its grant with every block held, and the
+  // raise while it was open leaves VL 0 one block over its maximum. Packet
+  // Y of VL 1 is granted at once, and the link leaves it open after a few
+  // beats and loses the rest. X is granted behind Y. The link's next packet
+  // Z of VL 0 needs more credit than VL 0 has, which only X can return, and
+  // only Z's sop can end Y. Egress must cut Y on its held beat, at most
+  // STALL_WINDOW (2) cycles after the later of its two due cycles.
+  localparam int CUT_BOUND = 3000;     // cycles from the waiting grant to the cut and Z's sop
+
+  function automatic ipp_entry entry_on(int vl);
+    if (model.sending != null && model.sending.vl == vl) begin
+      return model.sending;
+    end
+    foreach (model.granted[i]) begin
+      if (model.granted[i].vl == vl) begin
+        return model.granted[i];
+      end
+    end
+    foreach (model.outstanding[i]) begin
+      if (model.outstanding[i].vl == vl) begin
+        return model.outstanding[i];
+      end
+    end
+    return null;
+  endfunction
+
+  task automatic wait_sending(ipp_entry entry, int beats, int limit, string where);
+    int waited;
+    waited = 0;
+    while ((entry == null || entry.tx_cycle.size() < beats) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: %0d beats not sent within %0d cycles", where, beats, limit));
+    end
+  endtask
+
+  task automatic held_setup(string where, int vl_max[DATA_VLS], output int opening[COUNTERS]);
+    if (model.enabled) begin
+      apply(1'b0, 1'b0);
+      wait_drained(where);
+    end
+    configure(table_offset, 1, vl_max);
+    reenable();
+    read_counters(opening);
+  endtask
+
+  function automatic longint cut_due(ipp_entry held, int beats, ipp_entry behind);
+    longint by_beat;
+    longint by_grant;
+    by_beat = held.tx_cycle[beats-2] + STALL_CYCLES;
+    by_grant = behind.grant_cycle + STALL_GRANT_CYCLES;
+    return (by_beat > by_grant) ? by_beat : by_grant;
+  endfunction
+
+  // The cut packet ends on its held beat, marked bad, and the packet behind starts in the next cycle.
+  function automatic void check_cut(string where, ipp_entry held, int beats, ipp_entry behind);
+    longint due;
+    longint cut;
+    if (held.tx_cycle.size() < beats || behind.tx_cycle.size() == 0) begin
+      fail($sformatf("%s: %0d of %0d beats of the held packet sent, packet behind %s", where,
+                     held.tx_cycle.size(), beats, (behind.tx_cycle.size() == 0) ? "not started" : "started"));
+      return;
+    end
+    due = cut_due(held, beats, behind);
+    cut = held.tx_cycle[beats-1];
+    $display("HELDCUT %s: held beat %0d left at %0d, %0d cycles after beat %0d and %0d after the grant behind, due %0d, bad %0d, %0d beats sent, packet ended at the receive side at %0d",
+             where, beats - 1, cut, cut - held.tx_cycle[beats-2], beats - 2, cut - behind.grant_cycle, due,
+             held.tx_bad, held.tx_beats, held.rx_end_cycle);
+    if (held.tx_beats != beats || !held.tx_bad) begin
+      fail($sformatf("%s: cut packet sent %0d beats with xbar_tx_bad %0d, expected its %0d received beats and bad",
+                     where, held.tx_beats, held.tx_bad, beats));
+    end
+    if (cut < due || cut > due + STALL_WINDOW) begin
+      fail($sformatf("%s: held beat left at cycle %0d, due from %0d to %0d", where, cut, due, due + STALL_WINDOW));
+    end
+    if (behind.tx_cycle[0] != cut + 1) begin
+      fail($sformatf("%s: packet behind the cut started at cycle %0d, cut at %0d", where, behind.tx_cycle[0], cut));
+    end
+  endfunction
+
+  function automatic void check_whole(string where, ipp_entry entry, int beats);
+    if (entry == null || entry.tx_beats != beats || entry.tx_bad || entry.stall_cut) begin
+      fail($sformatf("%s: packet sent %0d beats with xbar_tx_bad %0d, expected %0d beats and good", where,
+                     (entry == null) ? 0 : entry.tx_beats, (entry == null) ? 0 : entry.tx_bad, beats));
+    end
+  endfunction
+
+  function automatic void check_rest(string where, int vl_max[DATA_VLS], int opening[COUNTERS], int closing[COUNTERS],
+                                     int packets, int bad);
+    for (int v = 0; v < DATA_VLS; v++) begin
+      if (source.available(v) != vl_max[v]) begin
+        fail($sformatf("%s: the sender holds %0d credits on VL %0d at rest, maximum %0d",
+                       where, source.available(v), v, vl_max[v]));
+      end
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      case (i)
+        CNT_RX_PACKETS, CNT_TX_PACKETS: check_counter_step(where, opening, closing, i, packets);
+        CNT_BAD_PACKETS:                check_counter_step(where, opening, closing, i, bad);
+        default:                        check_counter_step(where, opening, closing, i, 0);
+      endcase
+    end
+  endfunction
+
+  task automatic held_cut(string where, int first_max, int first_len, int open_len, int open_beats, int next_len);
+    int        vl_max [DATA_VLS];
+    int        opening [COUNTERS];
+    int        closing [COUNTERS];
+    longint    earlier;
+    longint    cuts;
+    int        waited;
+    ipp_packet first;
+    ipp_packet open_packet;
+    ipp_packet next;
+    ipp_entry  waiting;
+    ipp_entry  held;
+    void'(vl_max_all(2, vl_max));
+    vl_max[0] = first_max;
+    vl_max[1] = 6;
+    held_setup(where, vl_max, opening);
+    earlier = model.delivered;
+    cuts = model.stall_cuts;
+    scheduler.hold[0] = 1'b1;
+
+    first = packet_of(0, length_of(first_len), random_key(0));
+    open_packet = packet_of(1, length_of(open_len), random_key(0));
+    open_packet.idle_before[0] = 21;
+    open_packet.link_beats = open_beats;
+    open_packet.no_eop = 1'b1;
+    next = packet_of(0, length_of(next_len), random_key(0));
+    send(first);
+    send(open_packet);
+    send(next);
+
+    // X granted a few cycles after Y has started
+    waited = 0;
+    while (!(model.sending != null && model.sending.vl == 1) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    held = model.sending;
+    waiting = entry_on(0);
+    if (held == null || waiting == null) begin
+      fail($sformatf("heldcut %s: packet on VL 1 %s, packet on VL 0 %s", where, (held == null) ? "never sent" : "sent",
+                     (waiting == null) ? "never requested" : "requested"));
+      scheduler.hold[0] = 1'b0;
+      drain(6000, where);
+      return;
+    end
+    core_cycles(4);
+    scheduler.hold[0] = 1'b0;
+    while (waiting.grant_cycle == 0 && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waiting.grant_cycle == 0) begin
+      fail($sformatf("heldcut %s: packet on VL 0 never granted", where));
+    end
+
+    // both wait for each other until the cut
+    $display("HELDCUT %s: VL 0 unused %0d, sender holds %0d, next packet needs %0d, %0d of %0d beats of the open packet sent",
+             where, model.unused(0), source.available(0), next.blocks(), held.tx_cycle.size(), open_beats);
+    if (source.available(0) >= next.blocks() || model.unused(0) >= next.blocks() || source.queue.size() == 0) begin
+      fail($sformatf("heldcut %s: VL 0 holds %0d unused credits for a packet of %0d blocks", where, model.unused(0),
+                     next.blocks()));
+    end
+
+    waited = 0;
+    while (source.queue.size() > 0 && waited < CUT_BOUND) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (source.queue.size() > 0) begin
+      fail($sformatf("heldcut %s: next packet on VL 0 not sent within %0d cycles of the grant behind, VL 0 unused %0d, %0d beats of the open packet sent",
+                     where, CUT_BOUND, model.unused(0), held.tx_cycle.size()));
+      source.queue.delete();
+      send(packet_of(15, 66, random_key(0)));
+    end
+    drain(6000, where);
+    wait_drained(where);
+    check_credits_returned(where);
+
+    check_cut(where, held, open_beats, waiting);
+    if (!held.rx_done || !held.truncated) begin
+      fail($sformatf("heldcut %s: the open packet was not ended by the next sop", where));
+    end
+    check_whole($sformatf("%s, packet behind", where), waiting, first.beats());
+    check_whole($sformatf("%s, next packet", where), model.last_sent, next.beats());
+    if (model.stall_cuts - cuts != 1) begin
+      fail($sformatf("heldcut %s: %0d stall cuts, expected 1", where, model.stall_cuts - cuts));
+    end
+    if (model.delivered - earlier != 3) begin
+      fail($sformatf("heldcut %s: %0d packets delivered, expected 3", where, model.delivered - earlier));
+    end
+    read_counters(closing);
+    check_rest(where, vl_max, opening, closing, 3, 1);
+  endtask
+
+  // A legal packet P of VL 1 whose link pauses after a few beats, with the
+  // grant of X behind it or with no grant waiting. The pause is released
+  // from P's last beat on xbar_tx_, so that its held beat leaves a few
+  // cycles inside the limit, or long past it.
+  localparam int PAUSE_BEAT = 8;       // P's held beat
+  localparam int RELEASE_TO_TX = 8;    // the next beat is at the pins 2 cycles after the release, and frees the held beat 6 later
+  localparam int AIM_MARGIN = 4;       // cycles inside the limit for a pause that must not cut
+
+  task automatic held_pause(string where, int hold_cycles, bit grant_behind);
+    int        vl_max [DATA_VLS];
+    int        opening [COUNTERS];
+    int        closing [COUNTERS];
+    longint    earlier;
+    longint    cuts;
+    longint    previous;
+    longint    gap;
+    int        waited;
+    bit        cut;
+    ipp_packet first;
+    ipp_packet paused_packet;
+    ipp_entry  waiting;
+    ipp_entry  held;
+    void'(vl_max_all(2, vl_max));
+    vl_max[0] = 6;
+    vl_max[1] = 6;
+    held_setup(where, vl_max, opening);
+    earlier = model.delivered;
+    cuts = model.stall_cuts;
+    cut = grant_behind && hold_cycles >= STALL_CYCLES;
+    scheduler.hold[0] = 1'b1;
+    scheduler.book = 1'b0;
+
+    first = packet_of(0, length_of(95), random_key(0));
+    paused_packet = packet_of(1, length_of(95), random_key(0));
+    if (grant_behind) begin
+      send(first);
+    end
+    send(paused_packet);
+    waited = 0;
+    while (!(source.current == paused_packet && source.beat_index == PAUSE_BEAT + 1) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    source.paused = 1'b1;
+
+    // X granted behind P, then P's beats up to the held one out
+    while (!(model.sending != null && model.sending.vl == 1) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    held = model.sending;
+    scheduler.hold[0] = 1'b0;
+    wait_sending(held, PAUSE_BEAT, 200, where);
+    if (held == null || held.tx_cycle.size() < PAUSE_BEAT) begin
+      source.paused = 1'b0;
+      scheduler.book = 1'b1;
+      drain(6000, where);
+      return;
+    end
+    previous = held.tx_cycle[PAUSE_BEAT-1];
+    waiting = entry_on(0);
+    if (grant_behind && (waiting == null || waiting.grant_cycle == 0)) begin
+      fail($sformatf("heldpause %s: packet on VL 0 not granted behind the held packet", where));
+    end
+
+    while (cycle < previous + hold_cycles - RELEASE_TO_TX) begin
+      @(negedge clk);
+    end
+    source.paused = 1'b0;
+    drain(6000, where);
+    wait_drained(where);
+    scheduler.book = 1'b1;
+    check_credits_returned(where);
+
+    if (cut) begin
+      check_cut(where, held, PAUSE_BEAT + 1, waiting);
+      if (!held.rx_done || held.rx_end_cycle <= held.tx_cycle[PAUSE_BEAT]) begin
+        fail($sformatf("heldpause %s: the rest of the cut packet ended at cycle %0d, before the cut", where,
+                       held.rx_end_cycle));
+      end
+    end else begin
+      gap = (held.tx_cycle.size() > PAUSE_BEAT) ? held.tx_cycle[PAUSE_BEAT] - previous : -1;
+      $display("HELDPAUSE %s: held beat %0d left %0d cycles after beat %0d, grant behind %0d, %0d beats sent, bad %0d",
+               where, PAUSE_BEAT, gap, PAUSE_BEAT - 1, grant_behind, held.tx_beats, held.tx_bad);
+      check_whole(where, held, paused_packet.beats());
+      if (gap != hold_cycles) begin
+        fail($sformatf("heldpause %s: held beat left %0d cycles after the one before, aimed at %0d", where, gap,
+                       hold_cycles));
+      end
+    end
+    if (grant_behind) begin
+      check_whole($sformatf("%s, packet behind", where), waiting, first.beats());
+    end
+    if (model.stall_cuts - cuts != (cut ? 1 : 0)) begin
+      fail($sformatf("heldpause %s: %0d stall cuts, expected %0d", where, model.stall_cuts - cuts, cut ? 1 : 0));
+    end
+    if (model.delivered - earlier != (grant_behind ? 2 : 1)) begin
+      fail($sformatf("heldpause %s: %0d packets delivered", where, model.delivered - earlier));
+    end
+    read_counters(closing);
+    check_rest(where, vl_max, opening, closing, grant_behind ? 2 : 1, 0);
+  endtask
+
+  task automatic run_heldcut();
+    watchdog_cycles = 200000;
+    load_random_table(32, 16, 48, rng.range(0, 61), 0);
+    scheduler.grant_delay = 1;
+
+    // The maxima only rise from case to case, because an apply is refused
+    // while a VL holds more unused credit than its new maximum.
+    held_cut("VL 0 at 3", 3, 31, 39, 3, 47);
+    for (int beats = 3; beats <= 6; beats++) begin
+      held_cut($sformatf("cut after %0d beats", beats), 6, 95, 95, beats, 95);
+    end
+    held_pause("short pause", STALL_CYCLES - AIM_MARGIN, 1'b1);
+    held_pause("long pause", STALL_CYCLES + 300, 1'b1);
+    held_pause("no grant behind", STALL_CYCLES + 300, 1'b0);
+    check_counters("heldcut");
+  endtask
+
   task automatic finish_run();
     int    total;
     string text;
@@ -3228,6 +3549,7 @@ module ipp_port_tb;
       "bytelen":  run_bytelen();
       "openfirst": run_openfirst();
       "vlwait":   run_vlwait();
+      "heldcut":  run_heldcut();
       default:    fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
