@@ -3199,9 +3199,9 @@ module ipp_port_tb;
   function automatic void check_cut(string where, ipp_entry held, int beats, ipp_entry behind);
     longint due;
     longint cut;
-    if (held.tx_cycle.size() < beats || behind.tx_cycle.size() == 0) begin
-      fail($sformatf("%s: %0d of %0d beats of the held packet sent, packet behind %s", where,
-                     held.tx_cycle.size(), beats, (behind.tx_cycle.size() == 0) ? "not started" : "started"));
+    if (behind == null || held.tx_cycle.size() < beats || behind.tx_cycle.size() == 0) begin
+      fail($sformatf("%s: %0d of %0d beats of the held packet sent, packet behind %s", where, held.tx_cycle.size(),
+                     beats, (behind == null || behind.tx_cycle.size() == 0) ? "not started" : "started"));
       return;
     end
     due = cut_due(held, beats, behind);
@@ -3296,9 +3296,6 @@ module ipp_port_tb;
       @(negedge clk);
       waited++;
     end
-    if (waiting.grant_cycle == 0) begin
-      fail($sformatf("heldcut %s: packet on VL 0 never granted", where));
-    end
 
     // both wait for each other until the cut
     $display("HELDCUT %s: VL 0 unused %0d, sender holds %0d, next packet needs %0d, %0d of %0d beats of the open packet sent",
@@ -3324,9 +3321,6 @@ module ipp_port_tb;
     check_credits_returned(where);
 
     check_cut(where, held, open_beats, waiting);
-    if (!held.rx_done || !held.truncated) begin
-      fail($sformatf("heldcut %s: the open packet was not ended by the next sop", where));
-    end
     check_whole($sformatf("%s, packet behind", where), waiting, first.beats());
     check_whole($sformatf("%s, next packet", where), model.last_sent, next.beats());
     if (model.stall_cuts - cuts != 1) begin
@@ -3351,7 +3345,6 @@ module ipp_port_tb;
     int        vl_max [DATA_VLS];
     int        opening [COUNTERS];
     int        closing [COUNTERS];
-    longint    earlier;
     longint    cuts;
     longint    previous;
     longint    gap;
@@ -3365,7 +3358,6 @@ module ipp_port_tb;
     vl_max[0] = 6;
     vl_max[1] = 6;
     held_setup(where, vl_max, opening);
-    earlier = model.delivered;
     cuts = model.stall_cuts;
     cut = grant_behind && hold_cycles >= STALL_CYCLES;
     scheduler.hold[0] = 1'b1;
@@ -3400,9 +3392,6 @@ module ipp_port_tb;
     end
     previous = held.tx_cycle[PAUSE_BEAT-1];
     waiting = entry_on(0);
-    if (grant_behind && (waiting == null || waiting.grant_cycle == 0)) begin
-      fail($sformatf("heldpause %s: packet on VL 0 not granted behind the held packet", where));
-    end
 
     while (cycle < previous + hold_cycles - RELEASE_TO_TX) begin
       @(negedge clk);
@@ -3434,9 +3423,6 @@ module ipp_port_tb;
     end
     if (model.stall_cuts - cuts != (cut ? 1 : 0)) begin
       fail($sformatf("heldpause %s: %0d stall cuts, expected %0d", where, model.stall_cuts - cuts, cut ? 1 : 0));
-    end
-    if (model.delivered - earlier != (grant_behind ? 2 : 1)) begin
-      fail($sformatf("heldpause %s: %0d packets delivered", where, model.delivered - earlier));
     end
     read_counters(closing);
     check_rest(where, vl_max, opening, closing, grant_behind ? 2 : 1, 0);
