@@ -3334,9 +3334,9 @@ module ipp_port_tb;
   endtask
 
   // A legal packet P of VL 1 whose link pauses after a few beats, with the
-  // grant of X behind it or with no grant waiting. The pause is released
-  // from P's last beat on xbar_tx_, so that its held beat leaves a few
-  // cycles inside the limit, or long past it.
+  // grant of X behind it or with no grant waiting. The link is released at a
+  // cycle counted from the beat ahead of the held one on xbar_tx_, so that
+  // the held beat leaves four cycles inside the limit, or long past it.
   localparam int PAUSE_BEAT = 8;       // P's held beat
   localparam int RELEASE_TO_TX = 8;    // the next beat is at the pins 2 cycles after the release, and frees the held beat 6 later
   localparam int AIM_MARGIN = 4;       // cycles inside the limit for a pause that must not cut
