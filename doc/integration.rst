@@ -747,6 +747,10 @@ For the scheduler's booking:
 * the first beat of a granted packet leaves the partition five cycles after
   the grant reaches it at the earliest, so it is at the cluster pins nine
   cycles after the grant was there.
+* a packet can leave shorter than its request. One cut short on the link ends
+  early and marked bad, and so does one whose next beat is held back for
+  1,024 cycles while a later grant of its port waits (interface
+  specification, section Scheduler interface).
 
 Lanes 0 and 2 stand under the west half of column 1 and lanes 1 and 3 under
 column 3 (table of pins above).

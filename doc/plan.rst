@@ -214,6 +214,22 @@ packet in the buffer. The walker serves the map in rounds, lowest block first,
 and sets a walk aside when its next block is still arriving and another cut is
 ready.
 
+A packet that the link leaves open holds egress until the link's next ``sop``,
+and that packet may need credit that only the packets granted behind the open
+one can return. Egress therefore counts the cycles in which it waits for a beat
+while the next job waits beside it, and in the 1,024th it cuts the packet at
+the beat it waits on. That beat is already written, because the receive side
+publishes its predecessor as not the tail only once it has arrived, but its
+own status is not, so egress sends it without freeing its block and hands the
+block to the drop walker, which frees it once the packet's end is known. The
+packets behind then leave, their blocks return their credit within the rules
+of section Credits, and the link partner's next packet ends the open one at
+the receive side. The credit rules alone cannot break the wait: with maxima of
+120 blocks the buffer may have no room for that next packet while the packets
+behind the open one stay. The limit of 1,024 cycles (about 1 us) bounds how
+long a packet left open holds the others. A link that pauses that long inside
+a packet while a grant waits has that packet cut as well.
+
 Ring node
 ~~~~~~~~~
 
