@@ -243,3 +243,16 @@ Second round
        Credits).
      - ``port:linkcut`` (48 cuts, each followed by a packet of the VL's
        whole maximum, past 4096 blocks on VL0), ``cluster:linkcut``
+   * - S8
+     - Egress sends granted packets in grant order. A VL 1 packet left open
+       after three beats holds egress, a 6-block VL 0 packet granted behind
+       it keeps its blocks, and VL 0 (maximum 6) has one credit for the link
+       partner's next packet, a 6-block VL 0 packet whose ``sop`` alone would
+       end the open one. Nothing moves again.
+     - serious
+     - Egress cuts the packet it sends once it has waited 1,024 cycles for
+       its next beat while a grant waits behind it. The held beat leaves
+       marked bad, and the rest is freed as it comes (interface
+       specification, section Scheduler interface).
+     - ``port:heldcut`` (the open packet cut after 3 to 6 beats, with VL 0's
+       maximum at 6 and at 3, and legal pauses of 1,020 and 1,324 cycles)

@@ -623,3 +623,10 @@ Changes since the freeze:
   The partition testbench's runs ``openfirst`` and ``vlwait`` each failed on
   the RTL before. Partition synthesis went from 48,734 to 48,607 cells in the
   whole runs of the builds of ``7769e97`` and ``07123b2``.
+* Egress cuts a packet that waits 1,024 cycles for its next beat while a
+  grant waits behind it (section Egress and the interface specification,
+  section Scheduler interface). The partition testbench's run ``heldcut``
+  failed on the RTL before, where a packet left open held the packets
+  granted behind it and with them the credit that the link's next packet
+  needed. Partition synthesis went from 48,607 to 48,199 cells in the whole
+  runs of the builds of ``07123b2`` and ``66fa46b``.
