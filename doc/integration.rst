@@ -15,7 +15,7 @@ of their hashes and sources. These notes describe the build of ``07123b2``,
 made from an empty build folder. Its RTL is that of ``98278f0``, and both
 levels carry ``scan_en`` on a planned tree (section Scan). In ``make signoff``
 the partition's whole run passed all 28 checks that apply (SIGNOFF PASS), with
-setup closed by +48.1 ps at SS and hold by +8.9 ps at FF, and the cluster's
+setup closed by +58.1 ps at SS and hold by +7.9 ps at FF, and the cluster's
 whole run passed all 29 that apply (SIGNOFF PASS). The project's checks that
 ran after them all passed: flat timing, the M6 bands, scan shift at both
 levels, bus latency, reset and the SLVT share. ``make check-vt-final`` finds an
@@ -61,12 +61,12 @@ These items are open on this build:
        clock pin of entry 58's gate (``ipp_icg.sv``)
    * - partition, control
      - 18 of 20, one more proved equivalent
-     - 92
+     - 93
      - ``reading`` stuck at 1 in the enable of lookup bank 6
        (``ipp_lookup_stage.sv``)
    * - partition, control
      -
-     - 105
+     - 106
      - the arrival class compare stuck at 1 in the lookup window's booking
        (``ipp_lookup_window.sv``)
    * - cluster, all
@@ -476,8 +476,8 @@ It is built by the layout flow with 12-drive buffers and a skew target of
 with the insertion delay of the partition's timing view, so that the
 partitions' port registers share the top stations' arrival. In the
 partition's whole run the mean arrival at the partition's own port registers
-is 278.1 ps at SS, 205.8 ps at TT and 165.9 ps at FF on ``clk``, and 174.7,
-127.7 and 102.1 ps on ``ring_clk``.
+is 269.7 ps at SS, 199.5 ps at TT and 160.9 ps at FF on ``clk``, and 150.4,
+108.9 and 85.8 ps on ``ring_clk``.
 
 The cluster's port budgets count from the mean clock arrival at its own port
 registers, so the router's tree must reach the cluster's ``clk`` pin early by
@@ -836,7 +836,7 @@ cycle at 10 ns but not one at speed. No pattern set has been made.
 
 The enable is carried at both levels by a planned tree that the layout builds
 before repair, by recursive bisection of the level's loads: 10,380 in the top
-(scan flops, clock gates and the eight partition pins) and 12,974 in the
+(scan flops, clock gates and the eight partition pins) and 12,984 in the
 partition (scan flops and clock gates). A leaf buffer drives up to 24 loads,
 each buffer above drives up to 12 buffers, and the root stands at the port
 (the plan, section Clocks, resets and test). The tree's buffers are kept as
@@ -866,12 +866,12 @@ cluster pin's budget takes 6.0 ns, which leaves the top's wire nothing
      - hold at FF
    * - ``ipp_port``
      - scan flops and clock gates on ``clk``
-     - +3,171.9 (``clockgate$_257``)
-     - +86.3
+     - +3,140.9 (``u_desc.u_store.g_entry[25].u_icg.u_cell``)
+     - +98.5
    * - ``ipp_port``
      - the ring chain's flops and clock gates on ``ring_clk``
-     - +3,237.4 (``clockgate$_402``)
-     - +110.8
+     - +3,243.6 (``clockgate$_395``)
+     - +112.4
    * - ``ipp_cluster``
      - the top's scan flops
      - +1,555.6 (``g_port[3].u_sched_req_part``)
@@ -961,7 +961,7 @@ estimates:
 * setup and hold of every path through an SRAM, at every corner. Both corners
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
-* the partition's power (122.0 mW, of which 98.8 mW are macros, by the
+* the partition's power (122.4 mW, of which 98.7 mW are macros, by the
   partition's whole run), the cluster's 1,009.1 mW (its whole run), and so
   both IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
