@@ -169,133 +169,133 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - port 0
      - M7
      - 16
-     - 221.1 to 259.7
+     - 151.8 to 258.1
      - 0.128
    * - north
      - ``mac_cred_``
      - port 1
      - M7
      - 16
-     - 452.9 to 471.7
-     - 0.128
+     - 383.8 to 420.0
+     - 0.256
    * - north
      - ``mac_cred_``
      - port 2
      - M7
      - 16
-     - 686.7 to 725.1
+     - 616.7 to 725.1
      - 0.128
    * - north
      - ``mac_cred_``
      - port 3
      - M7
      - 16
-     - 919.7 to 957.8
+     - 848.9 to 957.8
      - 0.128
    * - north
      - ``mac_cred_``
      - port 4
      - M7
      - 16
-     - 222.0 to 259.6
+     - 151.4 to 259.7
      - 0.128
    * - north
      - ``mac_cred_``
      - port 5
      - M7
      - 16
-     - 454.5 to 492.4
+     - 384.1 to 492.3
      - 0.128
    * - north
      - ``mac_cred_``
      - port 6
      - M7
      - 16
-     - 687.2 to 725.0
+     - 616.8 to 725.0
      - 0.128
    * - north
      - ``mac_cred_``
      - port 7
      - M7
      - 16
-     - 920.1 to 957.7
+     - 849.7 to 957.7
      - 0.128
    * - north
      - ``mac_rx_``
      - port 0
      - M7
      - 272
-     - 182.5 to 259.5
+     - 186.4 to 259.6
      - 0.128
    * - north
      - ``mac_rx_``
      - port 1
      - M7
      - 272
-     - 414.5 to 492.3
+     - 418.4 to 492.4
      - 0.128
    * - north
      - ``mac_rx_``
      - port 2
      - M7
      - 272
-     - 648.0 to 724.9
+     - 651.9 to 724.9
      - 0.128
    * - north
      - ``mac_rx_``
      - port 3
      - M7
      - 272
-     - 880.8 to 957.6
+     - 884.9 to 957.6
      - 0.128
    * - north
      - ``mac_rx_``
      - port 4
      - M7
      - 272
-     - 188.0 to 257.0
+     - 191.9 to 256.3
      - 0.128
    * - north
      - ``mac_rx_``
      - port 5
      - M7
      - 272
-     - 420.6 to 489.6
+     - 424.3 to 489.4
      - 0.128
    * - north
      - ``mac_rx_``
      - port 6
      - M7
      - 272
-     - 653.3 to 722.4
+     - 657.4 to 721.4
      - 0.128
    * - north
      - ``mac_rx_``
      - port 7
      - M7
      - 272
-     - 886.2 to 955.2
+     - 847.6 to 954.6
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 0
      - M7
      - 11
-     - 271.9 to 307.1
+     - 271.9 to 307.6
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 1
      - M7
      - 11
-     - 737.7 to 772.4
+     - 738.2 to 773.6
      - 0.128
    * - south
      - ``sched_gnt_``
      - lane 2
      - M7
      - 11
-     - 301.8 to 330.3
+     - 272.0 to 330.3
      - 0.256
    * - south
      - ``sched_gnt_``
@@ -309,28 +309,28 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - lane 0
      - M7
      - 28
-     - 272.0 to 382.1
+     - 272.1 to 382.0
      - 0.128
    * - south
      - ``sched_req_``
      - lane 1
      - M7
      - 28
-     - 739.0 to 745.9
+     - 739.1 to 745.9
      - 0.128
    * - south
      - ``sched_req_``
      - lane 2
      - M7
      - 28
-     - 303.0 to 382.0
+     - 280.5 to 382.1
      - 0.512
    * - south
      - ``sched_req_``
      - lane 3
      - M7
      - 28
-     - 739.3 to 746.0
+     - 739.0 to 746.0
      - 0.128
    * - south
      - ``xbar_tx_``
@@ -344,28 +344,28 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - port 1
      - M7
      - 272
-     - 423.1 to 491.7
+     - 423.1 to 492.0
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 2
      - M7
      - 272
-     - 655.8 to 724.4
+     - 655.8 to 724.6
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 3
      - M7
      - 272
-     - 888.5 to 956.8
+     - 888.5 to 957.3
      - 0.128
    * - south
      - ``xbar_tx_``
      - port 4
      - M7
      - 272
-     - 190.2 to 259.6
+     - 190.2 to 259.3
      - 0.128
    * - south
      - ``xbar_tx_``
@@ -393,77 +393,77 @@ Die 965.00 x 451.17 um, 4840 signal pins (``scripts/cluster_pins.py`` on ``build
      - 
      - M6
      - 1
-     - 219.4
+     - 219.5
      - 
    * - west
      - ``ring_clk``
      - 
      - M6
      - 1
-     - 262.4
+     - 244.5
      - 
    * - west
      - ``ring_in_``
      - 
      - M6
      - 18
-     - 250.1 to 262.7
+     - 236.7 to 254.7
      - 0.128
    * - west
      - ``ring_out_``
      - 
      - M6
      - 18
-     - 150.2 to 161.7
-     - 0.256
+     - 16.1 to 22.5
+     - 0.128
    * - west
      - ``ring_rst_n``
      - 
      - M6
      - 1
-     - 292.0
+     - 209.7
      - 
    * - west
      - ``rst_n``
      - 
      - M6
      - 1
-     - 252.9
+     - 224.0
      - 
    * - west
      - ``scan_en``
      - 
      - M6
      - 1
-     - 219.9
+     - 220.0
      - 
    * - west
      - ``scan_in``
      - 
      - M6
      - 81
-     - 3.7 to 446.5
+     - 3.7 to 446.2
      - 0.128
    * - west
      - ``scan_out``
      - 
      - M6
      - 81
-     - 4.6 to 444.3
+     - 4.6 to 448.7
      - 0.128
    * - west
      - ``test_mode``
      - 
      - M6
      - 1
-     - 268.7
+     - 212.8
      - 
 
 Clocks
 ------
 
-Both clocks enter on the west edge on M6, ``clk`` at 219.4 um and
-``ring_clk`` at 262.4 um (table above). ``ring_clk`` is asynchronous to
+Both clocks enter on the west edge on M6, ``clk`` at 219.5 um and
+``ring_clk`` at 244.5 um (table above). ``ring_clk`` is asynchronous to
 ``clk``. Every crossing between them is held by a synchronizer or a
 synchronized handshake, and the constraints bound each one by a maximum delay
 of one core period without clock latency and without a hold check. There are
@@ -630,7 +630,7 @@ The constraints give each reset a zero input delay on its own domain's clock
 and a bound of two core periods (1,882 ps) from the pin to every synchronizer
 of both levels, with no hold check in ``func``. The router must therefore
 drive ``rst_n`` from a register on ``clk`` and ``ring_rst_n`` from one on
-``ring_clk``, close to their pins (252.9 um and 292.0 um on the west edge).
+``ring_clk``, close to their pins (224.0 um and 209.7 um on the west edge).
 Inside the cluster a planned buffer tree carries both resets from the pins to
 the partitions. Flat timing meets the bound with +241.8 ps at SS, from
 ``rst_n`` to the core synchronizer of partition 7, and about 280 ps of that
@@ -759,9 +759,9 @@ Ring
 ----
 
 The ring runs at 4.0 ns on ``ring_clk`` and carries frames of two 16-bit words.
-It enters at ``ring_in_`` (west edge, 250.1 to 262.7 um), passes the head in
-the top and the partitions 0 to 7 in turn, and leaves at ``ring_out_`` (150.2
-to 161.7 um). Each node passes every word on after one register, and partition 7
+It enters at ``ring_in_`` (west edge, 236.7 to 254.7 um), passes the head in
+the top and the partitions 0 to 7 in turn, and leaves at ``ring_out_`` (16.1
+to 22.5 um). Each node passes every word on after one register, and partition 7
 drives ``ring_out_`` through the logic that restores the node field, with no
 top register between.
 
