@@ -11,16 +11,16 @@ are for the team that places the cluster in the router and connects it.
 
 The views come from ``make handoff`` (GDS, LEF, netlist, Liberty and SPEF for
 each corner, and SDC for each mode and corner, of both levels) with a manifest
-of their hashes and sources. These notes describe the build of ``07123b2``,
-made from an empty build folder. Its RTL is that of ``98278f0``, and both
+of their hashes and sources. These notes describe the build of ``66fa46b``,
+made from an empty build folder. Its RTL is that of ``a21b75d``, and both
 levels carry ``scan_en`` on a planned tree (section Scan). In ``make signoff``
 the partition's whole run passed all 28 checks that apply (SIGNOFF PASS), with
 setup closed by +58.1 ps at SS and hold by +7.9 ps at FF, and the cluster's
 whole run passed all 29 that apply (SIGNOFF PASS). The project's checks that
 ran after them all passed: flat timing, the M6 bands, scan shift at both
 levels, bus latency, reset and the SLVT share. ``make check-vt-final`` finds an
-SLVT share of 2.1% in the partition's netlist, 8.9% in the cluster's own cells
-and 2.7% in the whole design with its eight partitions, against a limit of
+SLVT share of 2.6% in the partition's netlist, 9.4% in the cluster's own cells
+and 3.3% in the whole design with its eight partitions, against a limit of
 35%. ``make handoff`` passed on this build and wrote all 30 views, and ``make
 check-handoff-sdc`` passed on all twelve SDC views (section Hand-off views).
 
@@ -32,15 +32,18 @@ These items are open on this build:
 * The partition's Liberty views carry no arc from ``scan_en``, so the
   cluster's sign-off does not time the enable into the partitions and only
   flat timing sees those paths. Flat timing meets them in ``shift``, with
-  +1,233.1 ps at SS at the closest (section Scan).
-* On the cluster's output paths the sign-off gives 66.9 ps more setup slack at
-  SS than flat timing does (section Timing at the cluster pins). The cause
-  was not traced inside the sign-off's timer; flat timing's figure is the
-  smaller one.
+  +1,467.8 ps at SS at the closest (section Scan).
+* On the cluster's output paths the sign-off gives 44.6 ps more hold slack at
+  FF than flat timing does (section Timing at the cluster pins). Only 14.4 ps
+  of it was traced, and flat timing's figure is the smaller one. Flat
+  timing's report does not reach the worst output setup path, so no flat
+  setup figure for the outputs is stated on this build.
 * The benches leave the mutants below alive. Both runs pass their bars of 85%
-  of all mutants and 70% of those in control logic, and the cluster's benches
-  catch all 20 of its control mutants. The cluster's two survivors were not
-  tried for equivalence, because the proof had not finished within 15 minutes.
+  of all mutants and 70% of those in control logic, the cluster's with 26 of
+  30 (86.7%) just above its bar. The cluster's control survivor 96 lies in the
+  egress's wait for a held beat, the logic that cuts a packet after 1,024
+  cycles. The cluster's survivors were not tried for equivalence, which the
+  sign-off does not attempt on a design of its size.
 
 .. list-table:: Mutants left alive
    :header-rows: 1
@@ -70,15 +73,35 @@ These items are open on this build:
      - the arrival class compare stuck at 1 in the lookup window's booking
        (``ipp_lookup_window.sv``)
    * - cluster, all
-     - 28 of 30
+     - 26 of 30
      - 2
      - ``cfg_mtu[0]`` of partition 3 stuck at 1 in its length limit
        (``ipp_rx.sv``)
    * - cluster, all
      -
+     - 11
+     - ``store_hit[i] |= exit_hit[bank]`` stuck at 1 in partition 0's lookup
+       reorder (``ipp_lookup_reorder.sv``)
+   * - cluster, all
+     -
      - 14
      - ``test_mode & ~rst_n`` stuck at 0 in the reset of partition 3's lookup
        bank 0 (``ipp_reset_sync.sv``)
+   * - cluster, all
+     -
+     - 18
+     - bit 1 of a port's table-write credit count stuck at 0 in
+       ``has_credit`` (``ipp_tw_dist.sv``)
+   * - cluster, control
+     - 18 of 20
+     - 93
+     - ``write_done`` stuck at 1 in the enable of partition 7's lookup bank 6
+       (``ipp_lookup_stage.sv``)
+   * - cluster, control
+     -
+     - 96
+     - ``beat_written`` inverted in partition 4's ``stall_wait``, the egress's
+       wait for a held beat (``ipp_egress.sv``)
 
 Placement
 ---------
@@ -496,20 +519,20 @@ arrival at the cluster's port registers.
      - ``ring_clk`` mean arrival at port registers
      - ``ring_clk`` clock tree path, min to max
    * - SS
-     - 755.1
-     - 692.8 to 773.6
-     - 540.4
-     - 493.3 to 530.3
+     - 716.0
+     - 630.7 to 714.9
+     - 535.6
+     - 472.6 to 518.3
    * - TT
-     - 586.4
-     - 536.9 to 599.6
-     - 421.0
-     - 386.2 to 414.9
+     - 552.1
+     - 486.9 to 553.8
+     - 414.7
+     - 368.2 to 400.4
    * - FF
-     - 489.9
-     - 446.6 to 501.2
-     - 352.4
-     - 324.9 to 350.1
+     - 459.4
+     - 402.9 to 463.2
+     - 345.7
+     - 307.0 to 334.1
 
 The mean arrivals are those of the clocks check of the cluster's whole run,
 with the sign-off extraction. The clock tree paths are the rising-edge
@@ -518,14 +541,14 @@ with the sign-off extraction. The clock tree paths are the rising-edge
 ``_typical`` and ``_fast``) that the layout flow wrote, at a clock transition
 of 20 ps. The cluster's whole run also measured:
 
-* port-register skew on ``clk`` of 16.3 ps at SS, 10.2 ps at TT and 8.9 ps
-  at FF, against a limit of 47.05 ps (5% of the period), and 3.3 ps on
+* port-register skew on ``clk`` of 20.1 ps at SS, 16.9 ps at TT and 15.2 ps
+  at FF, against a limit of 47.05 ps (5% of the period), and 5.3 ps on
   ``ring_clk`` at SS against 200 ps;
-* a worst clock slew of 25.4 ps at TT (limit 60 ps), on a tree that reaches
+* a worst clock slew of 26.4 ps at TT (limit 60 ps), on a tree that reaches
   10,380 clock pins.
 
-The slow view also states a minimum period of 842.1 ps on ``clk``, against the
-0.941 ns of the core clock, and a capacitance of 2.76 fF on the ``clk`` pin.
+The slow view also states a minimum period of 844.2 ps on ``clk``, against the
+0.941 ns of the core clock, and a capacitance of 5.18 fF on the ``clk`` pin.
 In shift both clocks run at 10 ns.
 
 Timing at the cluster pins
@@ -587,32 +610,34 @@ for the ring chains on ``ring_clk`` too, to the scan enable of every scan flop
 and the test enable of every clock gate of both levels.
 
 At the cluster's own sign-off, with the partitions by their views, setup
-closes with +26.7 ps at SS, on the input path from ``mac_rx_data[784]`` into
-port 3's ``mac_rx_`` pin register, and hold with +5.0 ps at FF, on the path
-from ``scan_in[79]`` into the scan input of port 4's ``mac_rx_`` pin register.
-Its worst output path meets setup with +91.3 ps at SS, from port 1's
-``xbar_tx_`` pin register to ``xbar_tx_data[276]``. Flat timing across both
-levels (``make check-flat-timing`` on the netlists and SPEF of both whole runs)
-gives the same input path +26.6 ps and the same hold path +4.9 ps, but that
-output path only +24.4 ps, its worst setup in ``func``. Both read the same
-output budget against the same reference register
-(``g_port[7].u_xbar_tx_part``). In flat timing's path report the budget counts
-from that register's early clock arrival (704 ps at SS), with 35.7 ps of
-pessimism on the shared clock path given back. The 66.9 ps between the two
-figures equals what counting from the register's late arrival (806 ps) would
-add, less that credit; this was worked out from the figures, and the
-sign-off's own path was not read. Take the flat figure, since a setup check
-must take the capturing clock early.
+closes with +11.4 ps at SS, on the input path from ``sched_gnt_tag[21]`` into
+lane 3's ``sched_gnt_`` pin register, and hold with +3.2 ps at FF, on the path
+from ``scan_in[72]`` into the scan input of port 0's ``xbar_tx_`` pin register.
+Its worst output paths meet setup with +105.2 ps at SS, from port 2's
+``mac_cred_`` pin register to ``mac_cred_valid[2]``, and hold with +46.9 ps at
+FF, from port 5's ``xbar_tx_`` pin register to ``xbar_tx_data[1442]``. Flat
+timing across both levels (``make check-flat-timing`` on the netlists and SPEF
+of both whole runs) gives the same input path +11.3 ps and the same hold path
++3.2 ps, but that output hold path only +2.3 ps, its worst hold in ``func``.
+Both read the same output budget against the same reference register
+(``g_port[7].u_mac_rx_pin``), which both give a mean arrival of 459.4 ps at
+FF. In flat timing's path report the budget counts from that register's late
+clock arrival (489.8 ps), with 16.0 ps of pessimism on the shared clock path
+given back, which accounts for 14.4 ps of the 44.6 ps between the two
+figures. This was worked out from the figures. The rest was not traced,
+because the sign-off's report does not print that path. Take the flat figure,
+since a hold check must take the capturing clock late.
 
 The flat report lists the ten worst paths of each group. Those of ``clk`` in
-setup are nine ``xbar_tx_`` outputs of port 1 (+24.4 to +29.0 ps) and the
-``mac_rx_`` input above. Those of ``clk`` in hold at FF are three top scan
-inputs (``scan_in[79]``, ``[75]`` and ``[73]``, +4.9 to +8.7 ps) and the
-table-write data into lookup bank 6 inside seven partitions (+9.0 ps). The
-reset bound is met with +241.8 ps (section Resets).
+setup are seven ``sched_gnt_`` inputs of lanes 1 and 3 (+11.3 to +23.5 ps)
+and three ``mac_rx_`` inputs of ports 3 and 7 (+25.9 to +26.3 ps), so it holds
+no output path, and flat timing's setup slack on the output above is only known
+to exceed +26.3 ps. Those of ``clk`` in hold at FF are nine ``xbar_tx_``
+outputs of ports 5 and 6 (+2.3 to +3.9 ps) and the top scan input above
+(+3.2 ps). The reset bound is met with +174.4 ps (section Resets).
 
 The router should take the flat figures as the margin it has, which is about
-24 ps for setup, 5 ps for hold and 242 ps for the reset bound. The partition's
+11 ps for setup, 2 ps for hold and 174 ps for the reset bound. The partition's
 own budgets and their slacks at both levels and flat are in the Partition port
 budgets document.
 
@@ -631,10 +656,10 @@ and a bound of two core periods (1,882 ps) from the pin to every synchronizer
 of both levels, with no hold check in ``func``. The router must therefore
 drive ``rst_n`` from a register on ``clk`` and ``ring_rst_n`` from one on
 ``ring_clk``, close to their pins (224.0 um and 209.7 um on the west edge).
-Inside the cluster a planned buffer tree carries both resets from the pins to
-the partitions. Flat timing meets the bound with +241.8 ps at SS, from
-``rst_n`` to the core synchronizer of partition 7, and about 280 ps of that
-path lie inside the partition.
+Inside the cluster a planned buffer tree carries both resets and
+``test_mode`` from the pins to the partitions. Flat timing meets the bound with
++174.4 ps at SS, from ``rst_n`` to the core synchronizer of partition 7, and
+about 360 ps of that path lie inside the partition.
 
 Each domain can be reset alone, and the interface specification gives the
 outcome in its section Resets:
@@ -793,14 +818,10 @@ found on the routed netlists of both levels, with this command::
      - clock
      - flops each
      - inverting
-   * - ``9*p`` to ``9*p+6`` (partition chains 0 to 6)
+   * - ``9*p`` to ``9*p+7`` (partition chains 0 to 7)
      - ``clk``
-     - 1,540
-     - no
-   * - ``9*p+7`` (partition chain 7)
-     - ``clk``
-     - 1,538
-     - no
+     - 1,541
+     - yes
    * - ``9*p+8`` (partition chain 8)
      - ``ring_clk``
      - 190
@@ -818,7 +839,7 @@ found on the routed netlists of both levels, with this command::
      - 185
      - yes
 
-That is 110,424 flops in all. ``make check-scan-shift-cluster`` shifts every
+That is 110,504 flops in all. ``make check-scan-shift-cluster`` shifts every
 chain through exactly its length, and it passed on all 81 chains.
 
 * ``scan_en`` at 1 shifts the chains. It also drives the test enable of every
@@ -843,10 +864,10 @@ each buffer above drives up to 12 buffers, and the root stands at the port
 built, and repair only adds repeaters on its long nets. On the sign-off
 netlists every load of the partition stands 6 buffers below its pin, five of
 the tree and one repeater, with at most 13 loads on a net. The top's loads
-stand 8 to 26 buffers below the cluster pin, four of the tree and 4 to 22
+stand 9 to 24 buffers below the cluster pin, four of the tree and 5 to 20
 repeaters, with at most 21 loads on a net. The top flop with the least margin
-(``g_port[3].u_sched_req_part``) is reached 1.98 ns after the pin at SS,
-through 26 buffers.
+(``g_port[3].u_mac_rx_part``) is reached 1.92 ns after the pin at SS,
+through 24 buffers.
 
 The partition's Liberty views carry no arc from ``scan_en``, because the
 layout flow writes them with the ``func`` constraints, which hold it at 0.
@@ -874,28 +895,29 @@ cluster pin's budget takes 6.0 ns, which leaves the top's wire nothing
      - +112.4
    * - ``ipp_cluster``
      - the top's scan flops
-     - +1,555.6 (``g_port[3].u_sched_req_part``)
-     - +118.0
+     - +1,612.7 (``g_port[3].u_mac_rx_part``)
+     - +136.8
    * - ``ipp_cluster``
      - partition pins, by the partition's views
      - no path
      - no path
    * - flat
      - partition pins
-     - +1,233.1 (``u_port3``)
-     - +353.6 (``u_port0``)
+     - +1,467.8 (``u_port3``)
+     - +400.8 (``u_port0``)
 
 The partition rows come from its whole run, the cluster rows from the
 cluster's, and the flat row from ``make check-flat-timing`` in ``shift``.
 Flat timing meets setup at every partition. The closest path is the crossing
 bound of one shift period from the enable's ``clk`` delay to a clock gate of
-partition 3's ring domain (``u_port3/clockgate$_402``, on ``ring_clk``), met
-with +1,233.1 ps. On ``clk`` the closest is +1,540.7 ps, at
-``u_port3/clockgate$_257``. At SS the enable reaches partition 3's pin
-1.58 ns after the cluster pin, through 23 buffers of the top (19 of them
-repeaters), and takes 0.30 ns more through the partition's six. Partition 7
-follows with +1,295.4 ps, and partition 0 has the most margin with
-+2,192.3 ps. The total negative slack in ``shift`` is 0 at SS and FF.
+partition 3's ring domain (``u_port3/clockgate$_395``, on ``ring_clk``), met
+with +1,467.8 ps. On ``clk`` no partition endpoint is among the ten worst,
+which are top flops of port 3's ``mac_rx_`` and ``mac_cred_`` stations from
++1,612.2 ps, so every partition endpoint on ``clk`` has more. At SS the enable
+reaches partition 3's pin 1.40 ns after the cluster pin, through 20 buffers of
+the top (16 of them repeaters), and takes 0.29 ns more through the
+partition's six. Partition 7 follows with +1,517.8 ps, and partition 0 has
+the most margin with +2,159.9 ps. The total negative slack in ``shift`` is 0 at SS and FF.
 
 Power
 -----
@@ -931,23 +953,23 @@ drops add:
      - 0.83% (5.8 mV)
      - 0.83% (5.8 mV)
      - the partition's whole run, pass
-   * - ``ipp_cluster``, each partition drawing the 122.0 mW of its run
+   * - ``ipp_cluster``, each partition drawing the 122.4 mW of its run
      - 2.0%
-     - 1.82% (12.7 mV)
-     - 1.70% (11.9 mV)
+     - 1.83% (12.8 mV)
+     - 1.71% (12.0 mV)
      - the cluster's whole run, pass
    * - sum
      - 3.0%
      - 2.65%
-     - 2.53%
+     - 2.54%
      -
 
 Both levels are within their shares. The worst points are where the drop
 analysis places each partition's current, at the middle of its M6 supply
 straps (``VDD`` in partition 1, ``VSS`` in partition 7), and the grid over the
 partitions is laid out for that path (record Second closure round). The
-cluster draws 1,009.1 mW in the workload at TT, of which 975.8 mW are the
-eight partitions and 33.3 mW the top's own cells.
+cluster draws 1,012.1 mW in the workload at TT, of which 979.1 mW are the
+eight partitions and 33.0 mW the top's own cells.
 
 Estimates
 ---------
@@ -962,7 +984,7 @@ estimates:
   take the typical view, which the partition's constraints derate by 10% each
   way, twice the usual;
 * the partition's power (122.4 mW, of which 98.7 mW are macros, by the
-  partition's whole run), the cluster's 1,009.1 mW (its whole run), and so
+  partition's whole run), the cluster's 1,012.1 mW (its whole run), and so
   both IR drops above;
 * the layout inside the SRAM cells, which are empty in both levels' GDS, so
   DRC and LVS do not see inside them. The kit has no LVS deck, and the
