@@ -124,7 +124,7 @@ the south edge. The pins of a port's bus stand over the east half of its
 column. The request lanes stand under the west halves of columns 1 and 3.
 
 The cluster uses every metal layer. It routes signals on M2 to M7, and its
-power grid runs M8 and M9 straps over the whole die. Its LEF (110.8 MB in the
+power grid runs M8 and M9 straps over the whole die. Its LEF (110.5 MB in the
 hand-off manifest) gives its own metal on M1 to M9 shape by shape as
 obstructions, not as one blanket over the outline. We planned no router net
 over the cluster, and none has been checked there. Cluster pins
@@ -1035,117 +1035,117 @@ when one differs, so the views handed off are those that were judged.
 
 That is 15 views a level and 30 in all.
 
-On this build ``make handoff`` passed and wrote the 30 views, 1,107.2 MB in
+On this build ``make handoff`` passed and wrote the 30 views, 1,104.2 MB in
 all. Its manifest ties every view but the cluster's LEF and Liberty to the
 whole runs: each GDS and the partition's LEF and Liberty are inputs of the
 runs, and the netlists, SPEF and constraint records were written by them. The
 sizes and the first digits of the hashes are below, and ``manifest.tsv`` holds
 the whole hashes.
 
-.. list-table:: Hand-off views of the build of ``07123b2`` (``make handoff``)
+.. list-table:: Hand-off views of the build of ``66fa46b`` (``make handoff``)
    :header-rows: 1
 
    * - view
      - bytes
      - sha256, first 16 digits
    * - ``ipp_port/ipp_port.gds``
-     - 97,965,760
-     - ``626fb7d66a640913``
+     - 98,260,074
+     - ``005e7d736b50f752``
    * - ``ipp_port/ipp_port.lef``
-     - 1,230,928
-     - ``bda21d150255e2a0``
+     - 1,253,014
+     - ``f3d801450a5bf66b``
    * - ``ipp_port/ipp_port_slow.lib``
-     - 2,022,686
-     - ``950919ea66a0066b``
+     - 1,993,473
+     - ``dc3104a924db752e``
    * - ``ipp_port/ipp_port_typical.lib``
-     - 2,069,694
-     - ``b3e2079fcdf6d2ba``
+     - 2,044,152
+     - ``cb5944e6cd607953``
    * - ``ipp_port/ipp_port_fast.lib``
-     - 2,065,459
-     - ``f88d1adb628b1bf5``
+     - 2,058,898
+     - ``4641f8b4fc038196``
    * - ``ipp_port/ipp_port.v``
-     - 8,163,545
-     - ``88beaa681ef64001``
+     - 8,208,049
+     - ``8164d9ccd7c3cbb9``
    * - ``ipp_port/ipp_port_SS.spef``
-     - 113,408,258
-     - ``d2e87b86aee4fc61``
+     - 114,230,176
+     - ``bd5ff06dc7a39014``
    * - ``ipp_port/ipp_port_TT.spef``
-     - 113,408,258
-     - ``d2e87b86aee4fc61``
+     - 114,230,176
+     - ``bd5ff06dc7a39014``
    * - ``ipp_port/ipp_port_FF.spef``
-     - 113,408,258
-     - ``d2e87b86aee4fc61``
+     - 114,230,176
+     - ``bd5ff06dc7a39014``
    * - ``ipp_cluster/ipp_cluster.gds``
-     - 205,303,224
-     - ``644bd628ec06a5b3``
+     - 204,438,712
+     - ``cb6765d3e6cc1a4e``
    * - ``ipp_cluster/ipp_cluster.lef``
-     - 110,804,181
-     - ``f7aee17a9eadda9a``
+     - 110,471,704
+     - ``ebc02690ef4647d1``
    * - ``ipp_cluster/ipp_cluster_slow.lib``
-     - 11,790,546
-     - ``4c40624f1a9198dc``
+     - 12,187,952
+     - ``8b4211fac17e1810``
    * - ``ipp_cluster/ipp_cluster_typical.lib``
-     - 12,187,078
-     - ``7d161c9b35b2291d``
+     - 12,591,839
+     - ``f151ae689cfceace``
    * - ``ipp_cluster/ipp_cluster_fast.lib``
-     - 11,751,274
-     - ``5a3783ca4917a670``
+     - 12,337,922
+     - ``488ecd1373267ca2``
    * - ``ipp_cluster/ipp_cluster.v``
-     - 5,630,503
-     - ``25b2f5c93898ed5f``
+     - 5,546,486
+     - ``0cc77d29e28b0426``
    * - ``ipp_cluster/ipp_cluster_SS.spef``
-     - 93,641,895
-     - ``24620ddd2432e558``
+     - 91,703,269
+     - ``3f3db6f38e640672``
    * - ``ipp_cluster/ipp_cluster_TT.spef``
-     - 93,641,895
-     - ``24620ddd2432e558``
+     - 91,703,269
+     - ``3f3db6f38e640672``
    * - ``ipp_cluster/ipp_cluster_FF.spef``
-     - 93,641,895
-     - ``24620ddd2432e558``
+     - 91,703,269
+     - ``3f3db6f38e640672``
    * - ``ipp_port/ipp_port_func_SS.sdc``
-     - 333,197
-     - ``70e1f325069d5b15``
+     - 332,263
+     - ``23ae2c00a8b014da``
    * - ``ipp_port/ipp_port_func_TT.sdc``
-     - 307,243
-     - ``a2474b5d36d4f71a``
+     - 315,431
+     - ``7a8e3cf46d887d39``
    * - ``ipp_port/ipp_port_func_FF.sdc``
-     - 333,653
-     - ``1314ed39918fc8c8``
+     - 318,211
+     - ``ec9de4e9ea865771``
    * - ``ipp_port/ipp_port_shift_SS.sdc``
-     - 334,600
-     - ``508a55e2f0922a9a``
+     - 333,688
+     - ``9b568d64a7a9fb29``
    * - ``ipp_port/ipp_port_shift_TT.sdc``
-     - 308,632
-     - ``4f22125045d977c2``
+     - 316,824
+     - ``d55cef33dcfb93a7``
    * - ``ipp_port/ipp_port_shift_FF.sdc``
-     - 335,080
-     - ``bb7dfe67ae6462af``
+     - 319,608
+     - ``afdaaeb224149c54``
    * - ``ipp_cluster/ipp_cluster_func_SS.sdc``
-     - 2,190,872
-     - ``0f158676bc17d044``
-   * - ``ipp_cluster/ipp_cluster_func_TT.sdc``
-     - 2,171,742
-     - ``a864a9ae2bc13762``
-   * - ``ipp_cluster/ipp_cluster_func_FF.sdc``
      - 2,190,763
-     - ``74a6278c1b381a21``
+     - ``f8147baa533516a0``
+   * - ``ipp_cluster/ipp_cluster_func_TT.sdc``
+     - 2,172,396
+     - ``ea88289aa85d33ee``
+   * - ``ipp_cluster/ipp_cluster_func_FF.sdc``
+     - 2,172,287
+     - ``2c122b8126575047``
    * - ``ipp_cluster/ipp_cluster_shift_SS.sdc``
-     - 2,189,841
-     - ``dc474b437e06ca03``
-   * - ``ipp_cluster/ipp_cluster_shift_TT.sdc``
-     - 2,170,709
-     - ``67fd8d95e10b64e4``
-   * - ``ipp_cluster/ipp_cluster_shift_FF.sdc``
      - 2,189,729
-     - ``107dfde69334f5ce``
+     - ``634bfc0a79b94443``
+   * - ``ipp_cluster/ipp_cluster_shift_TT.sdc``
+     - 2,171,381
+     - ``857320ab5476945a``
+   * - ``ipp_cluster/ipp_cluster_shift_FF.sdc``
+     - 2,171,269
+     - ``8eb33887d7b8681a``
 
 Read these before use:
 
 * The cluster's GDS is merged by the layout flow, which reads the partition's
   GDS into the cluster's layout. The check (``scripts/gds_partitions.py``)
-  finds the cell ``ipp_port`` placed eight times and equal, with its 282
+  finds the cell ``ipp_port`` placed eight times and equal, with its 280
   cells, to the partition's own GDS, and the routed DEF places all eight
-  unrotated (R0). In 268 of the standard cells every shape is held twice,
+  unrotated (R0). In 266 of the standard cells every shape is held twice,
   since the kit's copy and the partition's land on each other. The SRAM cells
   are empty.
 * Each level's three SPEF files are the same file (one extraction, see
@@ -1183,11 +1183,11 @@ sign-off's by more than 0.5 ps. ``make check-handoff-sdc-fails`` shows it
 failing on a view that still sources ``sdc.tcl`` and on one whose budgets count
 from the ideal clock edge.
 
-On this build ``make check-handoff-sdc`` passed on all twelve views, with 83
-port paths in the partition's ``func`` views, 82 in its ``shift`` views, 74 in
+On this build ``make check-handoff-sdc`` passed on all twelve views, with 84
+port paths in the partition's ``func`` views, 83 in its ``shift`` views, 74 in
 the cluster's ``func`` views and 77 in its ``shift`` views, every one at the
 sign-off's slack (largest gap 0.00 ps). A timer that counts as the sign-off's
-does finds its figures again, so it also gives the cluster's outputs the setup
-slack counted from the reference register's late arrival, which flat timing
-puts 66.9 ps lower (section Timing at the cluster pins). ``make
+does finds its figures again, so it also gives the cluster's outputs the
+sign-off's hold slack, which flat timing puts 44.6 ps lower on
+``xbar_tx_data[1442]`` (section Timing at the cluster pins). ``make
 check-handoff-sdc-fails`` was not run on this build.
