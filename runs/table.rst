@@ -438,3 +438,23 @@ placement until a run is routed.
      - 0 judged (893 of 4,462 windows)
      - 86.0% with the partitions (sign-off report)
      - 6,992 (cell area)
+   * - :doc:`held_packet_cut` (partition)
+     - ipp_port
+     - GDS and whole sign-off, SIGNOFF PASS on ``66fa46b``, handed off
+     - +58.1 at sign-off
+     - 0
+     - +7.9 at FF
+     - 0 after the ECO stage
+     - 0 judged (97 of 483 windows)
+     - 55.5% (sign-off report)
+     - 9,530 (cell area)
+   * - :doc:`held_packet_cut` (cluster)
+     - ipp_cluster
+     - GDS and whole sign-off, SIGNOFF PASS on ``66fa46b``, flat timing passed, handed off
+     - +11.4 at sign-off
+     - 0
+     - +3.2 at FF
+     - 0 after detailed routing
+     - 0 judged (893 of 4,462 windows)
+     - 86.0% with the partitions (sign-off report)
+     - 6,878 (cell area)
